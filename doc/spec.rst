@@ -1,0 +1,285 @@
+.. ============================================================================
+.. spec.rst  Pondweed-OM design specification
+.. ============================================================================
+
+==============================
+Pondweed-OM specification
+==============================
+
+Pondweed-OM matches 64x64 diffraction patterns against 128 template spectra in polar
+Fourier space and reports the four best templates with their in-plane angles. It is built
+in IHP SG13G2 as one top level, `pfom`, and four copies of one hardened correlation
+partition, `pfom_corr`. Everything runs on one clock, `clk`, at 103 MHz (9.708 ns), and one
+pattern is matched every 2,048 cycles. What is seen at the ports is given in the
+Pondweed-OM interface specification. This document gives the arithmetic, the pipeline,
+the bus between the levels, clocking, reset, the floorplan and the budgets.
+
+1 Pipeline
+==========
+
+A frame passes through three stages of at most 2,048 cycles each. Ranking runs in the
+correlate stage's slot, one pass behind it. The following table lists the stages.
+
+===========  ===============================================  ============================
+Stage        Work                                             Buffer handed on
+===========  ===============================================  ============================
+ingest       packet front end writes 512 words of 64 bits     frame store, one of two
+                                                              512x64
+polar        bilinear resampler reads 16 radii x 32 angles,   spectrum store, one of two
+             angular transform gives 16 harmonics a radius    64x64, and 16 exponents
+correlate    32 passes, each broadcasting the spectrum once   accumulator shadow in each
+             to all four partitions                           partition
+rank         inverse transform, peak search and top-4, one    result buffer, two records
+             pass behind correlate
+===========  ===============================================  ============================
+
+A frame enters correlation only when the spectrum is complete, the previous frame's
+correlation is finished, and a place in the result buffer is free for its record. A place
+is taken when correlation starts and freed when the record's last word has been taken.
+Two places let one record wait for the sink while the next frame correlates.
+
+A template load is admitted only when no accepted frame is waiting for or in correlation
+(interface specification, section 2.4). Its words then use the broadcast bus, and the
+first read of the next pass follows the last write by at least two cycles (section 5.2).
+
+2 Number formats and tables
+===========================
+
+Two cosine tables are used. `C7[m]` and `S7[m]` are `round(128 cos(2 pi m / 32))` and
+`round(128 sin(2 pi m / 32))`, and `C10[m]` and `S10[m]` the same with 1,024, for `m` = 0
+to 31, rounded half away from zero. All four follow from the quarter-wave values below by
+the usual symmetries (`C[m + 16] = -C[m]`, `C[32 - m] = C[m]`, `S[m] = C[8 - m]`).
+
+=====  =====================================================
+m      0     1     2     3     4     5     6     7     8
+=====  =====================================================
+C7     128   126   118   106   91    71    49    25    0
+C10    1024  1004  946   851   724   569   392   200   0
+=====  =====================================================
+
+In the formulas below `>>>` is an arithmetic right shift (a floor), all other operations
+are exact integer arithmetic, and `trunc` rounds toward zero.
+
+3 Polar resampling
+==================
+
+Each frame is resampled at 16 radii `i` = 0 to 15 and 32 angles `j` = 0 to 31, with the
+registers `CENTER_X`, `CENTER_Y` and `RADIUS_STEP` that the frame latched. Positions are
+first formed in units of 2^-14 pixel and then cut to sixteenths:
+
+::
+
+    r   = (i + 1) * RADIUS_STEP                       (sixteenths of a pixel)
+    xs  = (CENTER_X * 1024 + r * C10[j]) >>> 10       (sixteenths)
+    ys  = (CENTER_Y * 1024 + r * S10[j]) >>> 10
+    x0  = xs >>> 4,   fx = xs - 16 x0                 (fx, fy in 0 to 15)
+    y0  = ys >>> 4,   fy = ys - 16 y0
+    v   = (16 - fx)(16 - fy) p(x0, y0)     + fx (16 - fy) p(x0 + 1, y0)
+        + (16 - fx) fy       p(x0, y0 + 1) + fx fy        p(x0 + 1, y0 + 1)
+    s   = (v + 128) >> 8                               (0 to 255)
+
+`p(x, y)` is the pixel of column `x` and row `y`, and 0 where either lies outside 0 to 63
+(the off-frame rule). A neighbour of weight 0 need not be read.
+
+The resampler reads the frame store in 64-bit words of eight pixels (word `8y + x / 8`).
+A sample needs two words, or four where its 2x2 neighbourhood crosses a word boundary. A
+word that the previous sample also used is not read again. With the workload
+configuration (`RADIUS_STEP` of 2.0 and the centre near the middle) the stage takes under
+2,048 cycles. A geometry that needs a new word for every neighbour of every sample can
+take up to about 2,100 cycles, and the pattern period then grows by the excess.
+
+4 Angular transform and block scaling
+=====================================
+
+For each radius the 32 samples `s[j]` give 16 harmonics `k` = 0 to 15:
+
+::
+
+    F_re[k] =  sum over j of s[j] * C7[(k j) mod 32]
+    F_im[k] = -sum over j of s[j] * S7[(k j) mod 32]
+    G[k]    = F[k] >>> 10                                (each component)
+
+The exponent `e` of the radius is the smallest of 0 to 3 for which every component of
+`G[k] >>> e`, over all 16 harmonics, lies in -127 to 127, and 3 where none does. The
+stored mantissa of each component is `G >>> e`, clamped to -127 to 127. So the exponent
+grows with the ring's brightness. `|F|` is at most 32 x 255 x 128, so `G` lies in -1,020
+to 1,020 and only the clamp at `e` = 3 can bind. `F_im[0]` is always 0.
+
+The spectrum store holds the mantissas in the word layout of a template (interface
+specification, section 2.2). The exponents are kept in registers beside the store.
+
+5 Correlation partition
+=======================
+
+5.1 Function
+------------
+
+Partition `p` holds templates `32p` to `32p + 31` as slots `t` = 0 to 31. A pass correlates
+slot `t` in every partition at once. For each harmonic `k`, with spectrum mantissas `S`,
+exponents `e` and template components `T`:
+
+::
+
+    P_re[i,k] = S_re T_re + S_im T_im                  (17-bit)
+    P_im[i,k] = S_im T_re - S_re T_im
+    H[k]      = sum over i of (P[i,k] << e[i])         (20-bit, each component)
+
+The accumulators are 20-bit two's complement and wrap. Every partial sum is taken modulo
+2^20, so the order of addition does not change the result.
+
+With every exponent 0 the sum cannot wrap, because it is at most 16 x 2 x 127 x 127 =
+516,128, under 2^19 = 524,288. An exponent of 1 on every ring doubles the bound, so a
+pattern wraps when its rings need `e` of 1 or more and its spectrum is close to a template
+of the same brightness. Since `G[0] = 128 x 32 x m / 1024 = 4 m` for a ring of mean
+brightness `m`, a ring of constant brightness needs `e` = 1 from `m` = 32, `e` = 2 from 64
+and `e` = 3 from 128. A pattern whose rings all have a mean brightness of 32 or more,
+correlated with itself as template, can therefore wrap harmonic 0, while nominal patterns
+(mean ring brightness under 32) cannot wrap.
+
+Lane `l` (0 to `LANES` - 1) does the multiply and shift for one harmonic at a time and owns
+`16 / LANES` of the accumulators. With four lanes, word `w` of a pass (radius `w / 4`)
+gives harmonic `4 (w mod 4) + l` to lane `l`. With two lanes each word is sent in two
+consecutive read slots. In the first, lane `l` takes harmonic `4 (w mod 4) + l`, and in
+the second `4 (w mod 4) + 2 + l`. A slot is the second of such a pair when the previous
+read slot had the same address.
+
+At the end of a pass the 16 accumulators are copied to a shadow register. The first word
+of the next pass loads the accumulators in place of adding to them.
+
+5.2 Broadcast bus
+-----------------
+
+The top drives the broadcast on P0's west edge. A control slot is the set of control
+signals in one cycle. Its data (`bc_data`, `bc_exp`) follows one cycle later. The
+following table lists the signals.
+
+=============  =====  =================================================================
+Signal         Width  Function
+=============  =====  =================================================================
+`bc_valid`     1      the slot is a read or a write
+`bc_write`     1      write (1) or read (0)
+`bc_sel`       4      write select, bit 0 for the receiving partition
+`bc_drain`     4      drain request, bit 0 for the receiving partition
+`bc_addr`      11     template slot `t` in bits 10 to 6, word `w` in bits 5 to 0
+`bc_data`      64     spectrum word for a read, template word for a write
+`bc_exp`       2      exponent of the radius of a read word
+=============  =====  =================================================================
+
+Every partition passes the bus on from its west pins to its east pins without a register.
+`bc_sel` and `bc_drain` go on as `{x[0], x[3:1]}`, so bit `p` at the top belongs to
+partition `p`. Slot `t` lives in the north template memory for `t` < 16 and in the south
+one for `t` >= 16, at address `{t[3:0], w}`.
+
+Let edge `E` be the edge at which a partition's input register captures a control slot.
+
+- A read slot clocks the template memory at `E + 1`. The template word and the spectrum
+  word meet at the lane operand registers at `E + 2`, the product is registered at `E + 3`,
+  the accumulator is updated at `E + 4`, and for the last word of a pass (`w` = 63, or its
+  second slot with two lanes) the shadow copy lands at `E + 5`.
+- A write slot with bit 0 of `bc_sel` set writes `bc_data` at address `{t[3:0], w}` of the
+  memory chosen by `t[4]`, at edge `E + 2`. A read slot must therefore not follow a write
+  slot directly. The sequencer leaves at least one idle slot between them.
+- A slot with bit 0 of `bc_drain` set, captured at edge `D`, drains the shadow. Harmonic
+  `h` (0 to 15) stands on the partition's own return bus in the cycle after edge
+  `D + 1 + h`. `D` must be the edge of the shadow copy or later, and the next copy must
+  land at edge `D + 16` or later.
+
+The sequencer runs the 32 passes of a frame back to back with four lanes (2,048 cycles).
+It sends P0's drain in the slot that puts `D` at the shadow copy's edge (five slots after
+the pass's last read slot) and P1, P2 and P3's drains 16, 32 and 48 slots later. P3's last
+harmonic leaves the shadow on the edge at which the next copy lands.
+
+5.3 Return bus
+--------------
+
+Each return bus carries `rt_valid`, 40 bits of `rt_data` (imaginary part in bits 39 to 20,
+real part in 19 to 0) and `rt_flag`. A partition drives its own harmonics on bus 0 of its
+`rt_*_o` pins and passes bus `k - 1` of its east `rt_*_i` pins on as bus `k`, without a
+register. At the top, P0's west edge therefore delivers P0's returns on bus 0 and P3's on
+bus 3, and P3's `rt_*_i` are tied low. In this revision `rt_flag` is always low.
+
+6 Inverse transform, peak search and ranking
+============================================
+
+6.1 Inverse transform
+---------------------
+
+Each template's 16 harmonics `H[k]` give a correlation over 32 angles `n` = 0 to 31:
+
+::
+
+    h_re[k] = H_re[k] >>> 4,   h_im[k] = H_im[k] >>> 4           (16-bit)
+    c[n]    = sum over k of w[k] (h_re[k] C7[(k n) mod 32] - h_im[k] S7[(k n) mod 32])
+
+with `w[0]` = 1 and `w[k]` = 2 for `k` = 1 to 15. `c[n]` fits 29 bits in two's complement.
+Any order of evaluation gives the same exact result. The hardware evaluates the sum as a
+32-point real inverse transform that pairs harmonic `k` with `16 - k`.
+
+6.2 Peak search
+---------------
+
+The peak `m` is the lowest `n` with the largest `c[n]`. With neighbours taken around the
+circle (index 31 next to index 0):
+
+::
+
+    y0 = c[(m - 1) mod 32],  y1 = c[m],  y2 = c[(m + 1) mod 32]
+    num = y0 - y2
+    den = y0 - 2 y1 + y2
+    q   = 0 if den = 0, else trunc(16 num / den)            (-16 to 16)
+    angle = (32 m + q) mod 1024
+    score = y1
+
+6.3 Ranking
+-----------
+
+The four templates with the highest scores are reported, the lower template index first
+among equal scores. An entry is valid when its score is at least `THRESHOLD` x 4,096.
+
+7 Clocks, reset and modes
+=========================
+
+The design has one clock domain. `clk` runs at 9.708 ns in mode `func` and at 40 ns in
+mode `shift`. The following table gives the modes.
+
+=======  ===========  =========  =============
+Mode     `scan_mode`  `scan_en`  Clock period
+=======  ===========  =========  =============
+func     0            0          9.708 ns
+shift    1            1          40 ns
+=======  ===========  =========  =============
+
+`rst_n` is asynchronous and active low. The top synchronizes its release in two stages
+(`pfom_rstsync`) and uses the synchronized reset as the asynchronous reset of its own
+registers and of each partition's `rst_n`. The release at a partition is timed as a
+synchronous input. With `scan_mode` high the synchronizer is bypassed. The minimum reset
+length is two clock periods, because the assertion is asynchronous and the release needs
+no pipeline to drain.
+
+Clock gates (`pfom_clkgate`, on `sg13g2_slgcp_1`) stop the accumulator shadow, the frame
+and spectrum capture registers, and the lanes when no pass runs. `scan_mode` holds them
+open.
+
+Full scan uses eight chains. Each starts at a top `scan_in` pin, passes through the top's
+registers, then P0 to P3 in order, and ends at a `scan_out` pin. Each chain's last register
+in a partition is followed by a lockup latch (`sg13g2_dllrq_1`, open while `clk` is low),
+so the hold check from one partition's chain to the next is a half-cycle path.
+
+8 Memories
+==========
+
+The design holds exactly 12 single-port SRAMs of the kit, each behind a wrapper that ties
+`A_DLY` high and the BIST inputs low. The following table lists them.
+
+================  ===================================  ================  ===========  =====
+Instance          Macro                                Size (um)         Clock-to-out Count
+                                                                         slow (ns)
+================  ===================================  ================  ===========  =====
+frame store       `RM_IHPSG13_1P_512x64_c2_bm_bist`    784.48 x 191.34   6.48         2
+spectrum store    `RM_IHPSG13_1P_64x64_c2_bm_bist`     784.48 x 64.36    5.22         2
+template memory   `RM_IHPSG13_1P_1024x64_c2_bm_bist`   784.48 x 336.46   7.35         2 a
+                                                                                      partition
+================  ===================================  ================  ===========  =====
+
+Every SRAM output is captured by a register at its pins, with no logic in between. The
+template memory's read leaves about 1.3 ns of the period for wire, skew and setup.

@@ -1,0 +1,48 @@
+# ============================================================================
+# pfom.toml  Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/pfom.limits.toml"
+design  = "designs/pfom.json"
+patience = 3
+
+[files]
+synth = "build/pfom/1_synth.v"
+odb   = "build/pfom/6_final.odb"
+gds   = "build/pfom/6_final.gds"
+
+# Hardened partition
+[[macro]]
+name = "pfom_corr"
+lef  = "build/pfom_corr/views/pfom_corr.lef"
+gds  = "build/pfom_corr/6_final.gds"
+lib  = { slow = "build/pfom_corr/views/pfom_corr_slow.lib", typical = "build/pfom_corr/views/pfom_corr_typ.lib", fast = "build/pfom_corr/views/pfom_corr_fast.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/pfom.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pfom.shift.sdc"]
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pin, released through the two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan_mode takes the internal reset from rst_n directly, so that the tester controls it"
+
+# Scan added by the flow
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after synthesis; the RTL chains the partitions' tied-low scan_out"
