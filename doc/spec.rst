@@ -101,9 +101,11 @@ For each radius the 32 samples `s[j]` give 16 harmonics `k` = 0 to 15:
 
 The exponent `e` of the radius is the smallest of 0 to 3 for which every component of
 `G[k] >>> e`, over all 16 harmonics, lies in -127 to 127, and 3 where none does. The
-stored mantissa of each component is `G >>> e`, clamped to -127 to 127. So the exponent
-grows with the ring's brightness. `|F|` is at most 32 x 255 x 128, so `G` lies in -1,020
-to 1,020 and only the clamp at `e` = 3 can bind. `F_im[0]` is always 0.
+stored mantissa of each component is `G >>> e`. So the exponent grows with the ring's
+brightness. `F_re[0]` is at most 32 x 255 x 128, so `G_re[0]` is at most 1,020 and fits at
+`e` = 3. Every other component lies between -324 and 324 (255 times the sum of the
+negative table values), so no mantissa reaches -128 and no clamp is needed. `F_im[0]` is
+always 0.
 
 The spectrum store holds the mantissas in the word layout of a template (interface
 specification, section 2.2). The exponents are kept in registers beside the store.
@@ -143,8 +145,8 @@ consecutive read slots. In the first, lane `l` takes harmonic `4 (w mod 4) + l`,
 the second `4 (w mod 4) + 2 + l`. A slot is the second of such a pair when the previous
 read slot had the same address.
 
-At the end of a pass the 16 accumulators are copied to a shadow register. The first word
-of the next pass loads the accumulators in place of adding to them.
+At the end of a pass the 16 accumulators are copied to a shadow register. The words of
+radius 0 of the next pass (words 0 to 3) load the accumulators in place of adding to them.
 
 5.2 Broadcast bus
 -----------------
@@ -183,6 +185,13 @@ Let edge `E` be the edge at which a partition's input register captures a contro
   `h` (0 to 15) stands on the partition's own return bus in the cycle after edge
   `D + 1 + h`. `D` must be the edge of the shadow copy or later, and the next copy must
   land at edge `D + 16` or later.
+
+The latency from the spectrum store is fixed. The store is read at edge 0 and its word is
+captured at its pins at edge 1. A second register, after the 2:1 choice between the two
+buffers, drives `bc_data` at edge 2, so the bus leaves the top straight from a register.
+Every partition's input register captures the word at edge 3, and it meets the template
+word at the lane operand registers at edge 4, within the limit of five cycles. No pipeline
+station stands between the top and P3.
 
 The sequencer runs the 32 passes of a frame back to back with four lanes (2,048 cycles).
 It sends P0's drain in the slot that puts `D` at the shadow copy's edge (five slots after
@@ -271,15 +280,16 @@ so the hold check from one partition's chain to the next is a half-cycle path.
 The design holds exactly 12 single-port SRAMs of the kit, each behind a wrapper that ties
 `A_DLY` high and the BIST inputs low. The following table lists them.
 
-================  ===================================  ================  ===========  =====
-Instance          Macro                                Size (um)         Clock-to-out Count
-                                                                         slow (ns)
-================  ===================================  ================  ===========  =====
-frame store       `RM_IHPSG13_1P_512x64_c2_bm_bist`    784.48 x 191.34   6.48         2
-spectrum store    `RM_IHPSG13_1P_64x64_c2_bm_bist`     784.48 x 64.36    5.22         2
-template memory   `RM_IHPSG13_1P_1024x64_c2_bm_bist`   784.48 x 336.46   7.35         2 a
-                                                                                      partition
-================  ===================================  ================  ===========  =====
+=================  ====================================  ===============  ==========  =====
+Instance           Macro                                 Size (um)        Read (ns)   Count
+=================  ====================================  ===============  ==========  =====
+frame store        `RM_IHPSG13_1P_512x64_c2_bm_bist`     784.48 x 191.34  6.48        2
+spectrum store     `RM_IHPSG13_1P_64x64_c2_bm_bist`      784.48 x 64.36   5.22        2
+template memory    `RM_IHPSG13_1P_1024x64_c2_bm_bist`    784.48 x 336.46  7.35        8
+=================  ====================================  ===============  ==========  =====
+
+The read time is the clock-to-output delay at the slow corner. The template memories are
+two in each partition.
 
 Every SRAM output is captured by a register at its pins, with no logic in between. The
 template memory's read leaves about 1.3 ns of the period for wire, skew and setup.

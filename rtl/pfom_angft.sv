@@ -57,13 +57,11 @@ module pfom_angft
   endfunction
 
   // Mantissa of one component
+  // No clamp: the chosen exponent always fits, since G_re[0] is at most 1,020 and
+  // every other component lies within -324 to 324.
   function automatic logic [7:0] mantissa(input logic signed [10:0] value, input logic [1:0] shift);
     logic signed [10:0] shifted;
     shifted = value >>> shift;
-    if (shifted > 11'sd127)
-      return 8'sd127;
-    if (shifted < -11'sd127)
-      return -8'sd127;
     return shifted[7:0];
   endfunction
 

@@ -31,9 +31,10 @@ module pfom_sram_64x64 (
     .A_BIST_BM  (64'd0)
   );
 
-  // Single port
+  // One access per edge
   always_ff @(posedge clk) begin
-    assert (!(read && write)) else $error("pfom_sram_64x64: read and write on one edge");
+    assert ((read & write) !== 1'b1)
+      else $error("pfom_sram_64x64: read and write on the same edge");
   end
 
 endmodule

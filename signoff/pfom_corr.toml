@@ -10,6 +10,13 @@ synth = "build/pfom_corr/1_synth.v"
 odb   = "build/pfom_corr/6_final.odb"
 gds   = "build/pfom_corr/6_final.gds"
 
+# Top-level memories, simulated where the partition is tested
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 # Modes
 [[mode]]
 name = "func"
