@@ -89,11 +89,12 @@ the pixels of row `y = b / 16` and columns `x = 4 (b mod 16) + i`, pixel `i` in 
 
 `rx_ready` is low while the beat offered cannot be taken yet. The stalls are as follows.
 
-- A frame header waits for a free frame buffer. Pixel beats are taken at up to one a cycle.
+- A frame header waits for a free frame buffer.
 - A template load header waits until every frame accepted before it has finished its
   correlation. Frames behind it wait behind it. So a frame is always matched against
   exactly the templates that were loaded before its header in the stream.
-- The beats of a template load are taken at up to one a cycle.
+- Once a header is taken, the packet's other beats are never stalled. `rx_ready` is high in
+  every cycle in which one of them is offered.
 - A configuration write is taken at once, including while frames are in flight.
 
 A frame is accepted when its header is taken. Every accepted frame returns exactly one

@@ -306,8 +306,8 @@ module pfom_ift
   logic [GROUPS-1:0][SUM_WIDTH-1:0] shadow_cos_odd;
   logic [GROUPS-1:0][SUM_WIDTH-1:0] shadow_sin_even;
   logic [GROUPS-1:0][SUM_WIDTH-1:0] shadow_sin_odd;
-  logic                               shadow_active;
-  logic [3:0]                         shadow_group;
+  logic                             shadow_active;
+  logic [3:0]                       shadow_group;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -346,12 +346,12 @@ module pfom_ift
 
   // Every c[n] is even, because harmonics 1 to 15 carry weight 2 and the
   // harmonic-0 cosine is 128. Sums are kept at half scale and bit 0 is zero.
-  logic signed [SUM_WIDTH:0]   cos_sum;
-  logic signed [SUM_WIDTH:0]   cos_difference;
-  logic signed [SUM_WIDTH:0]   sin_sum;
-  logic signed [SUM_WIDTH:0]   sin_difference;
-  logic [3:0][SUM_WIDTH+1:0]   lane_half;
-  logic [3:0][SUM_WIDTH+1:0]   output_half;
+  logic signed [SUM_WIDTH:0] cos_sum;
+  logic signed [SUM_WIDTH:0] cos_difference;
+  logic signed [SUM_WIDTH:0] sin_sum;
+  logic signed [SUM_WIDTH:0] sin_difference;
+  logic [3:0][SUM_WIDTH+1:0] lane_half;
+  logic [3:0][SUM_WIDTH+1:0] output_half;
 
   assign cos_sum        = $signed(shadow_cos_even[0]) + $signed(shadow_cos_odd[0]);
   assign cos_difference = $signed(shadow_cos_even[0]) - $signed(shadow_cos_odd[0]);

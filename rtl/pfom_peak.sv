@@ -39,9 +39,8 @@ module pfom_peak (
   logic                        window_valid;
   logic [3:0]                  window_group;
 
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++)
-      next_value[lane] = VALUE_WIDTH'(correlation_value[lane] >> 1);
+  for (genvar lane = 0; lane < 4; lane++) begin : g_next
+    assign next_value[lane] = correlation_value[lane][28:1];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

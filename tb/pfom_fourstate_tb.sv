@@ -9,7 +9,7 @@ module pfom_fourstate_tb;
   localparam int DEPTH = 65536;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        rx_valid = 1'b0;
   logic [31:0] rx_data = '0;
   logic        rx_ready;
@@ -65,6 +65,13 @@ module pfom_fourstate_tb;
     end
   end
 
+  // Watchdog
+  initial begin
+    repeat (400000) @(posedge clk);
+    $display("FOURSTATE FAIL: no end after 400000 cycles, %0d unknown outputs", failures);
+    $finish;
+  end
+
   task automatic apply_reset();
     rst_n    <= 1'b0;
     rx_valid <= 1'b0;
@@ -79,6 +86,10 @@ module pfom_fourstate_tb;
     if (!$value$plusargs("test=%s", name))
       name = "flat";
     skip_reset = $test$plusargs("skip_reset");
+
+    // Reset edge at power-up
+    #1;
+    rst_n = skip_reset;
     $readmemh({"tests/cases/", name, ".stim"}, stimulus);
 
     // Power-up, reset left out on request

@@ -497,6 +497,10 @@ module pfom_tb;
     if (rst_n && !quiet && rx_valid && packet_left == 0 && rx_data[31:28] == TYPE_CONFIG && !rx_ready)
       fail($sformatf("configuration write %08h not taken at once", rx_data));
 
+    // Payload beats taken one a cycle
+    if (rst_n && !quiet && rx_valid && packet_left > 0 && !rx_ready)
+      fail($sformatf("payload beat %08h of a packet of type %0d stalled", rx_data, packet_type));
+
     // Held beats and words
     if (rst_n && rx_pending && (!rx_valid || rx_data != rx_pending_data))
       fail("source dropped or changed a beat before it was taken");
