@@ -82,11 +82,12 @@ first formed in units of 2^-14 pixel and then cut to sixteenths:
 (the off-frame rule). A neighbour of weight 0 need not be read.
 
 The resampler reads the frame store in 64-bit words of eight pixels (word `8y + x / 8`).
-A sample needs two words, or four where its 2x2 neighbourhood crosses a word boundary. A
-word that the previous sample also used is not read again. With the workload
-configuration (`RADIUS_STEP` of 2.0 and the centre near the middle) the stage takes under
-2,048 cycles. A geometry that needs a new word for every neighbour of every sample can
-take up to about 2,100 cycles, and the pattern period then grows by the excess.
+Each sample reads its own words, one a cycle: one or two for each row that has weight,
+and none for a neighbour of weight 0 or off the frame. With a step of 0 only the first
+sample reads. A sample takes at least two cycles, because one multiplier forms both
+coordinates. With the workload configuration (`RADIUS_STEP` of 2.0 and the centre near the
+middle) the stage takes about 1,110 cycles, and the slowest geometry found takes about
+1,720, so the stage always fits in 2,048 cycles.
 
 4 Angular transform and block scaling
 =====================================

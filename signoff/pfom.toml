@@ -46,3 +46,37 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis; the RTL chains the partitions' tied-low scan_out"
+
+# ============================================================================
+# Ports the specification times in mode func alone
+# ============================================================================
+
+# The streams stand still in scan shift; they keep their functional budgets
+[[timing.port]]
+name      = "rx_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# Clock and asynchronous reset
+[[timing.port]]
+name    = "clk"
+modes   = ["func", "shift"]
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name    = "rst_n"
+modes   = ["func", "shift"]
+driver  = "sg13g2_buf_4"
+load_ff = 10

@@ -32,3 +32,63 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis; the RTL ties scan_out low"
+
+# ============================================================================
+# Port budgets of the partition, set by P3 (plan section 8, review R2 and R11)
+# ============================================================================
+
+# Broadcast in: top launch, three feedthroughs and channels
+[[timing.port]]
+name     = "bc_*_i*"
+modes    = ["func", "shift"]
+input_ns = [0.0, 4.9]
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
+# Broadcast out: leaves the 1.0 ns feedthrough of 9.408 - 4.9 - 3.508
+[[timing.port]]
+name      = "bc_*_o*"
+modes     = ["func", "shift"]
+output_ns = [0.0, 3.508]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# Return in: from the east neighbour's pin across a 0.1 ns channel
+[[timing.port]]
+name     = "rt_*_i*"
+modes    = ["func", "shift"]
+input_ns = [0.0, 0.1]
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
+# Return out: 1.0 ns from the return register, and the feedthrough
+[[timing.port]]
+name      = "rt_*_o*"
+modes     = ["func", "shift"]
+output_ns = [0.0, 8.408]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# Reset release from the top's synchronizer
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func", "shift"]
+input_ns = [0.0, 4.9]
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
+# Scan ports
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 4.9]
+output_ns = [0.0, 4.9]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# Clock
+[[timing.port]]
+name    = "clk"
+modes   = ["func", "shift"]
+driver  = "sg13g2_buf_4"
+load_ff = 10
