@@ -1,0 +1,237 @@
+# ============================================================================
+# Makefile  Implementation flow for both levels
+# ============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+LEVEL   ?= pfom_corr
+THREADS := 4
+
+# Settings come from the level's file alone, never from the environment
+# that a calling make exported
+LEVEL_SETTINGS := DESIGN RTL_FILES BLACKBOXES MACROS BLOCKS BLOCK_MACROS SDC_FUNC SDC_SHIFT \
+  DIE_WIDTH DIE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y UTILIZATION UTILIZATION_LIMIT MACRO_HALO \
+  MAX_HEIGHT SIGNAL_LAYERS PIN_LAYER SOUTH_PIN_LAYER REGION_WIDTH CHANNEL_WIDTH PARTITION_GAP \
+  CLOCK_CHANNEL NARROW_BAND SCAN_CHAINS RAIL_WIDTH STRAP_LAYER STRAP_WIDTH STRAP_PITCH \
+  STRAP_OFFSET STRAP_SPACING MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_STRAP_OFFSET \
+  TOP_STRAP_LAYER TOP_STRAP_WIDTH TOP_STRAP_PITCH TOP_STRAP_OFFSET PLACE_DENSITY REPAIR_TNS
+$(foreach name,$(LEVEL_SETTINGS),$(eval $(name) :=))
+
+include flow/$(LEVEL).mk
+
+BUILD_DIR := build/$(LEVEL)
+FLOW_DIR  := flow
+
+# ============================================================================
+# Kit views
+# ============================================================================
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+TECH_LEF    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS  := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+
+SLOW_STDCELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_STDCELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TYP_STDCELL_LIB  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# The SRAM views have no -40 C corner, so their -55 C view stands in at fast
+SLOW_MACRO_LIBS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+SYNTH_LIBS      := $(SLOW_MACRO_LIBS) $(foreach macro,$(BLOCK_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+FAST_MACRO_LIBS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+TYP_MACRO_LIBS  := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# Hardened partition views, for the top
+BLOCK_VIEWS := $(foreach block,$(BLOCKS),build/$(block)/views)
+BLOCK_LEFS  := $(foreach block,$(BLOCKS),build/$(block)/views/$(block).lef)
+BLOCK_FILES := $(foreach block,$(BLOCKS),$(foreach view,$(block).lef $(block)_slow.lib $(block)_fast.lib $(block)_typ.lib,build/$(block)/views/$(view)))
+
+SLOW_LIBS := $(SLOW_STDCELL_LIB) $(SLOW_MACRO_LIBS) $(foreach block,$(BLOCKS),build/$(block)/views/$(block)_slow.lib)
+FAST_LIBS := $(FAST_STDCELL_LIB) $(FAST_MACRO_LIBS) $(foreach block,$(BLOCKS),build/$(block)/views/$(block)_fast.lib)
+TYP_LIBS  := $(TYP_STDCELL_LIB) $(TYP_MACRO_LIBS) $(foreach block,$(BLOCKS),build/$(block)/views/$(block)_typ.lib)
+
+# ============================================================================
+# Flow settings
+# ============================================================================
+
+CLOCK_PERIOD_PS := 9708
+ABC_DRIVER_CELL := sg13g2_buf_4
+ABC_LOAD_FF     := 6
+DONT_USE_CELLS  := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+export DESIGN LEVEL BUILD_DIR FLOW_DIR THREADS PLATFORM_DIR
+export RTL_FILES BLACKBOXES MACROS BLOCKS DONT_USE_CELLS CLOCK_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF
+export TECH_LEF STDCELL_LEF MACRO_LEFS BLOCK_LEFS SLOW_STDCELL_LIB
+export SLOW_MACRO_LIBS SYNTH_LIBS SLOW_LIBS FAST_LIBS TYP_LIBS SDC_FUNC SDC_SHIFT
+export DIE_WIDTH CORE_MARGIN_X CORE_MARGIN_Y UTILIZATION UTILIZATION_LIMIT MACRO_HALO MAX_HEIGHT
+export SIGNAL_LAYERS PIN_LAYER SOUTH_PIN_LAYER SCAN_CHAINS PLACE_DENSITY REPAIR_TNS
+export RAIL_WIDTH STRAP_LAYER STRAP_WIDTH STRAP_PITCH STRAP_OFFSET STRAP_SPACING
+export TOP_STRAP_LAYER TOP_STRAP_WIDTH TOP_STRAP_PITCH TOP_STRAP_OFFSET
+export MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_STRAP_OFFSET
+export DIE_HEIGHT REGION_WIDTH CHANNEL_WIDTH PARTITION_GAP CLOCK_CHANNEL NARROW_BAND
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp is rewritten only when the hash of its inputs or settings changes,
+# so a stage reruns on new content and never on a new date alone
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.next
+@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "changed: $(@F)"; fi
+endef
+
+define run_openroad
+@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+@start=$$(date +%s); \
+QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) $(FLOW_DIR)/$(1).tcl 2>&1 | tee $(BUILD_DIR)/logs/$(1).log; \
+echo "runtime_s $$(( $$(date +%s) - start ))" | tee -a $(BUILD_DIR)/logs/$(1).log
+endef
+
+STAMPS     := $(BUILD_DIR)/stamps
+COMMON     := $(FLOW_DIR)/load.tcl
+SETTINGS    = $(foreach name,$(1),$(name)=$($(name)))
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+.PHONY: synth floorplan scan pdn global_place place views check-plan show-check-failures ci clean-level block-views FORCE
+
+synth:        $(BUILD_DIR)/1_synth.v
+floorplan:    $(BUILD_DIR)/2_floorplan.odb
+scan:         $(BUILD_DIR)/3_scan.odb
+pdn:          $(BUILD_DIR)/4_pdn.odb
+global_place: $(BUILD_DIR)/5_global_place.odb
+place:        $(BUILD_DIR)/6_detail_place.odb
+
+# 1 Synthesis
+$(STAMPS)/1_synth: FORCE
+	$(call stamp,$(RTL_FILES) $(FLOW_DIR)/1_synth.tcl $(FLOW_DIR)/abc_delay.script $(SLOW_STDCELL_LIB) $(SYNTH_LIBS),$(call SETTINGS,DESIGN BLACKBOXES DONT_USE_CELLS CLOCK_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF))
+
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/1_synth
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@start=$$(date +%s); \
+	yosys -c $(FLOW_DIR)/1_synth.tcl 2>&1 | tee $(BUILD_DIR)/logs/1_synth.log; \
+	echo "runtime_s $$(( $$(date +%s) - start ))" | tee -a $(BUILD_DIR)/logs/1_synth.log
+
+# 2 Floorplan
+$(STAMPS)/2_floorplan: $(BUILD_DIR)/1_synth.v $(if $(BLOCKS),block-views) FORCE
+	$(call stamp,$(BUILD_DIR)/1_synth.v $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/2_floorplan.tcl $(FLOW_DIR)/floorplan_$(LEVEL).tcl $(BLOCK_FILES),$(call SETTINGS,DIE_WIDTH DIE_HEIGHT CORE_MARGIN_X CORE_MARGIN_Y UTILIZATION MACRO_HALO MAX_HEIGHT SIGNAL_LAYERS PIN_LAYER SOUTH_PIN_LAYER REGION_WIDTH CHANNEL_WIDTH PARTITION_GAP CLOCK_CHANNEL NARROW_BAND STRAP_WIDTH STRAP_PITCH STRAP_OFFSET STRAP_SPACING))
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/2_floorplan
+	$(call run_openroad,2_floorplan)
+
+# 3 Scan flops
+$(STAMPS)/3_scan: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD_DIR)/2_floorplan.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/3_scan.tcl,$(call SETTINGS,SCAN_CHAINS))
+
+$(BUILD_DIR)/3_scan.odb: $(STAMPS)/3_scan
+	$(call run_openroad,3_scan)
+
+# 4 Power grid
+$(STAMPS)/4_pdn: $(BUILD_DIR)/3_scan.odb FORCE
+	$(call stamp,$(BUILD_DIR)/3_scan.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/4_pdn.tcl $(FLOW_DIR)/pdn_$(LEVEL).tcl,$(call SETTINGS,RAIL_WIDTH STRAP_LAYER STRAP_WIDTH STRAP_PITCH STRAP_OFFSET STRAP_SPACING TOP_STRAP_LAYER TOP_STRAP_WIDTH TOP_STRAP_PITCH TOP_STRAP_OFFSET MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_STRAP_OFFSET))
+
+$(BUILD_DIR)/4_pdn.odb: $(STAMPS)/4_pdn
+	$(call run_openroad,4_pdn)
+
+# 5 Global placement
+$(STAMPS)/5_global_place: $(BUILD_DIR)/4_pdn.odb FORCE
+	$(call stamp,$(BUILD_DIR)/4_pdn.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/5_global_place.tcl,$(call SETTINGS,PLACE_DENSITY))
+
+$(BUILD_DIR)/5_global_place.odb: $(STAMPS)/5_global_place
+	$(call run_openroad,5_global_place)
+
+# 6 Detailed placement and repair
+$(STAMPS)/6_detail_place: $(BUILD_DIR)/5_global_place.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_global_place.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/6_detail_place.tcl,$(call SETTINGS,REPAIR_TNS))
+
+$(BUILD_DIR)/6_detail_place.odb: $(STAMPS)/6_detail_place
+	$(call run_openroad,6_detail_place)
+
+# ============================================================================
+# Plan check
+# ============================================================================
+
+check-plan: $(BUILD_DIR)/6_detail_place.odb
+	@mkdir -p $(BUILD_DIR)/logs
+	PLAN_CASE=$(PLAN_CASE) openroad -exit -no_splash -threads $(THREADS) $(FLOW_DIR)/check_plan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_plan$(if $(PLAN_CASE),_case).log
+
+# ============================================================================
+# Partition views for the top
+# ============================================================================
+
+# One session a corner, since a session with several corners loaded writes
+# the slow clock-to-output into every view
+VIEWS_DIR := $(BUILD_DIR)/views
+
+ifeq ($(LEVEL),pfom_corr)
+views: $(VIEWS_DIR)/pfom_corr.lef
+
+$(STAMPS)/views: $(BUILD_DIR)/6_detail_place.odb FORCE
+	$(call stamp,$(BUILD_DIR)/6_detail_place.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/views.tcl $(SLOW_LIBS) $(FAST_LIBS) $(TYP_LIBS),)
+
+$(VIEWS_DIR)/pfom_corr.lef: $(STAMPS)/views
+	@mkdir -p $(VIEWS_DIR) $(BUILD_DIR)/logs
+	for corner in slow fast typ; do \
+	  start=$$(date +%s); \
+	  VIEW_CORNER=$$corner openroad -exit -no_splash -threads $(THREADS) $(FLOW_DIR)/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_$$corner.log; \
+	  echo "runtime_s $$(( $$(date +%s) - start ))" | tee -a $(BUILD_DIR)/logs/views_$$corner.log; \
+	done
+else
+views:
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) LEVEL=pfom_corr views
+endif
+
+# The partition is built with its own settings, whatever this make was given
+block-views:
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) LEVEL=pfom_corr views
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The partition through placement with the flow's own checks and the plan
+# check, then each check seen to fail on its bad input from tests/cases
+# Failure of each flow check on its bad input, shown by hand, not in CI
+show-check-failures:
+	for case in pfom_corr_unmatched pfom_corr_unconstrained; do \
+	  if $(MAKE) LEVEL=pfom_corr floorplan SDC_FUNC=tests/cases/$$case.sdc BUILD_DIR=build/pfom_corr/$$case; then \
+	    echo "the flow passed tests/cases/$$case.sdc"; exit 1; \
+	  fi; \
+	done
+	if $(MAKE) LEVEL=pfom_corr check-plan PLAN_CASE=tests/cases/plan_flipped_sram.tcl; then \
+	  echo "check_plan passed a flipped SRAM"; exit 1; \
+	fi
+	grep -q "^macro orientation *FAIL" build/pfom_corr/logs/check_plan_case.log
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The top's function checks run beside the partition's flow
+ci:
+	@mkdir -p build/ci
+	signoff run signoff/pfom.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pfom -j 6 \
+	  > build/ci/pfom_function.log 2>&1 & top=$$!; \
+	signoff run signoff/pfom_corr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pfom_corr -j 4 \
+	  && $(MAKE) LEVEL=pfom_corr check-plan \
+	  && signoff run signoff/pfom_corr.toml --early build/pfom_corr/6_detail_place.odb --out build/signoff/ci_pfom_corr_early -j 4 \
+	  && $(MAKE) LEVEL=pfom synth \
+	  && signoff run signoff/pfom.toml --early build/pfom/1_synth.v --out build/signoff/ci_pfom_early -j 4 \
+	  && tb/fourstate.sh +test=flat > build/ci/fourstate.log 2>&1 \
+	  && tail -n 2 build/ci/fourstate.log; \
+	rest=$$?; wait $$top; topcode=$$?; cat build/ci/pfom_function.log; \
+	test $$rest -eq 0 && test $$topcode -eq 0
+
+clean-level:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

@@ -1,0 +1,66 @@
+# ============================================================================
+# pfom.shift.sdc  Top level, scan shift mode
+# ============================================================================
+
+# ============================================================================
+# Clock
+# ============================================================================
+
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.30 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Scan test mode: clock gates held open, reset synchronizer bypassed
+set_case_analysis 1 [get_ports scan_mode]
+# Shift: every scan flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {res_*}]
+
+# ============================================================================
+# Port budgets against the mean clock arrival
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Scan chain ends
+set_input_delay  {*}$outside -max 4.9 [get_ports {scan_en scan_mode scan_in*}]
+set_input_delay  {*}$outside -min 0.0 [get_ports {scan_en scan_mode scan_in*}]
+set_output_delay {*}$outside -max 4.9 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out*}]
+
+# Streams keep their functional budgets
+set_input_delay  {*}$outside -max 3.4 [get_ports {rx_valid rx_data*}]
+set_input_delay  {*}$outside -min 0.0 [get_ports {rx_valid rx_data*}]
+set_output_delay {*}$outside -max 3.4 [get_ports rx_ready]
+set_output_delay {*}$outside -min 0.0 [get_ports rx_ready]
+set_output_delay {*}$outside -max 4.4 [get_ports {res_valid res_data*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {res_valid res_data*}]
+set_input_delay  {*}$outside -max 4.4 [get_ports res_ready]
+set_input_delay  {*}$outside -min 0.0 [get_ports res_ready]
+
+# ============================================================================
+# Asynchronous reset
+# ============================================================================
+
+# rst_n is asynchronous to clk and, with the synchronizer bypassed, reaches
+# every register's reset: its assertion must land within one functional period
+set_max_delay 9.708 -ignore_clock_latency -from [get_ports rst_n]
+# It is released with the clock stopped, so it has no hold check
+set_false_path -hold -from [get_ports rst_n]

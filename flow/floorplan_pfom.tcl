@@ -1,0 +1,249 @@
+# ============================================================================
+# floorplan_pfom.tcl  Top strip, SRAM stack, partitions and pins
+# ============================================================================
+
+set width         $::env(DIE_WIDTH)
+set height        $::env(DIE_HEIGHT)
+set margin_x      $::env(CORE_MARGIN_X)
+set margin_y      $::env(CORE_MARGIN_Y)
+set halo          $::env(MACRO_HALO)
+set region_width  $::env(REGION_WIDTH)
+set channel_width $::env(CHANNEL_WIDTH)
+set gap           $::env(PARTITION_GAP)
+set narrow_band   $::env(NARROW_BAND)
+set track_y       0.42
+
+initialize_floorplan -site CoreSite \
+  -die_area  [list 0 0 $width $height] \
+  -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
+make_level_tracks
+
+set core     [$block getCoreArea]
+set core_lly [expr {[$core yMin] / double($dbu)}]
+set core_ury [expr {[$core yMax] / double($dbu)}]
+
+# Instances by master, in name order
+proc instances_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+proc width_of {inst} {
+  return [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc height_of {inst} {
+  return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+set frames     [instances_of RM_IHPSG13_1P_512x64_*]
+set spectra    [instances_of RM_IHPSG13_1P_64x64_*]
+set partitions [instances_of pfom_corr]
+if {[llength $frames] != 2 || [llength $spectra] != 2 || [llength $partitions] != 4} {
+  error "expected two frame SRAMs, two spectrum SRAMs and four partitions"
+}
+
+# ============================================================================
+# Partitions
+# ============================================================================
+
+# P0 to P3 from west to east, all R0, raised above the clock channel to a
+# whole Metal3 track so that their edge pins stay on the top's tracks
+set partition_y [expr {ceil($::env(CLOCK_CHANNEL) / $track_y) * $track_y}]
+set x [expr {$region_width + $channel_width}]
+foreach inst $partitions {
+  place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [width_of $inst] + $gap}]
+}
+set partition_top [expr {$partition_y + [height_of [lindex $partitions 0]]}]
+set partitions_east [expr {$x - $gap}]
+set east_margin     [expr {$width - $partitions_east}]
+if {$partitions_east > $width - $margin_x} {
+  error "the partitions end at [format %.2f $partitions_east] um, beyond the core"
+}
+
+# ============================================================================
+# SRAM stack in the top region
+# ============================================================================
+
+# From the south: frame buffer 1 (MX), a capture band, spectrum buffer 0
+# (MX), the main band, spectrum buffer 1 (R0), a capture band and frame
+# buffer 0 (R0). Every SRAM's pins face a band
+set memory_x [expr {round(($region_width - [width_of [lindex $frames 0]]) / 2 / $site_width) * $site_width}]
+
+set y $core_lly
+foreach inst [list [lindex $frames 1] [lindex $spectra 0]] {
+  place_macro -macro_name [$inst getName] -location [list $memory_x $y] -orientation MX -exact
+  set y [expr {$y + [height_of $inst] + $narrow_band}]
+}
+set main_bottom [expr {$y - $narrow_band}]
+
+set y $core_ury
+foreach inst [list [lindex $frames 0] [lindex $spectra 1]] {
+  set y [expr {$y - [height_of $inst]}]
+  place_macro -macro_name [$inst getName] -location [list $memory_x $y] -orientation R0 -exact
+  set y [expr {$y - $narrow_band}]
+}
+set main_top [expr {$y + $narrow_band}]
+
+# A keep-out is a hard placement blockage without rows, so that no rail
+# runs there unfed
+proc keep_out {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y2 || [$box yMax] <= $y1 || [$box xMin] >= $x2 || [$box xMax] <= $x1} {
+      continue
+    }
+    set site    [$row getSite]
+    set pitch   [$row getSpacing]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set row_x   [$box xMin]
+    set row_y   [$box yMin]
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x1 - $row_x) / $pitch}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $pitch
+    }
+    set east_x     [expr {$row_x + int(ceil(double($x2 - $row_x) / $pitch)) * $pitch}]
+    set east_sites [expr {($row_end - $east_x) / $pitch}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $pitch
+    }
+  }
+}
+
+# SRAM halos, clipped to the core
+set keepout 0.0
+foreach inst [concat $frames $spectra] {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set x1 [expr {max([$core xMin], [$box xMin] - int($halo * $dbu))}]
+  set y1 [expr {max([$core yMin], [$box yMin] - int($halo * $dbu))}]
+  set x2 [expr {min([$core xMax], [$box xMax] + int($halo * $dbu))}]
+  set y2 [expr {min([$core yMax], [$box yMax] + int($halo * $dbu))}]
+  keep_out $x1 $y1 $x2 $y2
+  set keepout [expr {$keepout + ($x2 - $x1) * ($y2 - $y1) / double($dbu * $dbu)}]
+}
+
+# ============================================================================
+# Channels
+# ============================================================================
+
+# East of the top region only the clock channel holds cells. The channels,
+# the east margin and the strip above the partitions are kept out
+set channel_bottom [expr {int(round($partition_y * $dbu))}]
+set west [expr {int(round($region_width * $dbu))}]
+foreach inst $partitions {
+  set box [$inst getBBox]
+  keep_out $west $channel_bottom [$box xMin] [$core yMax]
+  set west [$box xMax]
+}
+keep_out $west $channel_bottom [$core xMax] [$core yMax]
+keep_out [[[lindex $partitions 0] getBBox] xMin] [[[lindex $partitions 0] getBBox] yMax] \
+  [[[lindex $partitions end] getBBox] xMax] [$core yMax]
+
+# Partitions abut the clock channel, so their rows are cut without a halo
+cut_rows -halo_width_x 0 -halo_width_y 0
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# Stream pins on the north edge and result pins on the south edge, both
+# over the top region, on TopMetal1 so that they cross the outer SRAMs
+proc place_row {ports layer edge positions} {
+  set y [expr {$edge eq "north" ? $::height : 0}]
+  set size [expr {$layer eq "TopMetal1" ? {1.64 1.64} : {0.20 0.80}}]
+  foreach port $ports x $positions {
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
+  }
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
+  }
+  return $names
+}
+
+# Every other TopMetal1 track from 100 um into the SRAM stack eastwards,
+# 3 um clear of the grid's strap pairs
+proc crossing_tracks {count} {
+  global core dbu memory_x
+  set pitch [expr {$::env(STRAP_PITCH)}]
+  set pair  [expr {2 * $::env(STRAP_WIDTH) + $::env(STRAP_SPACING)}]
+  set first [expr {[$core xMin] / double($dbu) + $::env(STRAP_OFFSET)}]
+  set x     [expr {1.64 + 2.28 * ceil(($memory_x + 100) / 2.28)}]
+  set positions {}
+  while {[llength $positions] < $count} {
+    set phase [expr {fmod($x - $first + 100 * $pitch, $pitch)}]
+    if {$phase >= $pair + 3 && $phase <= $pitch - 3} {
+      lappend positions $x
+    }
+    set x [expr {$x + 2 * 2.28}]
+  }
+  return $positions
+}
+
+set north [port_names {rx_valid rx_data* rx_ready scan_en scan_mode scan_in*}]
+place_row $north TopMetal1 north [crossing_tracks [llength $north]]
+
+set south [port_names {res_valid res_data* res_ready}]
+place_row $south TopMetal1 south [crossing_tracks [llength $south]]
+
+# Clock and reset enter east of the SRAM stack, next to the clock channel
+set x [expr {round(($memory_x + [width_of [lindex $frames 0]] + $region_width) / 2 / $site_width) * $site_width}]
+place_row {clk rst_n} $::env(PIN_LAYER) south [list $x [expr {$x + 10 * $site_width}]]
+
+# Scan outputs leave through the east margin
+set scan_out  [port_names {scan_out*}]
+set positions {}
+set x [expr {round(($partitions_east + 2) / $site_width) * $site_width}]
+foreach port $scan_out {
+  lappend positions $x
+  set x [expr {$x + 2 * $site_width}]
+}
+place_row $scan_out $::env(PIN_LAYER) south $positions
+
+set unplaced {}
+foreach term [$block getBTerms] {
+  if {[$term getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$term getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "pins without a place: $unplaced"
+}
+
+# ============================================================================
+# Report
+# ============================================================================
+
+set region_area [expr {($region_width - [$core xMin] / double($dbu)) * ($core_ury - $core_lly)}]
+set region_free [expr {$region_area - $keepout}]
+
+set channel [open $build/reports/2_floorplan.txt w]
+puts $channel "Top region of $design"
+puts $channel ""
+puts $channel [format "%-36s %12.1f um2" "cell area, flops as scan flops" $cell_area]
+puts $channel [format "%-36s %12d"       "flops counted at scan area" $flop_count]
+puts $channel [format "%-36s %12.1f um2" "top region core area" $region_area]
+puts $channel [format "%-36s %12.1f um2" "SRAMs with halos of $halo um" $keepout]
+puts $channel [format "%-36s %12.1f um2" "free area" $region_free]
+puts $channel [format "%-36s %12.3f"     "utilization of the top region" [expr {$cell_area / $region_free}]]
+puts $channel [format "%-36s %7.2f x %.2f um" "die" $width $height]
+puts $channel [format "%-36s %7.2f to %.2f um" "main band" $main_bottom $main_top]
+puts $channel [format "%-36s %7.2f to %.2f um" "partitions, y" $partition_y $partition_top]
+puts $channel [format "%-36s %12.2f um"  "east margin" $east_margin]
+close $channel

@@ -1,0 +1,76 @@
+# ============================================================================
+# pfom.mk  Top level flow settings
+# ============================================================================
+
+DESIGN := pfom
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# The partitions are hardened apart and stand here as black boxes
+RTL_FILES  := rtl/pfom_pkg.sv $(filter-out rtl/pfom_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BLACKBOXES := pfom_corr
+MACROS     := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+BLOCKS     := pfom_corr
+
+# Macros inside the partitions, read only so that their wrappers elaborate
+BLOCK_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+SDC_FUNC  := constraints/pfom.func.sdc
+SDC_SHIFT := constraints/pfom.shift.sdc
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+DIE_WIDTH     := 4980
+DIE_HEIGHT    := 1107
+CORE_MARGIN_X := 4.80
+CORE_MARGIN_Y := 3.78
+REGION_WIDTH  := 880
+CHANNEL_WIDTH := 20
+PARTITION_GAP := 20
+CLOCK_CHANNEL := 20
+MACRO_HALO    := 10
+NARROW_BAND   := 40
+SIGNAL_LAYERS := Metal2-TopMetal1
+PIN_LAYER     := Metal2
+UTILIZATION_LIMIT := 0.02
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+SCAN_CHAINS := 8
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+RAIL_WIDTH         := 0.44
+STRAP_LAYER        := TopMetal1
+STRAP_WIDTH        := 2.20
+STRAP_PITCH        := 75.60
+STRAP_OFFSET       := 13.60
+STRAP_SPACING      := 2.00
+MACRO_STRAP_WIDTH  := 1.80
+MACRO_STRAP_PITCH  := 12.00
+MACRO_STRAP_OFFSET := 2.00
+TOP_STRAP_LAYER    := TopMetal2
+TOP_STRAP_WIDTH    := 5.00
+TOP_STRAP_PITCH    := 60.00
+TOP_STRAP_OFFSET   := 1.50
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+PLACE_DENSITY := 0.60
+
+# Setup repair at placement works on the worst paths alone
+REPAIR_TNS    := 0
