@@ -1,0 +1,71 @@
+.. ============================================================================
+.. runs.rst  Table of implementation runs
+.. ============================================================================
+
+====
+Runs
+====
+
+The following table lists the runs that decided something, failed ones included. Timing
+is at the slow corner (1.08 V, 125 C) with placement parasitics, and hold at the fast
+corner before the clock tree, with ideal clocks. A dash means that the stage was not
+reached. Area is the standard-cell area after the stage, without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 9 9 9 9 7 12 15
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - corr-lanes-1
+     - trial synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 190,916 (4 lanes), 147,602 (2 lanes)
+     - `corr_lanes_1.rst`
+   * - corr-place-1
+     - detailed placement
+     - -0.450
+     - -1.033
+     - -0.223
+     - not routed
+     - -
+     - 246,485
+     - `corr_place_1.rst`
+   * - top-place-1
+     - power grid; global placement stops
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 663,185 (synthesis, scan flops counted)
+     - `top_place_1.rst`
+   * - top-wide-1
+     - detailed placement, wider outline (study)
+     - -2.5 to -6.4
+     - -1,004 to -1,885
+     - -0.179
+     - not routed
+     - -
+     - about 790,000
+     - `top_place_1.rst`
+   * - polar-area-1
+     - unit synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 92,958 before, 28,189 after
+     - `top_place_1.rst`
