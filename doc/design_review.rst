@@ -45,7 +45,7 @@ The first review gave eleven findings, listed in the following table.
      - Metal1 rails and TopMetal2 straps are both horizontal, so most rails and the top SRAMs' Metal4 pins are not reached.
      - TopMetal1 straps over the top region and the clock channel, Metal5 straps on each top SRAM's pin windows, TopMetal2 across the die.
      - `check_power_grid` on VDD and VSS in the top's power-grid stage, and the top's IR figure.
-     - see runs/
+     - grid check passes (run `top-place-1`); IR drop not run
    * - R4
      - serious
      - A radius step of 0, an all-255 frame or every sample off the frame makes the refinement divide 0 by 0, and equal scores arrive in partition order.
@@ -57,7 +57,7 @@ The first review gave eleven findings, listed in the following table.
      - With three lanes harmonic 3 has no lane, and the throughput equals that of two lanes.
      - `LANES` is 4 or 2.
      - Trial synthesis at 4 and 2 lanes, and `FIGURE cycles_per_pattern` at the value chosen.
-     - see README
+     - 10,549 and 6,680 cells, 4 lanes kept (run `corr-lanes-1`); 2,048 cycles
    * - R6
      - minor
      - A write slot followed by a read slot meets on one edge of the single-port template memory.
@@ -75,7 +75,7 @@ The first review gave eleven findings, listed in the following table.
      - The inverse transform needs pairing and reorder buffers that are not in its estimate.
      - Both are counted in `pfom_ift`.
      - First synthesis, cells by module.
-     - see README
+     - 11,488 cells against 5,500, too large for the top region (run `top-place-1`)
    * - R9
      - minor
      - Ranking in a slot of its own: the shadow holds one template a partition and is overwritten every 64 cycles.

@@ -85,9 +85,12 @@ The resampler reads the frame store in 64-bit words of eight pixels (word `8y + 
 Each sample reads its own words, one a cycle: one or two for each row that has weight,
 and none for a neighbour of weight 0 or off the frame. With a step of 0 only the first
 sample reads. A sample takes at least two cycles, because one multiplier forms both
-coordinates. With the workload configuration (`RADIUS_STEP` of 2.0 and the centre near the
-middle) the stage takes about 1,110 cycles, and the slowest geometry found takes about
-1,720, so the stage always fits in 2,048 cycles.
+coordinates. The angular transform takes the 32 samples of a radius one a cycle and then holds the
+stream for 33 cycles while it forms and writes the radius's four words. With the
+workload configuration (`RADIUS_STEP` of 2.0 and the centre near the middle) the stage
+takes about 1,650 cycles. A geometry whose samples need many reads, the slowest found
+taking about 1,720 cycles in the resampler alone, can take longer than 2,048 cycles, and
+the pattern period then grows by the excess.
 
 4 Angular transform and block scaling
 =====================================

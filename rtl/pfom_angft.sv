@@ -26,263 +26,497 @@ module pfom_angft
 );
 
   // ==========================================================================
-  // Coefficient helpers
+  // Sample input
   // ==========================================================================
 
-  // Sign and magnitude index (0 to 8) of C7[index], or of -S7[index]
-  function automatic logic [4:0] coefficient(input logic [4:0] index, input logic imaginary);
-    logic [4:0] folded_index;
-    logic [3:0] magnitude;
-    logic       negate;
-    folded_index = imaginary ? 5'd8 - index : index;
-    magnitude    = folded_index[3:0];
-    negate       = folded_index[4] ^ imaginary;
-    if (magnitude > 4'd8) begin
-      magnitude = 4'd0 - magnitude;
-      negate    = ~negate;
-    end
-    return {negate, magnitude};
-  endfunction
-
-  // Negated terms of one harmonic over a radius
-  function automatic logic [20:0] negated_terms(input int harmonic, input logic imaginary);
-    logic [4:0] term;
-    int         count;
-    count = 0;
-    for (int angle = 0; angle < ANGLES; angle++) begin
-      term  = coefficient(5'(harmonic * angle), imaginary);
-      count = count + int'(term[4]);
-    end
-    return 21'(count);
-  endfunction
-
-  // Mantissa of one component
-  // No clamp: the chosen exponent always fits, since G_re[0] is at most 1,020 and
-  // every other component lies within -324 to 324.
-  function automatic logic [7:0] mantissa(input logic signed [10:0] value, input logic [1:0] shift);
-    logic signed [10:0] shifted;
-    shifted = value >>> shift;
-    return shifted[7:0];
-  endfunction
-
-  // Fit at one exponent
-  function automatic logic fits(input logic signed [10:0] value, input logic [1:0] shift);
-    logic signed [10:0] shifted;
-    shifted = value >>> shift;
-    return (shifted <= 11'sd127) && (shifted >= -11'sd127);
-  endfunction
-
-  // ==========================================================================
-  // Sample capture
-  // ==========================================================================
-
-  logic        sample_take;
-  logic [8:0]  sample_count;
-  logic [8:0]  sample_index;
-  logic        input_valid;
-  logic [7:0]  input_sample;
-  logic [8:0]  input_index;
+  logic        take;
+  logic [4:0]  angle;
+  logic [3:0]  radius;
+  logic        radius_taken;
   logic [31:0] frame_meta;
 
-  assign sample_take  = sample_valid & sample_ready;
-  assign sample_index = sample_first ? 9'd0 : sample_count;
+  assign take         = sample_valid & sample_ready;
+  assign radius_taken = take && (angle == 5'd31);
+
+  // A frame's tag and threshold stay until its spectrum is done, because the
+  // next frame's first sample is only taken after that.
+  assign spectrum_meta = frame_meta;
+
+  // ==========================================================================
+  // Radius basis
+  // ==========================================================================
+
+  // With b[j] = s[j] - s[j+16], a[j] = s[j] + s[j+16], e[j] = a[j] - a[j+8],
+  // f[j] = a[j] + a[j+8], t[j] = f[j] - f[j+4] and r[j] = f[j] + f[j+4]:
+  //   p[m] = b[m] - b[16-m], q[m] = b[m] + b[16-m], p0 = b[0], q8 = b[8]
+  //   g[m] = e[m] - e[8-m],  h[m] = e[m] + e[8-m],  g0 = e[0], e4 = e[4]
+  //   v = t[1] - t[3], w = t[1] + t[3], r02 = r[0] - r[2], r13 = r[1] - r[3]
+  //   dc = sum of all samples
+  // Each term adds or subtracts a fixed set of samples, so it is accumulated
+  // as the samples arrive. Its first sample of a radius loads it.
+  logic signed [8:0]  p0;
+  logic signed [9:0]  p [1:7];
+  logic signed [9:0]  q [1:7];
+  logic signed [8:0]  q8;
+  logic signed [9:0]  g0;
+  logic signed [10:0] g [1:3];
+  logic signed [10:0] h [1:3];
+  logic signed [9:0]  e4;
+  logic signed [10:0] t0;
+  logic signed [10:0] t2;
+  logic signed [11:0] v;
+  logic signed [11:0] w;
+  logic signed [11:0] r02;
+  logic signed [11:0] r13;
+  logic        [12:0] dc;
+
+  // Angle folded about a half and a quarter turn
+  logic [3:0] fold_half;
+  logic [2:0] fold_quarter;
+
+  assign fold_half    = (angle[3] && angle[2:0] != 3'd0) ? 4'd0 - angle[3:0] : angle[3:0];
+  assign fold_quarter = (angle[2] && angle[1:0] != 2'd0) ? 3'd0 - angle[2:0] : angle[2:0];
+
+  // Sign of the sample in each group
+  logic negate_p;
+  logic negate_q;
+  logic negate_g;
+  logic negate_h;
+  logic negate_t;
+  logic negate_w;
+  logic negate_r;
+
+  assign negate_p = angle[4] ^ (angle[3] && angle[2:0] != 3'd0);
+  assign negate_q = angle[4];
+  assign negate_g = angle[3] ^ (angle[2] && angle[1:0] != 2'd0);
+  assign negate_h = angle[3];
+  assign negate_t = angle[0] ? angle[1] ^ angle[2] : angle[2];
+  assign negate_w = angle[2];
+  assign negate_r = angle[1];
+
+  // Sample as a signed addend, its ones' complement when negated
+  function automatic logic signed [12:0] addend(input logic [7:0] value, input logic negate);
+    return $signed({{5{negate}}, value ^ {8{negate}}});
+  endfunction
+
+  // Next values
+  logic signed [9:0]  p_next;
+  logic signed [9:0]  q_next;
+  logic signed [10:0] g_next;
+  logic signed [10:0] h_next;
+  logic signed [10:0] t_next;
+  logic signed [11:0] v_next;
+  logic signed [11:0] w_next;
+  logic signed [11:0] r_next;
+  logic        [12:0] dc_next;
+  logic signed [9:0]  p_base;
+  logic signed [9:0]  q_base;
+  logic signed [10:0] g_base;
+  logic signed [10:0] h_base;
+  logic signed [10:0] t_base;
+  logic signed [11:0] r_base;
+
+  assign p_base  = (fold_half == 4'd0)    ? 10'(p0) : p[fold_half[2:0]];
+  assign q_base  = (fold_half == 4'd8)    ? 10'(q8) : q[fold_half[2:0]];
+  assign g_base  = (fold_quarter == 3'd0) ? 11'(g0) : g[fold_quarter[1:0]];
+  assign h_base  = (fold_quarter == 3'd4) ? 11'(e4) : h[fold_quarter[1:0]];
+  assign t_base  = angle[1] ? t2 : t0;
+  assign r_base  = angle[0] ? r13 : r02;
+
+  assign p_next  = (angle < 5'd8  ? 10'sd0 : p_base)            + 10'(addend(sample_data, negate_p)) + 10'(negate_p);
+  assign q_next  = (angle < 5'd9  ? 10'sd0 : q_base)            + 10'(addend(sample_data, negate_q)) + 10'(negate_q);
+  assign g_next  = (angle < 5'd4  ? 11'sd0 : g_base)            + 11'(addend(sample_data, negate_g)) + 11'(negate_g);
+  assign h_next  = (angle < 5'd5  ? 11'sd0 : h_base)            + 11'(addend(sample_data, negate_h)) + 11'(negate_h);
+  assign t_next  = (angle < 5'd3  ? 11'sd0 : t_base)            + 11'(addend(sample_data, negate_t)) + 11'(negate_t);
+  assign v_next  = (angle < 5'd3  ? 12'sd0 : v)                 + 12'(addend(sample_data, negate_t)) + 12'(negate_t);
+  assign w_next  = (angle < 5'd2  ? 12'sd0 : w)                 + 12'(addend(sample_data, negate_w)) + 12'(negate_w);
+  assign r_next  = (angle < 5'd2  ? 12'sd0 : r_base)            + 12'(addend(sample_data, negate_r)) + 12'(negate_r);
+  assign dc_next = (angle == 5'd0 ? 13'd0  : dc)                + 13'(sample_data);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_count <= '0;
-      input_valid  <= 1'b0;
-      input_sample <= '0;
-      input_index  <= '0;
-      frame_meta   <= '0;
-    end else begin
-      input_valid <= sample_take;
-      if (sample_take) begin
-        sample_count <= sample_index + 9'd1;
-        input_sample <= sample_data;
-        input_index  <= sample_index;
+      for (int m = 1; m < 8; m++) begin
+        p[m] <= '0;
+        q[m] <= '0;
       end
-      if (sample_take && sample_first)
-        frame_meta <= sample_meta;
-    end
-  end
-
-  // ==========================================================================
-  // Shared products
-  // ==========================================================================
-
-  // Sample times the eight magnitudes of C7, 128 first
-  logic [7:0][14:0] product;
-  logic [3:0]       radius;
-  logic             radius_end;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product    <= '0;
-      radius     <= '0;
-      radius_end <= 1'b0;
-    end else begin
-      for (int magnitude = 0; magnitude < 8; magnitude++)
-        product[magnitude] <= 15'(input_sample * $unsigned(cos7(5'(magnitude))));
-      radius     <= input_index[8:5];
-      radius_end <= input_valid && (input_index[4:0] == 5'd31);
-    end
-  end
-
-  // ==========================================================================
-  // Harmonic accumulators
-  // ==========================================================================
-
-  // Term of a free cycle: magnitude 0, not negated
-  localparam logic [4:0] IDLE_TERM = 5'b01000;
-
-  logic signed [10:0] scaled [2][HARMONICS];
-
-  // Each accumulator registers its own coefficient one stage early, so the
-  // angle and the sample valid do not fan out into the adder path. A negated
-  // term is added as its ones' complement, so every accumulator is preset to
-  // its count of negated terms, at reset and at the end of each radius.
-  // The sample stream must therefore deliver whole radii.
-  for (genvar part = 0; part < 2; part++) begin : g_part
-    for (genvar harmonic = 0; harmonic < HARMONICS; harmonic++) begin : g_harmonic
-      if (part == 1 && harmonic == 0) begin : g_zero
-        assign scaled[part][harmonic] = '0;
-      end else begin : g_sum
-        localparam logic [20:0] OFFSET = negated_terms(harmonic, part == 1);
-
-        logic [4:0]         term;
-        logic [14:0]        operand;
-        logic               negate;
-        logic signed [20:0] total;
-        logic signed [20:0] next_total;
-        logic signed [10:0] held;
-
-        assign operand = (term[3:0] != 4'd8) ? product[term[2:0]] : '0;
-        assign negate  = term[4];
-
-        assign next_total = total + $signed({6'd0, operand} ^ {21{negate}});
-
-        always_ff @(posedge clk or negedge rst_n) begin
-          if (!rst_n) begin
-            term  <= IDLE_TERM;
-            total <= OFFSET;
-            held  <= '0;
-          end else begin
-            term  <= input_valid ? coefficient(5'(harmonic * input_index[4:0]), part == 1) : IDLE_TERM;
-            total <= radius_end ? OFFSET : next_total;
-            if (radius_end)
-              held <= next_total[20:10];
-          end
+      for (int m = 1; m < 4; m++) begin
+        g[m] <= '0;
+        h[m] <= '0;
+      end
+      p0  <= '0;
+      q8  <= '0;
+      g0  <= '0;
+      e4  <= '0;
+      t0  <= '0;
+      t2  <= '0;
+      v   <= '0;
+      w   <= '0;
+      r02 <= '0;
+      r13 <= '0;
+      dc  <= '0;
+    end else if (take) begin
+      case (fold_half)
+        4'd0:    p0 <= 9'(p_next);
+        4'd8:    q8 <= 9'(q_next);
+        default: begin
+          p[fold_half[2:0]] <= p_next;
+          q[fold_half[2:0]] <= q_next;
         end
-
-        assign scaled[part][harmonic] = held;
+      endcase
+      case (fold_quarter)
+        3'd0:    g0 <= 10'(g_next);
+        3'd4:    e4 <= 10'(h_next);
+        default: begin
+          g[fold_quarter[1:0]] <= g_next;
+          h[fold_quarter[1:0]] <= h_next;
+        end
+      endcase
+      if (angle[0]) begin
+        v   <= v_next;
+        w   <= w_next;
+        r13 <= r_next;
+      end else begin
+        r02 <= r_next;
+        if (angle[1])
+          t2 <= t_next;
+        else
+          t0 <= t_next;
       end
+      dc <= dc_next;
     end
   end
 
   // ==========================================================================
-  // Block exponent
+  // Step table of the output pass
   // ==========================================================================
 
-  logic [2:0] radius_fits;
+  // Step 8w + 2l + i of a pass forms the real (i = 0) or imaginary (i = 1)
+  // part of harmonic 4w + l as a sum over eight slots, slot m holding a term
+  // of the radius basis times C7[m]. The family names the terms in use, the
+  // order permutes them over the slots, and the negated slots enter with a
+  // minus sign.
+  typedef enum logic [3:0] {
+    NOTHING, TOTAL, HALF_REAL, HALF_IMAG, QUARTER_REAL, QUARTER_IMAG,
+    EVEN_REAL, EVEN_IMAG, ODD_REAL, ODD_IMAG
+  } family_t;
 
-  always_comb begin
-    radius_fits = 3'b111;
-    for (int part = 0; part < 2; part++)
-      for (int harmonic = 0; harmonic < HARMONICS; harmonic++)
-        for (int shift = 0; shift < 3; shift++)
-          if (!fits(scaled[part][harmonic], 2'(shift)))
-            radius_fits[shift] = 1'b0;
-  end
+  typedef struct packed {
+    family_t    family;
+    logic [1:0] order;
+    logic [0:7] negate;
+  } step_t;
+
+  function automatic step_t pass_step(input logic [4:0] step);
+    case (step)
+      //                                  negated, slot 0 first
+      5'd0:    return {TOTAL,        2'd0, 8'b00000000};
+      5'd1:    return {NOTHING,      2'd0, 8'b00000000};
+      5'd2:    return {ODD_REAL,     2'd0, 8'b00000000};
+      5'd3:    return {ODD_IMAG,     2'd0, 8'b11111111};
+      5'd4:    return {EVEN_REAL,    2'd0, 8'b00000000};
+      5'd5:    return {EVEN_IMAG,    2'd0, 8'b10101010};
+      5'd6:    return {ODD_REAL,     2'd1, 8'b01101101};
+      5'd7:    return {ODD_IMAG,     2'd1, 8'b01101101};
+      5'd8:    return {QUARTER_REAL, 2'd0, 8'b00000000};
+      5'd9:    return {QUARTER_IMAG, 2'd0, 8'b10001000};
+      5'd10:   return {ODD_REAL,     2'd3, 8'b01001010};
+      5'd11:   return {ODD_IMAG,     2'd3, 8'b10110101};
+      5'd12:   return {EVEN_REAL,    2'd1, 8'b00101000};
+      5'd13:   return {EVEN_IMAG,    2'd1, 8'b00101000};
+      5'd14:   return {ODD_REAL,     2'd2, 8'b01100110};
+      5'd15:   return {ODD_IMAG,     2'd2, 8'b01100110};
+      5'd16:   return {HALF_REAL,    2'd0, 8'b00000000};
+      5'd17:   return {HALF_IMAG,    2'd0, 8'b10000000};
+      5'd18:   return {ODD_REAL,     2'd2, 8'b00110011};
+      5'd19:   return {ODD_IMAG,     2'd2, 8'b11001100};
+      5'd20:   return {EVEN_REAL,    2'd1, 8'b00001010};
+      5'd21:   return {EVEN_IMAG,    2'd1, 8'b10100000};
+      5'd22:   return {ODD_REAL,     2'd3, 8'b00011111};
+      5'd23:   return {ODD_IMAG,     2'd3, 8'b00011111};
+      5'd24:   return {QUARTER_REAL, 2'd0, 8'b00001000};
+      5'd25:   return {QUARTER_IMAG, 2'd0, 8'b00001000};
+      5'd26:   return {ODD_REAL,     2'd1, 8'b00111000};
+      5'd27:   return {ODD_IMAG,     2'd1, 8'b11000111};
+      5'd28:   return {EVEN_REAL,    2'd0, 8'b00100010};
+      5'd29:   return {EVEN_IMAG,    2'd0, 8'b00100010};
+      5'd30:   return {ODD_REAL,     2'd0, 8'b01010101};
+      default: return {ODD_IMAG,     2'd0, 8'b01010101};
+    endcase
+  endfunction
+
+  // Index of p feeding slot 2i + 1, by order
+  function automatic logic [2:0] odd_index(input int order, input int i);
+    case (order)
+      0:       return 3'(2 * i + 1);
+      1:       return (i == 0) ? 3'd5 : (i == 1) ? 3'd1 : (i == 2) ? 3'd7 : 3'd3;
+      2:       return 3'(7 - 2 * i);
+      default: return (i == 0) ? 3'd3 : (i == 1) ? 3'd7 : (i == 2) ? 3'd1 : 3'd5;
+    endcase
+  endfunction
 
   // ==========================================================================
-  // Word output
+  // Output pass
   // ==========================================================================
 
-  logic       output_pending;
-  logic       exponent_ready;
-  logic [1:0] output_group;
-  logic [3:0] output_radius;
-  logic [1:0] exponent;
-  logic       write_allowed;
-  logic       write_now;
-  logic       last_word;
+  // Cycle 0 to 31 of a pass forms step 0 to 31, cycle 1 to 32 scales it
+  logic        passing;
+  logic [5:0]  count;
+  logic [5:0]  count_next;
+  step_t       next_step;
+  logic        advance;
+  logic        finish;
+  logic        retry;
+  logic [1:0]  exponent;
+  logic        failed;
 
   // Only a frame's first word waits for a free buffer
-  assign write_allowed = (output_radius != 4'd0) || (output_group != 2'd0) ||
-                         (spectrum_free && !spectrum_done);
-  assign write_now     = output_pending && exponent_ready && write_allowed;
+  assign advance    = passing && (count != 6'd0 || radius != 4'd0 || spectrum_free);
+  assign count_next = !advance ? count : (count == 6'd32) ? 6'd0 : count + 6'd1;
+  assign next_step  = pass_step(count_next[4:0]);
 
-  logic [63:0] group_word;
+  // Operand selection
+  // The family and the order are kept one-hot so that each select line of
+  // the operand multiplexers comes straight from a register.
+  logic [9:1]  family;
+  logic [3:0]  order;
+  logic [0:7]  negate;
+  logic        swap;
+
+  assign swap = order[1] | order[3];
+
+  logic signed [13:0] operand0;
+  logic signed [9:0]  operand_odd [4];
+  logic signed [10:0] operand2;
+  logic signed [11:0] operand4;
+  logic signed [10:0] operand6;
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      group_word[16*lane +: 8]     = mantissa(scaled[0][4*output_group + lane], exponent);
-      group_word[16*lane + 8 +: 8] = mantissa(scaled[1][4*output_group + lane], exponent);
+    operand0 = ({14{family[TOTAL]}}        & $signed({1'b0, dc}))
+             | ({14{family[HALF_REAL]}}    & 14'(r02))
+             | ({14{family[HALF_IMAG]}}    & 14'(r13))
+             | ({14{family[QUARTER_REAL]}} & 14'(t0))
+             | ({14{family[QUARTER_IMAG]}} & 14'(t2))
+             | ({14{family[EVEN_REAL]}}    & 14'(g0))
+             | ({14{family[EVEN_IMAG]}}    & 14'(e4))
+             | ({14{family[ODD_REAL]}}     & 14'(p0))
+             | ({14{family[ODD_IMAG]}}     & 14'(q8));
+
+    operand4 = ({12{family[QUARTER_REAL]}} & v)
+             | ({12{family[QUARTER_IMAG]}} & w)
+             | ({12{family[EVEN_REAL]}}    & 12'(g[2]))
+             | ({12{family[EVEN_IMAG]}}    & 12'(h[2]))
+             | ({12{family[ODD_REAL]}}     & 12'(p[4]))
+             | ({12{family[ODD_IMAG]}}     & 12'(q[4]));
+
+    {operand2, operand6} = ({22{family[EVEN_REAL]}} & (swap ? {g[3], g[1]} : {g[1], g[3]}))
+                         | ({22{family[EVEN_IMAG]}} & (swap ? {h[1], h[3]} : {h[3], h[1]}))
+                         | ({22{family[ODD_REAL]}}  & (swap ? {11'(p[6]), 11'(p[2])} : {11'(p[2]), 11'(p[6])}))
+                         | ({22{family[ODD_IMAG]}}  & (swap ? {11'(q[2]), 11'(q[6])} : {11'(q[6]), 11'(q[2])}));
+
+    // The imaginary part takes q in the reverse slot order of p
+    for (int i = 0; i < 4; i++) begin
+      operand_odd[i] = '0;
+      for (int k = 0; k < 4; k++)
+        if (order[k])
+          operand_odd[i] = operand_odd[i]
+                         | ({10{family[ODD_REAL]}} & p[odd_index(k, i)])
+                         | ({10{family[ODD_IMAG]}} & q[odd_index(k, 3 - i)]);
     end
   end
+
+  // Offset operands
+  // A negated operand enters as its ones' complement, and the magnitudes of
+  // the negated slots are added back as one constant (restore). Every operand
+  // is then offset by half its range so that all rows of the sum are positive,
+  // a subtracted row enters as its complement, and ROW_OFFSET removes both.
+  logic [13:0] offset0;
+  logic [9:0]  offset1;
+  logic [10:0] offset2;
+  logic [9:0]  offset3;
+  logic [11:0] offset4;
+  logic [9:0]  offset5;
+  logic [10:0] offset6;
+  logic [9:0]  offset7;
+  logic [9:0]  complement1;
+  logic [10:0] complement2;
+  logic [9:0]  complement3;
+  logic [11:0] complement4;
+  logic [9:0]  complement5;
+  logic [10:0] complement6;
+  logic [9:0]  restore;
+
+  assign offset0     = operand0       ^ {~negate[0], {13{negate[0]}}};
+  assign offset1     = operand_odd[0] ^ {~negate[1], {9{negate[1]}}};
+  assign offset2     = operand2       ^ {~negate[2], {10{negate[2]}}};
+  assign offset3     = operand_odd[1] ^ {~negate[3], {9{negate[3]}}};
+  assign offset4     = operand4       ^ {~negate[4], {11{negate[4]}}};
+  assign offset5     = operand_odd[2] ^ {~negate[5], {9{negate[5]}}};
+  assign offset6     = operand6       ^ {~negate[6], {10{negate[6]}}};
+  assign offset7     = operand_odd[3] ^ {~negate[7], {9{negate[7]}}};
+  assign complement1 = ~offset1;
+  assign complement2 = ~offset2;
+  assign complement3 = ~offset3;
+  assign complement4 = ~offset4;
+  assign complement5 = ~offset5;
+  assign complement6 = ~offset6;
+
+  always_comb begin
+    restore = '0;
+    for (int m = 0; m < 8; m++)
+      if (negate[m])
+        restore = restore + 10'(cos7(5'(m)));
+  end
+
+  localparam int OPERAND_OFFSET    = 128 * 2**13 + 126 * 2**9 + 118 * 2**10 + 106 * 2**9
+                                   + 91 * 2**11 + 71 * 2**9 + 49 * 2**10 + 25 * 2**9;
+  localparam int COMPLEMENT_OFFSET = (2**10 - 1) * (2**1)
+                                   + (2**11 - 1) * (2**3 + 2**1)
+                                   + (2**10 - 1) * (2**4 + 2**2 + 2**1)
+                                   + (2**12 - 1) * (2**5 + 2**2 + 2**0)
+                                   + (2**10 - 1) * (2**0)
+                                   + (2**11 - 1) * (2**4);
+  localparam logic [20:0] ROW_OFFSET = 21'(-(OPERAND_OFFSET + COMPLEMENT_OFFSET));
+
+  // Magnitudes by shift and add: 128, 126, 118, 106, 91, 71, 49, 25
+  localparam int ROWS = 23;
+
+  logic [ROWS-1:0][20:0] rows;
+
+  always_comb begin
+    rows = {(21'(offset0) << 7),
+             (21'(offset1) << 7), (21'(complement1) << 1),
+             (21'(offset2) << 7), (21'(complement2) << 3), (21'(complement2) << 1),
+             (21'(offset3) << 7), (21'(complement3) << 4), (21'(complement3) << 2), (21'(complement3) << 1),
+             (21'(offset4) << 7), (21'(complement4) << 5), (21'(complement4) << 2), 21'(complement4),
+             (21'(offset5) << 6), (21'(offset5) << 3), 21'(complement5),
+             (21'(offset6) << 6), (21'(complement6) << 4), 21'(offset6),
+             (21'(offset7) << 4), (21'(offset7) << 3), 21'(offset7)};
+  end
+
+  // Split sum
+  // The rows are added as two sums, of their bits 20 to 10 and of their bits
+  // 9 to 0, and the carry of the lower sum joins the upper one in the scaling
+  // cycle. This keeps the carry-propagate adds short.
+  logic [10:0] upper_next;
+  logic [14:0] lower_next;
+
+  always_comb begin
+    logic [20:0] row;
+    upper_next = ROW_OFFSET[20:10];
+    lower_next = 15'(ROW_OFFSET[9:0]) + 15'(restore);
+    for (int r = 0; r < ROWS; r++) begin
+      row        = rows[r];
+      upper_next = upper_next + row[20:10];
+      lower_next = lower_next + 15'(row[9:0]);
+    end
+  end
+
+  // Scaling
+  // No clamp: the chosen exponent always fits, since G_re[0] is at most 1,020
+  // and every other component lies within -324 to 324.
+  logic [10:0]        upper;
+  logic [4:0]         lower;
+  logic signed [10:0] scaled;
+  logic signed [10:0] shifted;
+  logic               fits;
+
+  assign scaled  = upper + 11'(lower);
+  assign shifted = scaled >>> exponent;
+  assign fits    = (shifted <= 11'sd127) && (shifted >= -11'sd127);
+
+  // The sum of the samples bounds every component from above and below, so
+  // the exponent of G_re[0] is the smallest that can fit, and one more always
+  // fits. A pass that finds a misfit is repeated once with that exponent.
+  assign retry  = (count == 6'd32) && (failed || !fits) && (exponent != 2'd3);
+  assign finish = passing && (count == 6'd32) && !retry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      output_pending         <= 1'b0;
-      exponent_ready         <= 1'b0;
-      output_group           <= '0;
-      output_radius          <= '0;
-      exponent               <= '0;
-      spectrum_write_valid   <= 1'b0;
-      spectrum_write_address <= '0;
-      spectrum_write_data    <= '0;
-      exponent_write_valid   <= 1'b0;
-      exponent_write_radius  <= '0;
-      exponent_write_value   <= '0;
-      last_word              <= 1'b0;
-      spectrum_done          <= 1'b0;
-      spectrum_meta          <= '0;
-      sample_ready           <= 1'b0;
+      upper               <= '0;
+      lower               <= '0;
+      spectrum_write_data <= '0;
     end else begin
-
-      // Radius taken over
-      if (radius_end) begin
-        output_pending <= 1'b1;
-        exponent_ready <= 1'b0;
-        output_group   <= '0;
-        output_radius  <= radius;
-        if (radius == 4'd0)
-          spectrum_meta <= frame_meta;
-      end
-
-      // Exponent
-      if (output_pending && !exponent_ready) begin
-        exponent_ready <= 1'b1;
-        exponent       <= radius_fits[0] ? 2'd0 :
-                          radius_fits[1] ? 2'd1 :
-                          radius_fits[2] ? 2'd2 : 2'd3;
-      end
-
-      // Four words
-      spectrum_write_valid <= write_now;
-      exponent_write_valid <= write_now && (output_group == 2'd0);
-      if (write_now) begin
-        spectrum_write_address <= {output_radius, output_group};
-        spectrum_write_data    <= group_word;
-        exponent_write_radius  <= output_radius;
-        exponent_write_value   <= exponent;
-        output_group           <= output_group + 2'd1;
-        if (output_group == 2'd3)
-          output_pending <= 1'b0;
-      end
-
-      // Frame complete
-      last_word     <= write_now && (output_group == 2'd3) && (output_radius == 4'd15);
-      spectrum_done <= last_word;
-
-      // Input stalls only while a frame's first radius waits for a buffer
-      sample_ready <= !(output_pending && !write_allowed);
+      upper               <= upper_next;
+      lower               <= lower_next[14:10];
+      spectrum_write_data <= {shifted[7:0], spectrum_write_data[63:8]};
     end
   end
 
-  // A radius must be written out before the next one ends
+  // ==========================================================================
+  // Control
+  // ==========================================================================
+
+  logic last_radius;
+
+  assign exponent_write_valid  = spectrum_write_valid && (spectrum_write_address[1:0] == 2'd0);
+  assign exponent_write_radius = spectrum_write_address[5:2];
+  assign exponent_write_value  = exponent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle                  <= '0;
+      radius                 <= '0;
+      frame_meta             <= '0;
+      passing                <= 1'b0;
+      count                  <= '0;
+      family                 <= '0;
+      order                  <= '0;
+      negate                 <= '0;
+      exponent               <= '0;
+      failed                 <= 1'b0;
+      sample_ready           <= 1'b0;
+      spectrum_write_valid   <= 1'b0;
+      spectrum_write_address <= '0;
+      last_radius            <= 1'b0;
+      spectrum_done          <= 1'b0;
+    end else begin
+
+      // Samples
+      if (take) begin
+        angle <= angle + 5'd1;
+        if (sample_first) begin
+          radius     <= '0;
+          frame_meta <= sample_meta;
+        end
+      end
+      // Exponent of G_re[0], from the sum of the samples
+      if (radius_taken) begin
+        passing  <= 1'b1;
+        exponent <= dc_next[12] ? 2'd3 : dc_next[11] ? 2'd2 : dc_next[10] ? 2'd1 : 2'd0;
+      end
+
+      // Steps
+      count <= count_next;
+      for (int k = 1; k < 10; k++)
+        family[k] <= (next_step.family == family_t'(k));
+      order  <= 4'(1) << next_step.order;
+      negate <= next_step.negate;
+      if (count != 6'd0)
+        failed <= (failed && count != 6'd1) || !fits;
+      if (retry)
+        exponent <= exponent + 2'd1;
+      if (finish) begin
+        passing <= 1'b0;
+        radius  <= radius + 4'd1;
+      end
+      // A frame's last radius keeps the input stopped until its done pulse,
+      // so that the next frame's tag does not replace this one too early.
+      sample_ready <= !(radius_taken || (passing && !finish) || (finish && radius == 4'd15) || last_radius);
+
+      // Words
+      spectrum_write_valid <= (count != 6'd0) && (count[2:0] == 3'd0);
+      if (count != 6'd0 && count[2:0] == 3'd0)
+        spectrum_write_address <= {radius, count[4:3] - 2'd1};
+
+      // Frame complete
+      last_radius   <= finish && (radius == 4'd15);
+      spectrum_done <= last_radius;
+    end
+  end
+
+  // The angle count assumes whole radii, so a frame starts at angle 0
   always_ff @(posedge clk) begin
-    assert (!(radius_end && output_pending && rst_n)) else $error("pfom_angft: radius overrun");
+    assert (!(rst_n && take && sample_first && angle != 5'd0)) else $error("pfom_angft: frame start inside a radius");
   end
 
 endmodule

@@ -55,8 +55,8 @@ module pfom_corr
   logic        slot_drain;
   logic [10:0] slot_address;
   logic [63:0] word_data;
+  logic        read_south;
   logic        operand_valid;
-  logic        operand_south;
   logic        operand_half;
   logic [1:0]  operand_group;
   logic        operand_first;
@@ -98,8 +98,8 @@ module pfom_corr
     .slot_drain       (slot_drain),
     .slot_address     (slot_address),
     .word_data        (word_data),
+    .read_south       (read_south),
     .operand_valid    (operand_valid),
-    .operand_south    (operand_south),
     .operand_half     (operand_half),
     .operand_group    (operand_group),
     .operand_first    (operand_first),
@@ -143,8 +143,8 @@ module pfom_corr
         .clk              (clk),
         .rst_n            (rst_n),
         .scan_mode        (scan_mode),
+        .read_south       (read_south),
         .operand_valid    (operand_valid),
-        .operand_south    (operand_south),
         .operand_half     (operand_half),
         .operand_group    (operand_group),
         .operand_first    (operand_first),

@@ -44,9 +44,11 @@ module pfom_corr_bus
   output logic [10:0]  slot_address,
   output logic [63:0]  word_data,
 
+  // Memory choice of a read word, edge E+1
+  output logic         read_south,
+
   // Lane operands
   output logic         operand_valid,
-  output logic         operand_south,
   output logic         operand_half,
   output logic [1:0]   operand_group,
   output logic         operand_first,
@@ -138,7 +140,6 @@ module pfom_corr_bus
   // ==========================================================================
 
   logic       read_valid;
-  logic       read_south;
   logic       read_half;
   logic [1:0] read_group;
   logic       read_first;
@@ -174,7 +175,6 @@ module pfom_corr_bus
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid    <= 1'b0;
-      operand_south    <= 1'b0;
       operand_half     <= 1'b0;
       operand_group    <= '0;
       operand_first    <= 1'b0;
@@ -183,7 +183,6 @@ module pfom_corr_bus
       operand_exponent <= '0;
     end else begin
       operand_valid    <= read_valid;
-      operand_south    <= read_south;
       operand_half     <= read_half;
       operand_group    <= read_group;
       operand_first    <= read_first;

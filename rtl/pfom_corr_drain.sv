@@ -39,46 +39,56 @@ module pfom_corr_drain
     end
   end
 
+  // ==========================================================================
+  // Drain, harmonic h at edge D+1+h
+  // ==========================================================================
+
+  logic       draining;
+  logic       shifting;
+  logic [3:0] drain_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      draining    <= 1'b0;
+      drain_count <= '0;
+    end else if (slot_drain) begin
+      draining    <= 1'b1;
+      drain_count <= 4'd1;
+    end else if (draining) begin
+      draining    <= drain_count != 4'd15;
+      drain_count <= drain_count + 4'd1;
+    end
+  end
+
+  assign shifting = slot_drain | draining;
+
+  // The shadow turns one harmonic a cycle toward its head while it drains,
+  // so the return register reads harmonic 0 alone and no wide multiplexer
+  // is needed. After 16 turns the shadow is back in order. A request that
+  // arrives during a drain starts from the harmonic at the head, not from 0.
+  logic shadow_enable;
   logic shadow_clock;
+
+  assign shadow_enable = sum_last | shifting;
 
   pfom_clkgate u_shadow_gate (
     .clk         (clk),
-    .enable      (sum_last),
+    .enable      (shadow_enable),
     .test_enable (scan_mode),
     .gated_clk   (shadow_clock)
   );
 
   logic [HARMONICS-1:0][2*ACCUM_WIDTH-1:0] shadow;
 
+  // A copy wins over a turn, so it may land on the edge that the last
+  // harmonic leaves
   always_ff @(posedge shadow_clock or negedge rst_n) begin
     if (!rst_n) begin
       shadow <= '0;
-    end else begin
+    end else if (sum_last) begin
       shadow <= sums;
-    end
-  end
-
-  // ==========================================================================
-  // Drain, harmonic h at edge D+1+h
-  // ==========================================================================
-
-  logic       draining;
-  logic [3:0] drain_index;
-  logic [3:0] drain_select;
-
-  // A new request restarts the sequence at harmonic 0
-  assign drain_select = slot_drain ? 4'd0 : drain_index;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      draining    <= 1'b0;
-      drain_index <= '0;
-    end else if (slot_drain) begin
-      draining    <= 1'b1;
-      drain_index <= 4'd1;
-    end else if (draining) begin
-      draining    <= drain_index != 4'd15;
-      drain_index <= drain_index + 4'd1;
+    end else begin
+      shadow <= {shadow[0], shadow[HARMONICS-1:1]};
     end
   end
 
@@ -88,8 +98,8 @@ module pfom_corr_drain
       return_valid <= 1'b0;
       return_data  <= '0;
     end else begin
-      return_valid <= slot_drain | draining;
-      return_data  <= shadow[drain_select];
+      return_valid <= shifting;
+      return_data  <= shadow[0];
     end
   end
 

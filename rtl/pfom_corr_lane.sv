@@ -11,9 +11,11 @@ module pfom_corr_lane
   input  logic                                  rst_n,
   input  logic                                  scan_mode,
 
+  // Memory choice, edge E+1
+  input  logic                                  read_south,
+
   // Operands, edge E+2
   input  logic                                  operand_valid,
-  input  logic                                  operand_south,
   input  logic                                  operand_half,
   input  logic [1:0]                            operand_group,
   input  logic                                  operand_first,
@@ -38,7 +40,22 @@ module pfom_corr_lane
   logic [15:0]            template_value;
   logic [INDEX_WIDTH-1:0] operand_index;
 
-  assign template_word = operand_south ? south_word : north_word;
+  // Each lane registers its own one-hot memory choice and gates the words
+  // with it, to keep a select shared by all lanes off the multiply path
+  logic use_north;
+  logic use_south;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      use_north <= 1'b0;
+      use_south <= 1'b0;
+    end else begin
+      use_north <= ~read_south;
+      use_south <= read_south;
+    end
+  end
+
+  assign template_word = (north_word & {64{use_north}}) | (south_word & {64{use_south}});
 
   generate
     if (LANES == 2) begin : g_pair
