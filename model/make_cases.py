@@ -103,6 +103,18 @@ def render(structure, orientation, center=(32.0, 32.0), gain=1.0, noise=None):
     return pixels
 
 
+def spot_ring_structure(rings, radius_step):
+    """Saturated spots on chosen radii, each at a sampling angle."""
+    # Spots this bright clip to 255 over every pixel that a sample on them reads,
+    # while the samples one angle step away read 0, so a ring's samples are known.
+    spot_rings = []
+    for radius, count, first in rings:
+        spots = [(2 * math.pi * (first + n * model.ANGLES // count) / model.ANGLES, 2000, 0.7)
+                 for n in range(count)]
+        spot_rings.append(((radius + 1) * radius_step / 16.0, spots))
+    return Structure(3.0, 160, spot_rings)
+
+
 def flat_pixels(level):
     return [[level] * model.SIDE for _ in range(model.SIDE)]
 
@@ -154,6 +166,20 @@ def frame_beats(pixels):
 def spectrum_components(pixels, center_x=512, center_y=512, radius_step=32):
     spectrum, _ = model.polar_spectrum(pixels, center_x, center_y, radius_step)
     return spectrum
+
+
+def repeated_radii(pixels, registers):
+    """Radii whose harmonic 0 fits at a smaller exponent than the block's."""
+    repeats = []
+    rings = model.polar_resample(pixels, registers[model.CENTER_X],
+                                 registers[model.CENTER_Y], registers[model.RADIUS_STEP])
+    for radius, ring in enumerate(rings):
+        scaled = model.prescale(model.angular_transform(ring))
+        first = next((e for e in range(3) if scaled[0][0] >> e <= 127), 3)
+        exponent = model.block_exponent(scaled)
+        if exponent > first:
+            repeats.append((radius, first, exponent))
+    return repeats
 
 
 def zero_components():
@@ -535,6 +561,29 @@ def bright_case(library):
                           "harmonic %d: exact %s, kept %s"
                           % (tag, template, harmonic, exact,
                              tuple(model.wrap20(part) for part in exact)))
+
+    # rings whose exponent grows past harmonic 0's
+    # Four spots at 255 give a sum of 1,020 and eight give 2,040, all on samples where
+    # the cosine or sine of harmonic 4 or 8 is -128 or 128. The block exponent is then
+    # one above harmonic 0's. No ring can go from 2 to 3, because every component but
+    # harmonic 0 lies within -324 to 324.
+    frames = [[(9, 4, 4), (11, 4, 2), (13, 4, 6), (15, 4, 4)],
+              [(9, 8, 2), (11, 8, 1), (13, 8, 2)],
+              [(8, 8, 1), (10, 4, 4), (12, 8, 2), (14, 4, 2)]]
+    for rings in frames:
+        registers = case.matcher.registers
+        structure = spot_ring_structure(rings, registers[model.RADIUS_STEP])
+        center = (registers[model.CENTER_X] / 16.0, registers[model.CENTER_Y] / 16.0)
+        pixels = render(structure, 0.0, center)
+        repeats = repeated_radii(pixels, registers)
+        for radius, count, _ in rings:
+            first = 0 if count == 4 else 1
+            assert (radius, first, first + 1) in repeats, \
+                "radius %d does not leave exponent %d" % (radius, first)
+        case.frame(pixels)
+        case.notes.append("frame %04x repeats the scaling of radii %s"
+                          % (case.last_tag(), ", ".join("%d (%d to %d)" % repeat
+                                                        for repeat in repeats)))
     return case
 
 

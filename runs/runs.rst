@@ -42,6 +42,15 @@ reached. Area is the standard-cell area after the stage, without the SRAMs.
      - -
      - 246,485
      - `corr_place_1.rst`
+   * - corr-place-2
+     - detailed placement
+     - -0.085
+     - -0.110
+     - -0.208
+     - not routed
+     - -
+     - 245,986
+     - `corr_place_2.rst`
    * - top-place-1
      - power grid; global placement stops
      - -
