@@ -60,6 +60,15 @@ reached. Area is the standard-cell area after the stage, without the SRAMs.
      - -
      - 663,185 (synthesis, scan flops counted)
      - `top_place_1.rst`
+   * - top-place-2
+     - floorplan, grid
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 562,780 (synthesis, scan flops counted)
+     - `top_place_1.rst`
    * - top-wide-1
      - detailed placement, wider outline (study)
      - -2.5 to -6.4

@@ -52,3 +52,20 @@ transform's accumulators, each with 45 to 62 cells in series.
 The first unit to be reworked was the polar resampler (run `polar-area-1`), from 874 to
 196 flops and from 92,958 to 28,189 um2, at about 1,110 cycles a frame, with every
 testbench run passing.
+
+The angular transform was reworked next, from 1,359 to 489 flops and from 152,678 to
+62,394 um2, again with every testbench run passing. The top was then synthesized and
+floorplanned again (run `top-place-2`). The following table compares the two floorplans.
+
+====================================  ============  ============
+Figure                                top-place-1   top-place-2
+====================================  ============  ============
+top cells at synthesis                35,074        29,244
+flops                                 6,941         5,390
+cell area, scan flops counted (um2)   663,185       562,780
+utilization of the top region         1.33          1.126
+====================================  ============  ============
+
+The top region still cannot hold the top. `pfom_ift` (11,441 cells, 204,853 um2) and
+`pfom_peak` (3,866 cells, 56,629 um2) are now the largest units, followed by `pfom_tx`
+and `pfom_rank`.
