@@ -216,20 +216,9 @@ show-check-failures:
 # Continuous integration
 # ============================================================================
 
-# The top's function checks run beside the partition's flow
+# Function, flow, plan and early checks of both levels
 ci:
-	@mkdir -p build/ci
-	signoff run signoff/pfom.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pfom -j 6 \
-	  > build/ci/pfom_function.log 2>&1 & top=$$!; \
-	signoff run signoff/pfom_corr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pfom_corr -j 4 \
-	  && $(MAKE) LEVEL=pfom_corr check-plan \
-	  && signoff run signoff/pfom_corr.toml --early build/pfom_corr/6_detail_place.odb --out build/signoff/ci_pfom_corr_early -j 4 \
-	  && $(MAKE) LEVEL=pfom synth \
-	  && signoff run signoff/pfom.toml --early build/pfom/1_synth.v --out build/signoff/ci_pfom_early -j 4 \
-	  && tb/fourstate.sh +test=flat > build/ci/fourstate.log 2>&1 \
-	  && tail -n 2 build/ci/fourstate.log; \
-	rest=$$?; wait $$top; topcode=$$?; cat build/ci/pfom_function.log; \
-	test $$rest -eq 0 && test $$topcode -eq 0
+	flow/ci.sh
 
 clean-level:
 	rm -rf $(BUILD_DIR)

@@ -1,0 +1,50 @@
+.. ============================================================================
+.. own_checks.rst  The project's own checks failing on bad inputs
+.. ============================================================================
+
+=======================================
+own-checks-1: own checks on bad inputs
+=======================================
+
+Each check that the project writes was run once on an input made to break it. The bad
+inputs stand in `tests/cases/`, each marked as meant to fail. `make show-check-failures`
+repeats the flow's three, and `tb/fourstate.sh +test=flat +skip_reset` the last.
+
+The flow stops on a constraint that matches nothing (`pfom_corr_unmatched.sdc` names a
+port that does not exist):
+
+::
+
+    Error: 2_floorplan.tcl, 74 constraint matches nothing: [WARNING STA-0366] port 'bc_missing_i' not found.
+
+It stops on unconstrained endpoints (`pfom_corr_unconstrained.sdc` leaves out the output
+delays):
+
+::
+
+    Warning: There are 167 unconstrained endpoints.
+    Error: 2_floorplan.tcl, 94 check_setup found 167 problems
+
+The plan check fails on a north SRAM mirrored like the south one
+(`plan_flipped_sram.tcl`):
+
+::
+
+    macro orientation            FAIL  south to north: MX MX
+    plan check of pfom_corr      FAIL (5)
+
+The four-state simulation fails when the reset is never applied:
+
+::
+
+    FOURSTATE unknown control output at 24000: rx_ready=x res_valid=x
+    FOURSTATE FAIL: no end after 400000 cycles, 399998 unknown outputs
+
+The testbench fails on a copy of the `flat` case with one expected word changed:
+
+::
+
+    BENCH FAIL record 0 word 3: got 806f0000, expected 806f000f (expected entry 3) (cycle 20418)
+
+The check of an unconnected supply (`check_power_grid` in the power-grid stage) has not yet
+been run on a bad input.
