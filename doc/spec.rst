@@ -270,8 +270,8 @@ length is two clock periods, because the assertion is asynchronous and the relea
 no pipeline to drain.
 
 Clock gates (`pfom_clkgate`, on `sg13g2_slgcp_1`) stop the accumulator shadow, the frame
-and spectrum capture registers, and the lanes when no pass runs. `scan_mode` holds them
-open.
+and spectrum capture registers, the lanes when no pass runs, and the inverse transform's
+harmonic slots between their writes. `scan_mode` holds them open.
 
 Full scan uses eight chains. Each starts at a top `scan_in` pin, passes through the top's
 registers, then P0 to P3 in order, and ends at a `scan_out` pin. Each chain's last register

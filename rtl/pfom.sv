@@ -361,25 +361,26 @@ module pfom
   assign scan_out = east_scan[PARTITIONS];
 
   // Inverse transform
-  logic              correlation_valid;
-  logic [3:0]        correlation_group;
-  logic [3:0][28:0]  correlation_value;
-  logic [6:0]        correlation_template;
-  logic              correlation_flag;
-  logic              correlation_last;
+  logic              sum_valid;
+  logic [3:0]        sum_group;
+  logic              sum_odd;
+  logic              sum_swap;
+  logic [5:0][25:0]  sum_value;
+  logic              sum_flag;
 
   pfom_ift u_ift (
-    .clk                  (clk),
-    .rst_n                (rst_sync_n),
-    .rt_valid             (return_valid[0]),
-    .rt_data              (return_data[0]),
-    .rt_flag              (return_flag[0]),
-    .correlation_valid    (correlation_valid),
-    .correlation_group    (correlation_group),
-    .correlation_value    (correlation_value),
-    .correlation_template (correlation_template),
-    .correlation_flag     (correlation_flag),
-    .correlation_last     (correlation_last)
+    .clk       (clk),
+    .rst_n     (rst_sync_n),
+    .scan_mode (scan_mode),
+    .rt_valid  (return_valid[0]),
+    .rt_data   (return_data[0]),
+    .rt_flag   (return_flag[0]),
+    .sum_valid (sum_valid),
+    .sum_group (sum_group),
+    .sum_odd   (sum_odd),
+    .sum_swap  (sum_swap),
+    .sum_value (sum_value),
+    .sum_flag  (sum_flag)
   );
 
   // Peak search
@@ -391,20 +392,20 @@ module pfom
   logic        peak_last;
 
   pfom_peak u_peak (
-    .clk                  (clk),
-    .rst_n                (rst_sync_n),
-    .correlation_valid    (correlation_valid),
-    .correlation_group    (correlation_group),
-    .correlation_value    (correlation_value),
-    .correlation_template (correlation_template),
-    .correlation_flag     (correlation_flag),
-    .correlation_last     (correlation_last),
-    .peak_valid           (peak_valid),
-    .peak_template        (peak_template),
-    .peak_score           (peak_score),
-    .peak_angle           (peak_angle),
-    .peak_flag            (peak_flag),
-    .peak_last            (peak_last)
+    .clk           (clk),
+    .rst_n         (rst_sync_n),
+    .sum_valid     (sum_valid),
+    .sum_group     (sum_group),
+    .sum_odd       (sum_odd),
+    .sum_swap      (sum_swap),
+    .sum_value     (sum_value),
+    .sum_flag      (sum_flag),
+    .peak_valid    (peak_valid),
+    .peak_template (peak_template),
+    .peak_score    (peak_score),
+    .peak_angle    (peak_angle),
+    .peak_flag     (peak_flag),
+    .peak_last     (peak_last)
   );
 
   // Top-4 ranking

@@ -6,13 +6,13 @@ module pfom_peak (
   input  logic                clk,
   input  logic                rst_n,
 
-  // Correlation from the inverse transform
-  input  logic                correlation_valid,
-  input  logic [3:0]          correlation_group,
-  input  logic [3:0][28:0]    correlation_value,
-  input  logic [6:0]          correlation_template,
-  input  logic                correlation_flag,
-  input  logic                correlation_last,
+  // Partial sums of one angle group, half scale
+  input  logic                sum_valid,
+  input  logic [3:0]          sum_group,
+  input  logic                sum_odd,
+  input  logic                sum_swap,
+  input  logic [5:0][25:0]    sum_value,
+  input  logic                sum_flag,
 
   // Peak of one template
   output logic                peak_valid,
@@ -23,136 +23,170 @@ module pfom_peak (
   output logic                peak_last
 );
 
-  // Values are even, so bit 0 is dropped on entry and restored on the score.
+  // Values are half scale because every c[n] is even. The score gets its
+  // bit 0 back on the way out.
   localparam int VALUE_WIDTH = 28;
 
+  typedef logic signed [26:0]            half_sum_t;
+  typedef logic signed [VALUE_WIDTH-1:0] value_t;
+
   // ==========================================================================
-  // Window of three groups
+  // Cosine and sine sums
   // ==========================================================================
 
-  // Group g carries angles g, 16 - g, 16 + g and 32 - g on lanes 0 to 3. A
-  // group is judged once the next one has arrived, so both neighbours of every
-  // lane are at hand.
-  logic [3:0][VALUE_WIDTH-1:0] next_value;
-  logic [3:0][VALUE_WIDTH-1:0] current_value;
-  logic [3:0][VALUE_WIDTH-1:0] previous_value;
-  logic                        window_valid;
-  logic [3:0]                  window_group;
+  // Odd groups send Ce and Se in two parts with Co and So apart. Even groups
+  // send Co and So first and Ce and Se second, except group 4, which swaps.
+  logic          sum_plain;
+  half_sum_t     cosine_sum;
+  half_sum_t     cosine_difference;
+  half_sum_t     sine_sum;
+  half_sum_t     sine_difference;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_next
-    assign next_value[lane] = correlation_value[lane][28:1];
-  end
+  assign sum_plain = !sum_odd && !sum_swap;
+
+  function automatic half_sum_t total(input logic [25:0] first, input logic [25:0] second,
+                                      input logic [25:0] apart, input logic odd);
+    return half_sum_t'($signed(first)) + half_sum_t'($signed(second))
+         + (odd ? half_sum_t'($signed(apart)) : half_sum_t'(0));
+  endfunction
+
+  // Ce - Co, with each negated part inverted and its 1 added back
+  function automatic half_sum_t difference(input logic [25:0] first, input logic [25:0] second,
+                                           input logic [25:0] apart, input logic odd,
+                                           input logic plain, input logic swap);
+    return (half_sum_t'($signed(first)) ^ {27{plain}}) + half_sum_t'(plain)
+         + (half_sum_t'($signed(second)) ^ {27{swap}}) + half_sum_t'(swap)
+         + ((odd ? half_sum_t'($signed(apart)) : half_sum_t'(0)) ^ {27{odd}}) + half_sum_t'(odd);
+  endfunction
+
+  logic       stage_valid;
+  logic [3:0] stage_group;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      current_value  <= '0;
-      previous_value <= '0;
-      window_valid   <= 1'b0;
-      window_group   <= '0;
+      stage_valid       <= 1'b0;
+      stage_group       <= '0;
+      cosine_sum        <= '0;
+      cosine_difference <= '0;
+      sine_sum          <= '0;
+      sine_difference   <= '0;
     end else begin
-      current_value  <= next_value;
-      previous_value <= current_value;
-      window_valid   <= correlation_valid;
-      window_group   <= correlation_group;
+      stage_valid       <= sum_valid;
+      stage_group       <= sum_group;
+      cosine_sum        <= total(sum_value[0], sum_value[1], sum_value[2], sum_odd);
+      cosine_difference <= difference(sum_value[0], sum_value[1], sum_value[2], sum_odd, sum_plain, sum_swap);
+      sine_sum          <= total(sum_value[3], sum_value[4], sum_value[5], sum_odd);
+      sine_difference   <= difference(sum_value[3], sum_value[4], sum_value[5], sum_odd, sum_plain, sum_swap);
     end
   end
 
   // ==========================================================================
-  // Candidates and neighbours
+  // Lanes
   // ==========================================================================
 
-  logic [3:0][4:0]             lane_angle;
-  logic [3:0][VALUE_WIDTH-1:0] lane_left;
-  logic [3:0][VALUE_WIDTH-1:0] lane_right;
-  logic                        group_first;
-  logic                        group_final;
+  // Group g gives angles g, 16 - g, 16 + g and 32 - g on lanes 0 to 3, which
+  // is also their order, except that lane 3 of group 0 is angle 0 again.
+  value_t [3:0]    lane_value;
+  logic [3:0][4:0] lane_angle;
+  value_t [3:0]    previous_value;
 
-  assign group_first = (window_group == 4'd0);
-  assign group_final = (window_group == 4'd8);
+  assign lane_value[0] = value_t'(cosine_sum) - value_t'(sine_sum);
+  assign lane_value[1] = value_t'(cosine_difference) + value_t'(sine_difference);
+  assign lane_value[2] = value_t'(cosine_difference) - value_t'(sine_difference);
+  assign lane_value[3] = value_t'(cosine_sum) + value_t'(sine_sum);
 
-  // Angles 0, 8, 16 and 24 take their outer neighbour from another lane
-  always_comb begin
-    lane_angle[0] = 5'(window_group);
-    lane_angle[1] = 5'(5'd16 - window_group);
-    lane_angle[2] = 5'(5'd16 + window_group);
-    lane_angle[3] = 5'(5'd0 - window_group);
+  assign lane_angle[0] = 5'(stage_group);
+  assign lane_angle[1] = 5'(5'd16 - stage_group);
+  assign lane_angle[2] = 5'(5'd16 + stage_group);
+  assign lane_angle[3] = 5'(5'd0 - stage_group);
 
-    lane_left[0]  = group_first ? next_value[3]     : previous_value[0];
-    lane_right[0] = group_final ? previous_value[1] : next_value[0];
-    lane_left[1]  = group_final ? previous_value[0] : next_value[1];
-    lane_right[1] = group_first ? next_value[2]     : previous_value[1];
-    lane_left[2]  = group_first ? next_value[1]     : previous_value[2];
-    lane_right[2] = group_final ? previous_value[3] : next_value[2];
-    lane_left[3]  = group_final ? previous_value[2] : next_value[3];
-    lane_right[3] = group_first ? next_value[0]     : previous_value[3];
-  end
-
-  // Lane order is angle order inside a group, so a tie keeps the lower lane.
-  // All six pairs are compared at once to keep one comparator in the path.
-  logic [5:0] ahead;
-  logic [3:0] lane_wins;
-
-  assign ahead[0] = ($signed(current_value[0]) >= $signed(current_value[1]));
-  assign ahead[1] = ($signed(current_value[0]) >= $signed(current_value[2]));
-  assign ahead[2] = ($signed(current_value[0]) >= $signed(current_value[3]));
-  assign ahead[3] = ($signed(current_value[1]) >= $signed(current_value[2]));
-  assign ahead[4] = ($signed(current_value[1]) >= $signed(current_value[3]));
-  assign ahead[5] = ($signed(current_value[2]) >= $signed(current_value[3]));
-
-  assign lane_wins[0] =  ahead[0] &&  ahead[1] &&  ahead[2];
-  assign lane_wins[1] = !ahead[0] &&  ahead[3] &&  ahead[4];
-  assign lane_wins[2] = !ahead[1] && !ahead[3] &&  ahead[5];
-  assign lane_wins[3] = !ahead[2] && !ahead[4] && !ahead[5];
-
-  logic [VALUE_WIDTH-1:0] group_value;
-  logic [4:0]             group_angle;
-  logic [VALUE_WIDTH-1:0] group_left;
-  logic [VALUE_WIDTH-1:0] group_right;
-
-  always_comb begin
-    group_value = '0;
-    group_angle = '0;
-    group_left  = '0;
-    group_right = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (lane_wins[lane]) begin
-        group_value = group_value | current_value[lane];
-        group_angle = group_angle | lane_angle[lane];
-        group_left  = group_left  | lane_left[lane];
-        group_right = group_right | lane_right[lane];
-      end
-    end
+  // The neighbours of a lane lie in the groups before and after it, on the
+  // same lane, so the previous group is kept.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      previous_value <= '0;
+    else
+      previous_value <= lane_value;
   end
 
   // ==========================================================================
   // Group winner
   // ==========================================================================
 
-  logic                   pick_valid;
-  logic                   pick_first;
-  logic                   pick_final;
-  logic [VALUE_WIDTH-1:0] pick_value;
-  logic [4:0]             pick_angle;
-  logic [VALUE_WIDTH-1:0] pick_left;
-  logic [VALUE_WIDTH-1:0] pick_right;
+  // Lanes 0 and 3 differ by twice the sine sum and lanes 1 and 2 by twice the
+  // sine difference, so the outer candidate is Cs + |Ss| and the inner one
+  // Cd + |Sd|. A tie keeps the lower angle: the outer lane wins it only as
+  // lane 0, which is folded into the comparison as a borrow.
+  logic                        outer_upper;
+  logic                        inner_upper;
+  logic [1:0]                  outer_lane;
+  logic [1:0]                  inner_lane;
+  logic signed [VALUE_WIDTH:0] outer_margin;
+  logic                        outer_wins;
+  logic [1:0]                  group_lane;
+
+  function automatic logic signed [VALUE_WIDTH:0] widen(input half_sum_t value, input logic negate);
+    return (VALUE_WIDTH+1)'(value) ^ {(VALUE_WIDTH+1){negate}};
+  endfunction
+
+  assign outer_upper = !sine_sum[26] && (sine_sum != '0);
+  assign inner_upper = sine_difference[26];
+  assign outer_lane  = outer_upper ? 2'd3 : 2'd0;
+  assign inner_lane  = inner_upper ? 2'd2 : 2'd1;
+
+  assign outer_margin = widen(cosine_sum, 1'b0) + widen(sine_sum, sine_sum[26])
+                      + (VALUE_WIDTH+1)'(sine_sum[26])
+                      + widen(cosine_difference, 1'b1) + widen(sine_difference, !inner_upper)
+                      + (VALUE_WIDTH+1)'(!inner_upper) + (VALUE_WIDTH+1)'(1) - (VALUE_WIDTH+1)'(outer_upper);
+  assign outer_wins   = !outer_margin[VALUE_WIDTH];
+  assign group_lane   = outer_wins ? outer_lane : inner_lane;
+
+  // The winner waits one cycle with the neighbour it has in the previous
+  // group. The other neighbour is in the group that arrives meanwhile, except
+  // for group 8, whose winner takes both from group 7.
+  logic       winner_valid;
+  logic [3:0] winner_group;
+  logic [1:0] winner_lane;
+  value_t     winner_value;
+  logic [4:0] winner_angle;
+  value_t     winner_left;
+  value_t     winner_right;
+
+  // Candidates are picked by the signs alone, so that the margin only steers
+  // the last 2:1 choice.
+  value_t outer_value;
+  value_t inner_value;
+  value_t outer_left;
+  value_t outer_right;
+  value_t inner_left;
+  value_t inner_right;
+  logic   stage_final;
+
+  assign stage_final = (stage_group == 4'd8);
+  assign outer_value = lane_value[outer_lane];
+  assign inner_value = lane_value[inner_lane];
+  assign outer_left  = stage_final ? previous_value[{outer_lane[1], 1'b0}] : previous_value[outer_lane];
+  assign outer_right = stage_final ? previous_value[{outer_lane[1], 1'b1}] : previous_value[outer_lane];
+  assign inner_left  = stage_final ? previous_value[{inner_lane[1], 1'b0}] : previous_value[inner_lane];
+  assign inner_right = stage_final ? previous_value[{inner_lane[1], 1'b1}] : previous_value[inner_lane];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pick_valid <= 1'b0;
-      pick_first <= 1'b0;
-      pick_final <= 1'b0;
-      pick_value <= '0;
-      pick_angle <= '0;
-      pick_left  <= '0;
-      pick_right <= '0;
+      winner_valid <= 1'b0;
+      winner_group <= '0;
+      winner_lane  <= '0;
+      winner_value <= '0;
+      winner_angle <= '0;
+      winner_left  <= '0;
+      winner_right <= '0;
     end else begin
-      pick_valid <= window_valid;
-      pick_first <= group_first;
-      pick_final <= group_final;
-      pick_value <= group_value;
-      pick_angle <= group_angle;
-      pick_left  <= group_left;
-      pick_right <= group_right;
+      winner_valid <= stage_valid;
+      winner_group <= stage_group;
+      winner_lane  <= group_lane;
+      winner_angle <= lane_angle[group_lane];
+      winner_value <= outer_wins ? outer_value : inner_value;
+      winner_left  <= outer_wins ? outer_left  : inner_left;
+      winner_right <= outer_wins ? outer_right : inner_right;
     end
   end
 
@@ -160,169 +194,145 @@ module pfom_peak (
   // Running best
   // ==========================================================================
 
-  logic [VALUE_WIDTH-1:0] best_value;
-  logic [4:0]             best_angle;
-  logic [VALUE_WIDTH-1:0] best_left;
-  logic [VALUE_WIDTH-1:0] best_right;
-  logic [6:0]             best_template;
-  logic                   best_flag;
-  logic                   best_last;
-  logic                   best_ready;
-  logic                   pick_wins;
+  // A later group wins a tie only with a lower angle, again folded in as a
+  // borrow. Lanes 0 and 2 take their left neighbour from the previous group,
+  // lanes 1 and 3 their right one.
+  value_t                      best_value;
+  logic [4:0]                  best_angle;
+  value_t                      best_left;
+  value_t                      best_right;
+  logic signed [VALUE_WIDTH:0] best_margin;
+  logic                        winner_first;
+  logic                        winner_final;
+  logic                        take;
+  logic [1:0]                  next_left;
+  logic [1:0]                  next_right;
 
-  assign pick_wins = pick_first
-                  || ($signed(pick_value) > $signed(best_value))
-                  || (pick_value == best_value && pick_angle < best_angle);
+  assign winner_first = (winner_group == 4'd0);
+  assign winner_final = (winner_group == 4'd8);
+  assign best_margin  = (VALUE_WIDTH+1)'(winner_value) - (VALUE_WIDTH+1)'(best_value)
+                      - (VALUE_WIDTH+1)'(!(winner_angle < best_angle));
+  assign take         = winner_valid && (winner_first || !best_margin[VALUE_WIDTH]);
+
+  // Lanes of group 1 that hold the neighbours of angles 0 and 16
+  assign next_left  = winner_first ? (winner_lane[0] ? 2'd1 : 2'd3) : winner_lane;
+  assign next_right = winner_first ? (winner_lane[0] ? 2'd2 : 2'd0) : winner_lane;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      best_value    <= '0;
-      best_angle    <= '0;
-      best_left     <= '0;
-      best_right    <= '0;
-      best_template <= '0;
-      best_flag     <= 1'b0;
-      best_last     <= 1'b0;
-      best_ready    <= 1'b0;
-    end else begin
-      best_ready <= pick_valid && pick_final;
-      if (pick_valid && pick_wins) begin
-        best_value <= pick_value;
-        best_angle <= pick_angle;
-        best_left  <= pick_left;
-        best_right <= pick_right;
-      end
-      if (pick_valid && pick_first) begin
-        best_template <= correlation_template;
-        best_flag     <= correlation_flag;
-        best_last     <= correlation_last;
-      end
+      best_value <= '0;
+      best_angle <= '0;
+      best_left  <= '0;
+      best_right <= '0;
+    end else if (take) begin
+      best_value <= winner_value;
+      best_angle <= winner_angle;
+      best_left  <= (winner_final || (!winner_first && !winner_lane[0])) ? winner_left
+                                                                         : lane_value[next_left];
+      best_right <= (winner_final || (!winner_first && winner_lane[0])) ? winner_right
+                                                                        : lane_value[next_right];
     end
   end
 
   // ==========================================================================
-  // Refinement terms
+  // Refinement
   // ==========================================================================
 
   // The peak is a maximum, so the denominator is never positive and the
-  // numerator is no larger than it in magnitude. The quotient is 16 exactly
-  // when a neighbour equals the peak, and 0 to 15 otherwise.
-  logic signed [VALUE_WIDTH:0]   numerator;
-  logic signed [VALUE_WIDTH+1:0] denominator;
-  logic [VALUE_WIDTH-1:0]        numerator_magnitude;
-  logic [VALUE_WIDTH:0]          denominator_magnitude;
+  // numerator is no larger in magnitude. They are equal exactly when a
+  // neighbour equals the peak, which gives 16. Otherwise the numerator is
+  // loaded, made positive, and four restoring steps give 16 |num| / |den|.
+  logic signed [VALUE_WIDTH+1:0] divisor;
+  logic [VALUE_WIDTH+1:0]        remainder;
+  logic [VALUE_WIDTH+1:0]        trial;
+  logic                          numerator_positive;
+  logic                          equal;
+  logic                          fits;
+  logic [3:0]                    quotient;
+  logic                          dividing;
+  logic [2:0]                    step;
+  logic signed [5:0]             offset;
+  logic                          frame_flag;
+  logic [6:0]                    template_count;
 
-  assign numerator             = (VALUE_WIDTH+1)'($signed(best_left)) - (VALUE_WIDTH+1)'($signed(best_right));
-  assign denominator           = (VALUE_WIDTH+2)'($signed(best_left)) + (VALUE_WIDTH+2)'($signed(best_right))
-                               - ((VALUE_WIDTH+2)'($signed(best_value)) <<< 1);
-  assign numerator_magnitude   = VALUE_WIDTH'(numerator[VALUE_WIDTH] ? -numerator : numerator);
-  assign denominator_magnitude = (VALUE_WIDTH+1)'(-denominator);
-
-  // ==========================================================================
-  // Divider
-  // ==========================================================================
-
-  logic [VALUE_WIDTH+1:0] remainder;
-  logic [VALUE_WIDTH:0]   divisor;
-  logic [3:0]             quotient;
-  logic [1:0]             step;
-  logic                   dividing;
-  logic                   negative;
-  logic                   flat;
-  logic                   equal;
-  logic [4:0]             divide_angle;
-  logic [VALUE_WIDTH-1:0] divide_value;
-  logic [6:0]             divide_template;
-  logic                   divide_flag;
-  logic                   divide_last;
-
-  logic [VALUE_WIDTH+1:0] trial;
-  logic                   fits;
-  logic                   finishing;
-  logic signed [5:0]      offset;
-
-  assign trial = remainder << 1;
+  assign trial = {remainder[VALUE_WIDTH:0], 1'b0};
   assign fits  = (trial >= (VALUE_WIDTH+2)'(divisor));
-
-  always_comb begin
-    if (flat)
-      offset = '0;
-    else if (equal)
-      offset = negative ? -6'sd16 : 6'sd16;
-    else if (negative)
-      offset = -$signed({2'b0, quotient});
-    else
-      offset = $signed({2'b0, quotient});
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      remainder       <= '0;
-      divisor         <= '0;
-      quotient        <= '0;
-      step            <= '0;
-      dividing        <= 1'b0;
-      finishing       <= 1'b0;
-      negative        <= 1'b0;
-      flat            <= 1'b0;
-      equal           <= 1'b0;
-      divide_angle    <= '0;
-      divide_value    <= '0;
-      divide_template <= '0;
-      divide_flag     <= 1'b0;
-      divide_last     <= 1'b0;
-    end else if (best_ready) begin
-      finishing       <= 1'b0;
-      remainder       <= (VALUE_WIDTH+2)'(numerator_magnitude);
-      divisor         <= denominator_magnitude;
-      quotient        <= '0;
-      step            <= '0;
-      dividing        <= 1'b1;
-      negative        <= (numerator > 0);
-      flat            <= (denominator == 0);
-      equal           <= (best_left == best_value) || (best_right == best_value);
-      divide_angle    <= best_angle;
-      divide_value    <= best_value;
-      divide_template <= best_template;
-      divide_flag     <= best_flag;
-      divide_last     <= best_last;
-    end else if (dividing) begin
-      remainder <= fits ? trial - (VALUE_WIDTH+2)'(divisor) : trial;
-      quotient  <= {quotient[2:0], fits};
-      step      <= step + 2'd1;
-      dividing  <= (step != 2'd3);
-      finishing <= (step == 2'd3);
+      dividing           <= 1'b0;
+      step               <= '0;
+      divisor            <= '0;
+      remainder          <= '0;
+      numerator_positive <= 1'b0;
+      equal              <= 1'b0;
+      quotient           <= '0;
+      peak_valid         <= 1'b0;
     end else begin
-      finishing <= 1'b0;
+      peak_valid <= dividing && (step == 3'd5);
+      if (winner_valid && winner_final) begin
+        dividing <= 1'b1;
+        step     <= '0;
+      end else if (dividing) begin
+        step     <= step + 3'd1;
+        dividing <= (step != 3'd5);
+        case (step)
+          3'd0: begin
+            divisor   <= ((VALUE_WIDTH+2)'(best_value) <<< 1)
+                       - (VALUE_WIDTH+2)'(best_left) - (VALUE_WIDTH+2)'(best_right);
+            remainder <= (VALUE_WIDTH+2)'(best_left) - (VALUE_WIDTH+2)'(best_right);
+            equal     <= (best_left == best_value) || (best_right == best_value);
+          end
+          3'd1: begin
+            numerator_positive <= !remainder[VALUE_WIDTH+1] && (remainder != '0);
+            remainder          <= remainder[VALUE_WIDTH+1] ? -remainder : remainder;
+          end
+          default: begin
+            remainder <= fits ? trial - (VALUE_WIDTH+2)'(divisor) : trial;
+            quotient  <= {quotient[2:0], fits};
+          end
+        endcase
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    assert (!rst_n || !(best_ready && dividing)) else $error("pfom_peak: template arrived while dividing");
+    assert (!rst_n || !(winner_valid && winner_first && dividing))
+      else $error("pfom_peak: template arrived while dividing");
+  end
+
+  // A zero divisor means a flat top, and the offset is zero by definition
+  always_comb begin
+    if (divisor == '0)
+      offset = '0;
+    else if (numerator_positive)
+      offset = equal ? -6'sd16 : -$signed({2'b0, quotient});
+    else
+      offset = equal ? 6'sd16 : $signed({2'b0, quotient});
   end
 
   // ==========================================================================
   // Result
   // ==========================================================================
 
+  // The best registers hold until the next template's group 0 is judged,
+  // after the result cycle, so the result is read from them directly.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      peak_valid    <= 1'b0;
-      peak_template <= '0;
-      peak_score    <= '0;
-      peak_angle    <= '0;
-      peak_flag     <= 1'b0;
-      peak_last     <= 1'b0;
+      frame_flag     <= 1'b0;
+      template_count <= '0;
     end else begin
-      peak_valid <= finishing;
-      if (finishing) begin
-        peak_template <= divide_template;
-        peak_score    <= {divide_value, 1'b0};
-        peak_angle    <= {divide_angle, 5'd0} + 10'($signed(offset));
-        peak_flag     <= divide_flag;
-        peak_last     <= divide_last;
-      end
+      if (winner_valid && winner_first)
+        frame_flag <= sum_flag;
+      if (peak_valid)
+        template_count <= template_count + 7'd1;
     end
   end
+
+  assign peak_template = {template_count[1:0], template_count[6:2]};
+  assign peak_score    = {best_value, 1'b0};
+  assign peak_angle    = {best_angle, 5'd0} + 10'($signed(offset));
+  assign peak_flag     = frame_flag;
+  assign peak_last     = (template_count == 7'd127);
 
 endmodule
