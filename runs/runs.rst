@@ -69,6 +69,15 @@ reached. Area is the standard-cell area after the stage, without the SRAMs.
      - -
      - 562,780 (synthesis, scan flops counted)
      - `top_place_1.rst`
+   * - top-place-3
+     - power grid; global placement stops at 116.5%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 478,212 (synthesis, scan flops counted)
+     - `top_place_1.rst`
    * - top-wide-1
      - detailed placement, wider outline (study)
      - -2.5 to -6.4

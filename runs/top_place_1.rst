@@ -69,3 +69,19 @@ utilization of the top region         1.33          1.126
 The top region still cannot hold the top. `pfom_ift` (11,441 cells, 204,853 um2) and
 `pfom_peak` (3,866 cells, 56,629 um2) are now the largest units, followed by `pfom_tx`
 and `pfom_rank`.
+
+The inverse transform and the peak search were reworked last, from 2,997 to 1,607 flops
+together, and the top was synthesized and floorplanned once more (run `top-place-3`):
+27,473 cells, 4,000 flops and 478,212 um2 with scan flops counted, which is 95.7% of the
+top region's free core. Global placement, which counts the placeable area after its own
+blockages and padding, still stops:
+
+::
+
+    [INFO GPL-0019] Utilization:                   116.496 %
+    [ERROR GPL-0301] Utilization 116.496 % exceeds 100%.
+
+Even below 100% the region would be too full to close, since the clock tree, timing
+repair and hold buffers add 15 to 20% of area, and the reworked inverse transform's sum
+trees need timing repair. The transmit buffer, the ranking and the peak search
+(38,067, 26,324 and 70,785 um2) are the next candidates.

@@ -18,7 +18,7 @@ and return pins on the west and east edges.
 
 This is the trial netlist: specification, reference model, full RTL, testbench,
 constraints, and the flow through placement. The design is not signed off. The figures
-below come from commit `32a06b2`, each from the run named beside it.
+below come from commit `0ca893b`, each from the run named beside it.
 
 Closed:
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table
@@ -26,15 +26,21 @@ Closed:
 - Bit-exact reference model (`model/pfom_model.py`) and the generated cases in
   `tests/cases/` (`model/make_cases.py`).
 - RTL of both levels, one module per file in `rtl/`. Every testbench run passes, and the
-  sign-off command's function checks (bench, coverage, mutants) pass at both levels.
+  sign-off command's bench and coverage checks pass at both levels, and its mutants
+  check in the partition.
 - Partition flow through detailed placement, with the plan check passing.
 
 Open:
-- The top level's logic does not fit its region of the floorplan. After reworking the
-  polar resampler and the angular transform it takes 562,780 um2 (scan flops counted)
-  against 499,714 um2 of free core in the 880 um wide top region (utilization
-  112.6%), so the top is not placed in the specified outline (runs `top-place-1`,
-  `top-place-2`). The inverse transform and peak search are the largest remaining units.
+- The top level's logic does not fit its region of the floorplan. It started at
+  663,185 um2 (scan flops counted). After reworking the polar resampler, the angular
+  transform, the inverse transform and the peak search it takes 478,212 um2 against
+  499,714 um2 of free core in the 880 um wide top region (95.7%), still too full to place
+  and close, so the top is not placed in the specified outline (runs `top-place-1` to
+  `top-place-3`).
+- Top-level mutants: 24 of 30 caught against a bar of 26. One survivor needs a directed
+  case, and the other five are argued unobservable in `signoff/pending`.
+- The eleven testbench runs take about 39 s together since the inverse transform's
+  rework (about 6 s before), at the edge of the 40 s that the sign-off command aims at.
 - Partition hold at the fast corner (-0.208 ns before the clock tree) is not repaired.
 - Clock trees, routing, GDS, hand-off views, sign-off runs of the layout, flat timing
   across the levels, IR drop, scan stitching with the lockup latches and the scan shift
@@ -51,14 +57,14 @@ the run that gave it.
 | Result latency behind an empty pipeline | at most 5,120 cycles | met in every run | testbench check |
 | `LANES` | 4 or 2, nearest 16,000 cells | 4 | `corr-lanes-1` |
 | Partition cells at first synthesis | about 16,000 | 13,233 (13,007 after `corr-place-2`) | `corr-place-1` |
-| Top cells at synthesis | about 16,000 | 35,074 first, 29,244 now | `top-place-1`, `top-place-2` |
+| Top cells at synthesis | about 16,000 | 35,074 first, 27,473 now | `top-place-1`, `top-place-3` |
 | Partition starting utilization | 52% | 51.8%, die 1,000 x 1,017 um | `corr-place-2` |
 | Partition setup at slow, placed | WNS no worse than -0.49 ns | WNS -0.085 ns, TNS -0.110 ns | `corr-place-2` |
-| Top setup at slow, placed | WNS no worse than -0.49 ns | not placed in its outline | `top-place-2` |
-| Outline | 4.5:1, 4,980 x 1,107 um | 4,980 x 1,107 um, floorplan only | `top-place-2` |
-| Channels between partitions | at most 25 um | 20 um, floorplan only | `top-place-2` |
-| Line and branch coverage | 90% | top 99.8% and 99.0% | sign-off coverage check in CI |
-| Mutants caught, all and control | 85% and 70% | top 86.7% and 90%, partition 86.7% and 85% | sign-off mutants check in CI |
+| Top setup at slow, placed | WNS no worse than -0.49 ns | not placed in its outline | `top-place-3` |
+| Outline | 4.5:1, 4,980 x 1,107 um | 4,980 x 1,107 um, floorplan only | `top-place-3` |
+| Channels between partitions | at most 25 um | 20 um, floorplan only | `top-place-3` |
+| Line and branch coverage | 90% | top 99.9% and 99.2%, partition 100% and 100% | sign-off coverage check in CI |
+| Mutants caught, all and control | 85% and 70% | top 80% and 95% (open), partition 86.7% and 80% | sign-off mutants check in CI |
 | Broadcast latency | at most 5 cycles | 4 by design (specification, section 5.2) | not measured on a layout |
 | Setup and hold, both modes, slow and fast, extracted | met | not run | |
 | Static IR drop | 1.5% a level | not run | |
@@ -77,7 +83,7 @@ The test command, which CI runs, is:
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants)
 at both levels, the partition's flow through detailed placement with its plan check, the
 sign-off command's early checks of the placed partition and of the synthesized top, and
-the four-state simulation. It takes about 8 minutes.
+the four-state simulation. It takes about 12 minutes on a clean clone.
 
 Other targets:
 
