@@ -17,7 +17,8 @@ LEVEL_SETTINGS := DESIGN RTL_FILES BLACKBOXES MACROS BLOCKS BLOCK_MACROS SDC_FUN
   MAX_HEIGHT SIGNAL_LAYERS PIN_LAYER SOUTH_PIN_LAYER REGION_WIDTH CHANNEL_WIDTH PARTITION_GAP \
   CLOCK_CHANNEL NARROW_BAND SCAN_CHAINS RAIL_WIDTH STRAP_LAYER STRAP_WIDTH STRAP_PITCH \
   STRAP_OFFSET STRAP_SPACING MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_STRAP_OFFSET \
-  TOP_STRAP_LAYER TOP_STRAP_WIDTH TOP_STRAP_PITCH TOP_STRAP_OFFSET PLACE_DENSITY REPAIR_TNS
+  TOP_STRAP_LAYER TOP_STRAP_WIDTH TOP_STRAP_PITCH TOP_STRAP_OFFSET PLACE_DENSITY PLACE_PADDING REPAIR_TNS \
+  CTS_BUFFER_DISTANCE HOLD_MARGIN CLOCK_LAYERS
 $(foreach name,$(LEVEL_SETTINGS),$(eval $(name) :=))
 
 include flow/$(LEVEL).mk
@@ -69,11 +70,12 @@ export RTL_FILES BLACKBOXES MACROS BLOCKS DONT_USE_CELLS CLOCK_PERIOD_PS ABC_DRI
 export TECH_LEF STDCELL_LEF MACRO_LEFS BLOCK_LEFS SLOW_STDCELL_LIB
 export SLOW_MACRO_LIBS SYNTH_LIBS SLOW_LIBS FAST_LIBS TYP_LIBS SDC_FUNC SDC_SHIFT
 export DIE_WIDTH CORE_MARGIN_X CORE_MARGIN_Y UTILIZATION UTILIZATION_LIMIT MACRO_HALO MAX_HEIGHT
-export SIGNAL_LAYERS PIN_LAYER SOUTH_PIN_LAYER SCAN_CHAINS PLACE_DENSITY REPAIR_TNS
+export SIGNAL_LAYERS PIN_LAYER SOUTH_PIN_LAYER SCAN_CHAINS PLACE_DENSITY PLACE_PADDING REPAIR_TNS
 export RAIL_WIDTH STRAP_LAYER STRAP_WIDTH STRAP_PITCH STRAP_OFFSET STRAP_SPACING
 export TOP_STRAP_LAYER TOP_STRAP_WIDTH TOP_STRAP_PITCH TOP_STRAP_OFFSET
 export MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_STRAP_OFFSET
 export DIE_HEIGHT REGION_WIDTH CHANNEL_WIDTH PARTITION_GAP CLOCK_CHANNEL NARROW_BAND
+export CTS_BUFFER_DISTANCE HOLD_MARGIN CLOCK_LAYERS
 
 # ============================================================================
 # Content stamps
@@ -102,7 +104,7 @@ SETTINGS    = $(foreach name,$(1),$(name)=$($(name)))
 # Stages
 # ============================================================================
 
-.PHONY: synth floorplan scan pdn global_place place views check-plan show-check-failures ci clean-level block-views FORCE
+.PHONY: scan-shift script synth floorplan scan pdn global_place place cts global_route detail_route final gds views check-plan show-check-failures ci clean-level block-views FORCE
 
 synth:        $(BUILD_DIR)/1_synth.v
 floorplan:    $(BUILD_DIR)/2_floorplan.odb
@@ -110,6 +112,11 @@ scan:         $(BUILD_DIR)/3_scan.odb
 pdn:          $(BUILD_DIR)/4_pdn.odb
 global_place: $(BUILD_DIR)/5_global_place.odb
 place:        $(BUILD_DIR)/6_detail_place.odb
+cts:          $(BUILD_DIR)/7_cts.odb
+global_route: $(BUILD_DIR)/8_global_route.odb
+detail_route: $(BUILD_DIR)/9_detail_route.odb
+final:        $(BUILD_DIR)/10_final.odb
+gds:          $(BUILD_DIR)/10_final.gds
 
 # 1 Synthesis
 $(STAMPS)/1_synth: FORCE
@@ -144,17 +151,67 @@ $(BUILD_DIR)/4_pdn.odb: $(STAMPS)/4_pdn
 
 # 5 Global placement
 $(STAMPS)/5_global_place: $(BUILD_DIR)/4_pdn.odb FORCE
-	$(call stamp,$(BUILD_DIR)/4_pdn.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/5_global_place.tcl,$(call SETTINGS,PLACE_DENSITY))
+	$(call stamp,$(BUILD_DIR)/4_pdn.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/5_global_place.tcl,$(call SETTINGS,PLACE_DENSITY PLACE_PADDING))
 
 $(BUILD_DIR)/5_global_place.odb: $(STAMPS)/5_global_place
 	$(call run_openroad,5_global_place)
 
 # 6 Detailed placement and repair
 $(STAMPS)/6_detail_place: $(BUILD_DIR)/5_global_place.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_global_place.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/6_detail_place.tcl,$(call SETTINGS,REPAIR_TNS))
+	$(call stamp,$(BUILD_DIR)/5_global_place.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/6_detail_place.tcl $(FLOW_DIR)/scan_chains.tcl,$(call SETTINGS,REPAIR_TNS SCAN_CHAINS PLACE_PADDING))
 
 $(BUILD_DIR)/6_detail_place.odb: $(STAMPS)/6_detail_place
 	$(call run_openroad,6_detail_place)
+
+# 7 Clock tree and repair
+$(STAMPS)/7_cts: $(BUILD_DIR)/6_detail_place.odb FORCE
+	$(call stamp,$(BUILD_DIR)/6_detail_place.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/7_cts.tcl,$(call SETTINGS,CTS_BUFFER_DISTANCE HOLD_MARGIN REPAIR_TNS PLACE_PADDING))
+
+$(BUILD_DIR)/7_cts.odb: $(STAMPS)/7_cts
+	$(call run_openroad,7_cts)
+
+# 8 Global route and antenna repair
+$(STAMPS)/8_global_route: $(BUILD_DIR)/7_cts.odb FORCE
+	$(call stamp,$(BUILD_DIR)/7_cts.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/8_global_route.tcl,$(call SETTINGS,SIGNAL_LAYERS CLOCK_LAYERS PLACE_PADDING))
+
+$(BUILD_DIR)/8_global_route.odb: $(STAMPS)/8_global_route
+	$(call run_openroad,8_global_route)
+
+# 9 Detailed route
+$(STAMPS)/9_detail_route: $(BUILD_DIR)/8_global_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/8_global_route.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/9_detail_route.tcl,$(call SETTINGS,SIGNAL_LAYERS))
+
+$(BUILD_DIR)/9_detail_route.odb: $(STAMPS)/9_detail_route
+	$(call run_openroad,9_detail_route)
+
+# 10 Fill, extraction and exports
+$(STAMPS)/10_final: $(BUILD_DIR)/9_detail_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/9_detail_route.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/10_final.tcl,)
+
+$(BUILD_DIR)/10_final.odb: $(STAMPS)/10_final
+	$(call run_openroad,10_final)
+
+# GDS from the final DEF and the cell layouts
+STREAM_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS)
+STREAM_GDS  := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds) \
+               $(foreach block,$(BLOCKS),build/$(block)/10_final.gds)
+
+$(BUILD_DIR)/10_final.gds: $(BUILD_DIR)/10_final.odb $(FLOW_DIR)/stream_gds.py
+	STREAM_LEFS="$(STREAM_LEFS)" STREAM_GDS="$(STREAM_GDS)" \
+	  $(PYTHON_EXE) $(FLOW_DIR)/stream_gds.py 2>&1 | tee $(BUILD_DIR)/logs/10_final_gds.log
+
+# A script of one's own in the level's settings, for inspection
+script:
+	openroad -exit -no_splash -threads $(THREADS) $(SCRIPT)
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+# A pattern through every chain of the final netlists, the top with its
+# partitions
+scan-shift: $(BUILD_DIR)/10_final.odb
+	tb/scan_shift.sh $(BUILD_DIR)/10_final.odb $(foreach block,$(BLOCKS),build/$(block)/10_final.odb)
 
 # ============================================================================
 # Plan check
@@ -175,8 +232,8 @@ VIEWS_DIR := $(BUILD_DIR)/views
 ifeq ($(LEVEL),pfom_corr)
 views: $(VIEWS_DIR)/pfom_corr.lef
 
-$(STAMPS)/views: $(BUILD_DIR)/6_detail_place.odb FORCE
-	$(call stamp,$(BUILD_DIR)/6_detail_place.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/views.tcl $(SLOW_LIBS) $(FAST_LIBS) $(TYP_LIBS),)
+$(STAMPS)/views: $(BUILD_DIR)/10_final.odb FORCE
+	$(call stamp,$(BUILD_DIR)/10_final.odb $(BUILD_DIR)/10_final.spef $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/views.tcl $(SLOW_LIBS) $(FAST_LIBS) $(TYP_LIBS),)
 
 $(VIEWS_DIR)/pfom_corr.lef: $(STAMPS)/views
 	@mkdir -p $(VIEWS_DIR) $(BUILD_DIR)/logs
@@ -211,6 +268,13 @@ show-check-failures:
 	  echo "check_plan passed a flipped SRAM"; exit 1; \
 	fi
 	grep -q "^macro orientation *FAIL" build/pfom_corr/logs/check_plan_case.log
+	if $(MAKE) LEVEL=pfom_corr check-plan PLAN_CASE=tests/cases/plan_broken_chain.tcl; then \
+	  echo "check_plan passed a broken scan chain"; exit 1; \
+	fi
+	grep -q "^scan chains *FAIL" build/pfom_corr/logs/check_plan_case.log
+	if SCAN_CASE=tests/cases/plan_broken_chain.tcl tb/scan_shift.sh build/pfom_corr/6_detail_place.odb; then \
+	  echo "the scan shift passed a broken chain"; exit 1; \
+	fi
 
 # ============================================================================
 # Continuous integration

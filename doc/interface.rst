@@ -38,7 +38,8 @@ Port          Dir    Width  Function
 
 Both streams follow the usual valid/ready rules. A beat or word moves on a rising edge of
 `clk` at which valid and ready are both high. Once `res_valid` is high, `res_valid` and
-`res_data` hold until the word is taken. `rx_ready` may change in any cycle, and the
+`res_data` hold until the word is taken. While `res_valid` is low, `res_data` has no
+meaning. `rx_ready` may change in any cycle, and the
 source may raise or drop `rx_valid` in any cycle. In mode `func`, `scan_en` and
 `scan_mode` are held low.
 

@@ -29,14 +29,15 @@ polar        bilinear resampler reads 16 radii x 32 angles,   spectrum store, on
              angular transform gives 16 harmonics a radius    64x64, and 16 exponents
 correlate    32 passes, each broadcasting the spectrum once   accumulator shadow in each
              to all four partitions                           partition
-rank         inverse transform, peak search and top-4, one    result buffer, two records
-             pass behind correlate
+rank         inverse transform, peak search and top-4, one    finished top-4 list, then a
+             pass behind correlate                            one-record result buffer
 ===========  ===============================================  ============================
 
 A frame enters correlation only when the spectrum is complete, the previous frame's
-correlation is finished, and a place in the result buffer is free for its record. A place
-is taken when correlation starts and freed when the record's last word has been taken.
-Two places let one record wait for the sink while the next frame correlates.
+correlation is finished, and a place is free for its record. A place is taken when
+correlation starts and freed when the record's last word has been taken. The result
+buffer holds one record, and a finished top-4 list waits in ranking until the buffer is
+free, so two places let one record wait for the sink while the next frame correlates.
 
 A template load is admitted only when no accepted frame is waiting for or in correlation
 (interface specification, section 2.4). Its words then use the broadcast bus, and the
@@ -179,9 +180,10 @@ one for `t` >= 16, at address `{t[3:0], w}`.
 Let edge `E` be the edge at which a partition's input register captures a control slot.
 
 - A read slot clocks the template memory at `E + 1`. The template word and the spectrum
-  word meet at the lane operand registers at `E + 2`, the product is registered at `E + 3`,
-  the accumulator is updated at `E + 4`, and for the last word of a pass (`w` = 63, or its
-  second slot with two lanes) the shadow copy lands at `E + 5`.
+  word meet at the lane operand registers at `E + 2`, the product, already shifted by the
+  radius's exponent, is registered at `E + 3`, the accumulator is updated at `E + 4`, and
+  for the last word of a pass (`w` = 63, or its second slot with two lanes) the shadow
+  copy lands at `E + 5`.
 - A write slot with bit 0 of `bc_sel` set writes `bc_data` at address `{t[3:0], w}` of the
   memory chosen by `t[4]`, at edge `E + 2`. A read slot must therefore not follow a write
   slot directly. The sequencer leaves at least one idle slot between them.
@@ -270,8 +272,9 @@ length is two clock periods, because the assertion is asynchronous and the relea
 no pipeline to drain.
 
 Clock gates (`pfom_clkgate`, on `sg13g2_slgcp_1`) stop the accumulator shadow, the frame
-and spectrum capture registers, the lanes when no pass runs, and the inverse transform's
-harmonic slots between their writes. `scan_mode` holds them open.
+and spectrum capture registers, the lanes when no pass runs, the inverse transform's
+harmonic slots between their writes, and the ranking slots, result buffer and result
+output register between their loads. `scan_mode` holds them open.
 
 Full scan uses eight chains. Each starts at a top `scan_in` pin, passes through the top's
 registers, then P0 to P3 in order, and ends at a `scan_out` pin. Each chain's last register

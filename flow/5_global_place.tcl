@@ -41,7 +41,7 @@ global_connect
 
 # Timing-driven mode is left off on this kit with scan flops; setup is
 # repaired in detailed placement
-global_placement -density $::env(PLACE_DENSITY) -routability_driven -pad_left 1 -pad_right 1
+global_placement -density $::env(PLACE_DENSITY) -routability_driven -pad_left $::env(PLACE_PADDING) -pad_right $::env(PLACE_PADDING)
 
 estimate_parasitics -placement
 report_stage_timing $build/reports/5_global_place_timing.txt

@@ -7,6 +7,9 @@ source $::env(FLOW_DIR)/load.tcl
 read_db $build/5_global_place.odb
 load_constraints
 
+source $flow/scan_chains.tcl
+stitch_scan_chains
+
 # ============================================================================
 # Electrical repair and legal placement
 # ============================================================================
@@ -19,7 +22,7 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_mode]
 global_connect
 
-set_placement_padding -global -left 1 -right 1
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 detailed_placement
 
 # ============================================================================
@@ -29,6 +32,9 @@ detailed_placement
 # Clocks are still ideal here; hold is repaired once the tree is built
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -repair_tns $::env(REPAIR_TNS)
+remove_buffer_chains
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -skip_buffering -repair_tns $::env(REPAIR_TNS)
 global_connect
 detailed_placement
 optimize_mirroring

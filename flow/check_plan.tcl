@@ -374,9 +374,184 @@ foreach inst $cells {
 }
 verdict "scan flops" [expr {$flops > 0 && $plain == 0}] "$flops flops, $plain without scan"
 
-set chains $::env(SCAN_CHAINS)
-verdict "scan chains" [expr {$chains == 8 && [llength [ports scan_in*]] == $chains && [llength [ports scan_out*]] == $chains}] \
-  "$chains chains, [llength [ports scan_in*]] scan_in and [llength [ports scan_out*]] scan_out ports"
+# Each chain is followed pin by pin from scan_in to scan_out, through
+# buffers, delay cells and, at the top, across the partitions in order
+proc passes {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]}]
+}
+
+# The AND gate that holds a partition's scan_out low outside scan_mode
+proc mode_gate {inst pin} {
+  if {$pin ne "A" || ![string match sg13g2_and2_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set mode_net [[[ord::get_db_block] findBTerm scan_mode] getNet]
+  return [expr {[source_net [[$inst findITerm B] getNet]] eq $mode_net}]
+}
+
+proc lockup {inst} {
+  return [string match sg13g2_dllrq_* [[$inst getMaster] getName]]
+}
+
+# Scan loads of a net: scan inputs of flops, lockup latches, partition
+# scan inputs and the scan_out port
+proc scan_loads {net chain} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      if {[passes $inst] || [mode_gate $inst $pin]} {
+        set next [[$inst findITerm X] getNet]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      } elseif {$pin eq "SCD" || ($pin eq "D" && [lockup $inst])} {
+        lappend found [list pin $iterm]
+      } elseif {$pin eq "scan_in\[$chain\]"} {
+        lappend found [list partition $iterm]
+      }
+    }
+    foreach term [$net getBTerms] {
+      if {[$term getName] eq "scan_out\[$chain\]"} {
+        lappend found [list port $term]
+      }
+    }
+  }
+  return $found
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Net that drives a pin, before any buffers
+proc source_net {net} {
+  while {$net ne "NULL"} {
+    set inst [net_driver $net]
+    if {$inst eq "" || ![passes $inst]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+set scan_flops {}
+foreach inst $cells {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    lappend scan_flops $inst
+  }
+}
+
+set chains   $::env(SCAN_CHAINS)
+set faults   {}
+set lengths  {}
+set on_chain [dict create]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set term [$block findBTerm scan_in\[$chain\]]
+  if {$term eq "NULL" || [$block findBTerm scan_out\[$chain\]] eq "NULL"} {
+    lappend faults "chain $chain has no scan ports"
+    continue
+  }
+  set net    [$term getNet]
+  set last   "scan_in\[$chain\]"
+  set latch  ""
+  set length 0
+  set previous ""
+  while 1 {
+    set loads [scan_loads $net $chain]
+    if {[llength $loads] != 1} {
+      lappend faults "chain $chain [expr {[llength $loads] ? "forks" : "breaks"}] after $last"
+      break
+    }
+    lassign [lindex $loads 0] kind load
+    if {$kind eq "port"} {
+      if {$latch eq ""} {
+        lappend faults "chain $chain reaches [$load getName] without a lockup latch"
+      }
+      break
+    }
+    if {$kind eq "partition"} {
+      if {$latch eq ""} {
+        lappend faults "chain $chain reaches [[$load getInst] getName] without a lockup latch"
+        break
+      }
+      # Through the next partition, whose own chain ends in its latch
+      set net [[[$load getInst] findITerm scan_out\[$chain\]] getNet]
+      set last [[$load getInst] getName]
+      if {$net eq "NULL"} {
+        lappend faults "chain $chain breaks at $last"
+        break
+      }
+      continue
+    }
+    set inst [$load getInst]
+    if {$latch ne ""} {
+      lappend faults "chain $chain goes on past lockup latch [$latch getName]"
+      break
+    }
+    if {[lockup $inst]} {
+      set clock_net [[$inst findITerm GATE_N] getNet]
+      set reset_net [[$inst findITerm RESET_B] getNet]
+      set tie [expr {$reset_net eq "NULL" ? "" : [net_driver $reset_net]}]
+      if {$clock_net eq "NULL" || $previous eq "" || $tie eq ""
+          || [source_net $clock_net] ne [source_net [[$previous findITerm CLK] getNet]]
+          || ![string match sg13g2_tiehi* [[$tie getMaster] getName]]} {
+        lappend faults "chain $chain lockup latch [$inst getName] is not on the clock of $last with its reset tied high"
+      }
+      set latch $inst
+    } else {
+      if {[dict exists $on_chain $inst]} {
+        lappend faults "chain $chain loops back to [$inst getName]"
+        break
+      }
+      dict set on_chain $inst $chain
+      set previous $inst
+      incr length
+    }
+    set last [$inst getName]
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      lappend faults "chain $chain breaks at $last"
+      break
+    }
+  }
+  lappend lengths $length
+}
+
+set missed 0
+set enable 0
+set scan_en [$block findBTerm scan_en]
+foreach inst $scan_flops {
+  if {![dict exists $on_chain $inst]} {
+    incr missed
+  }
+  set net [[$inst findITerm SCE] getNet]
+  if {$net eq "NULL" || $scan_en eq "NULL" || [source_net $net] ne [$scan_en getNet]} {
+    incr enable
+  }
+}
+if {$missed > 0} {
+  lappend faults "$missed scan flops on no chain"
+}
+if {$enable > 0} {
+  lappend faults "$enable scan enables off scan_en"
+}
+verdict "scan chains" [expr {$chains == 8 && [llength [ports scan_in*]] == $chains
+                             && [llength [ports scan_out*]] == $chains && [llength $faults] == 0}] \
+  "$chains chains of [join $lengths { }] flops, [dict size $on_chain] of [llength $scan_flops] [lrange $faults 0 2]"
 
 # ============================================================================
 # Routing layers

@@ -197,3 +197,30 @@ proc check_macros {} {
     error "illegal macros: [join $faults {; }]"
   }
 }
+
+# ============================================================================
+# Buffer chains
+# ============================================================================
+
+# Setup repair can string dozens of single-input buffers in series on one
+# path and then give up on it. The chained ones are taken out again before
+# the next repair pass.
+proc remove_buffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set driver_net [[$inst findITerm A] getNet]
+    foreach iterm [$driver_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        lappend chained [$inst getName]
+      }
+    }
+  }
+  puts "chained repair buffers removed: [llength $chained]"
+  # remove_buffers without names strips every buffer, the clock tree too
+  if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+  }
+}

@@ -71,6 +71,7 @@ TOP_STRAP_OFFSET   := 1.50
 # ============================================================================
 
 PLACE_DENSITY := 0.60
+PLACE_PADDING := 0
 
 # Setup repair at placement works on the worst paths alone
 REPAIR_TNS    := 0

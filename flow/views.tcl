@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl  Abstract and timing view of the placed partition
+# views.tcl  Abstract and timing view of the routed partition
 # ============================================================================
 
 # The model would count a clock driver into every arc
@@ -7,14 +7,15 @@ set ::views_without_clock_driver 1
 
 source $::env(FLOW_DIR)/load.tcl
 
-read_db $build/6_detail_place.odb
+read_db $build/10_final.odb
+set ::clock_tree_built 1
 load_constraints
 
 set corner $::env(VIEW_CORNER)
 set views  $build/views
 file mkdir $views
 
-estimate_parasitics -placement
+read_spef -corner $corner $build/10_final.spef
 
 # The top adds its own source latency
 set_clock_latency -source 0 [all_clocks]

@@ -143,32 +143,31 @@ module pfom
   );
 
   // Angular transform
+  logic        spectrum_begin;
+  logic [31:0] spectrum_meta;
+  logic        spectrum_wait;
   logic        spectrum_write_valid;
   logic [5:0]  spectrum_write_address;
   logic [63:0] spectrum_write_data;
-  logic        exponent_write_valid;
-  logic [3:0]  exponent_write_radius;
-  logic [1:0]  exponent_write_value;
   logic        spectrum_done;
-  logic [31:0] spectrum_meta;
   logic        spectrum_free;
 
   pfom_angft u_angft (
     .clk                    (clk),
     .rst_n                  (rst_sync_n),
+    .scan_mode              (scan_mode),
     .sample_valid           (sample_valid),
     .sample_data            (sample_data),
     .sample_first           (sample_first),
     .sample_meta            (sample_meta),
     .sample_ready           (sample_ready),
+    .spectrum_begin         (spectrum_begin),
+    .spectrum_meta          (spectrum_meta),
+    .spectrum_wait          (spectrum_wait),
     .spectrum_write_valid   (spectrum_write_valid),
     .spectrum_write_address (spectrum_write_address),
     .spectrum_write_data    (spectrum_write_data),
-    .exponent_write_valid   (exponent_write_valid),
-    .exponent_write_radius  (exponent_write_radius),
-    .exponent_write_value   (exponent_write_value),
     .spectrum_done          (spectrum_done),
-    .spectrum_meta          (spectrum_meta),
     .spectrum_free          (spectrum_free)
   );
 
@@ -188,14 +187,13 @@ module pfom
     .clk                    (clk),
     .rst_n                  (rst_sync_n),
     .scan_mode              (scan_mode),
+    .spectrum_begin         (spectrum_begin),
+    .spectrum_meta          (spectrum_meta),
+    .spectrum_wait          (spectrum_wait),
     .spectrum_write_valid   (spectrum_write_valid),
     .spectrum_write_address (spectrum_write_address),
     .spectrum_write_data    (spectrum_write_data),
-    .exponent_write_valid   (exponent_write_valid),
-    .exponent_write_radius  (exponent_write_radius),
-    .exponent_write_value   (exponent_write_value),
     .spectrum_done          (spectrum_done),
-    .spectrum_meta          (spectrum_meta),
     .spectrum_free          (spectrum_free),
     .template_write_valid   (template_write_valid),
     .template_write_index   (template_write_index),
@@ -410,19 +408,20 @@ module pfom
 
   // Top-4 ranking
   logic             record_valid;
-  logic [15:0]      record_tag;
-  logic [2:0]       record_count;
-  logic [3:0]       record_entry_valid;
-  logic [3:0]       record_entry_flag;
-  logic [3:0][6:0]  record_entry_template;
-  logic [3:0][9:0]  record_entry_angle;
-  logic [3:0][28:0] record_entry_score;
+  logic             record_take;
+  logic [15:0]      rank_threshold;
+  logic [3:0][1:0]  record_order;
+  logic [3:0]       record_slot_valid;
+  logic [3:0]       record_slot_flag;
+  logic [3:0][6:0]  record_slot_template;
+  logic [3:0][9:0]  record_slot_angle;
+  logic [3:0][27:0] record_slot_score;
 
   pfom_rank u_rank (
     .clk                   (clk),
     .rst_n                 (rst_sync_n),
-    .correlate_start       (correlate_start),
-    .correlate_meta        (correlate_meta),
+    .scan_mode             (scan_mode),
+    .rank_threshold        (rank_threshold),
     .peak_valid            (peak_valid),
     .peak_template         (peak_template),
     .peak_score            (peak_score),
@@ -430,27 +429,31 @@ module pfom
     .peak_flag             (peak_flag),
     .peak_last             (peak_last),
     .record_valid          (record_valid),
-    .record_tag            (record_tag),
-    .record_count          (record_count),
-    .record_entry_valid    (record_entry_valid),
-    .record_entry_flag     (record_entry_flag),
-    .record_entry_template (record_entry_template),
-    .record_entry_angle    (record_entry_angle),
-    .record_entry_score    (record_entry_score)
+    .record_take           (record_take),
+    .record_order          (record_order),
+    .record_slot_valid     (record_slot_valid),
+    .record_slot_flag      (record_slot_flag),
+    .record_slot_template  (record_slot_template),
+    .record_slot_angle     (record_slot_angle),
+    .record_slot_score     (record_slot_score)
   );
 
   // Result stream
   pfom_tx u_tx (
     .clk                   (clk),
     .rst_n                 (rst_sync_n),
+    .scan_mode             (scan_mode),
+    .correlate_start       (correlate_start),
+    .correlate_meta        (correlate_meta),
+    .rank_threshold        (rank_threshold),
     .record_valid          (record_valid),
-    .record_tag            (record_tag),
-    .record_count          (record_count),
-    .record_entry_valid    (record_entry_valid),
-    .record_entry_flag     (record_entry_flag),
-    .record_entry_template (record_entry_template),
-    .record_entry_angle    (record_entry_angle),
-    .record_entry_score    (record_entry_score),
+    .record_take           (record_take),
+    .record_order          (record_order),
+    .record_slot_valid     (record_slot_valid),
+    .record_slot_flag      (record_slot_flag),
+    .record_slot_template  (record_slot_template),
+    .record_slot_angle     (record_slot_angle),
+    .record_slot_score     (record_slot_score),
     .res_valid             (res_valid),
     .res_data              (res_data),
     .res_ready             (res_ready),

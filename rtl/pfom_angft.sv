@@ -7,6 +7,7 @@ module pfom_angft
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   input  logic        sample_valid,
   input  logic [7:0]  sample_data,
@@ -14,14 +15,13 @@ module pfom_angft
   input  logic [31:0] sample_meta,
   output logic        sample_ready,
 
+  output logic        spectrum_begin,
+  output logic [31:0] spectrum_meta,
+  input  logic        spectrum_wait,
   output logic        spectrum_write_valid,
   output logic [5:0]  spectrum_write_address,
   output logic [63:0] spectrum_write_data,
-  output logic        exponent_write_valid,
-  output logic [3:0]  exponent_write_radius,
-  output logic [1:0]  exponent_write_value,
   output logic        spectrum_done,
-  output logic [31:0] spectrum_meta,
   input  logic        spectrum_free
 );
 
@@ -33,14 +33,16 @@ module pfom_angft
   logic [4:0]  angle;
   logic [3:0]  radius;
   logic        radius_taken;
-  logic [31:0] frame_meta;
+  logic        input_open;
 
-  assign take         = sample_valid & sample_ready;
-  assign radius_taken = take && (angle == 5'd31);
-
-  // A frame's tag and threshold stay until its spectrum is done, because the
-  // next frame's first sample is only taken after that.
-  assign spectrum_meta = frame_meta;
+  // A frame's first sample waits while both spectrum buffers hold frames
+  // that have not started correlation, because the store keeps one tag per
+  // buffer and takes the new tag with this sample.
+  assign sample_ready   = input_open && !(sample_first && spectrum_wait);
+  assign take           = sample_valid & sample_ready;
+  assign radius_taken   = take && (angle == 5'd31);
+  assign spectrum_begin = take && sample_first;
+  assign spectrum_meta  = sample_meta;
 
   // ==========================================================================
   // Radius basis
@@ -104,8 +106,7 @@ module pfom_angft
   logic signed [9:0]  q_next;
   logic signed [10:0] g_next;
   logic signed [10:0] h_next;
-  logic signed [10:0] t_next;
-  logic signed [11:0] v_next;
+  logic signed [11:0] t_next;
   logic signed [11:0] w_next;
   logic signed [11:0] r_next;
   logic        [12:0] dc_next;
@@ -113,77 +114,197 @@ module pfom_angft
   logic signed [9:0]  q_base;
   logic signed [10:0] g_base;
   logic signed [10:0] h_base;
-  logic signed [10:0] t_base;
+  logic signed [11:0] t_base;
   logic signed [11:0] r_base;
 
   assign p_base  = (fold_half == 4'd0)    ? 10'(p0) : p[fold_half[2:0]];
   assign q_base  = (fold_half == 4'd8)    ? 10'(q8) : q[fold_half[2:0]];
   assign g_base  = (fold_quarter == 3'd0) ? 11'(g0) : g[fold_quarter[1:0]];
   assign h_base  = (fold_quarter == 3'd4) ? 11'(e4) : h[fold_quarter[1:0]];
-  assign t_base  = angle[1] ? t2 : t0;
+  assign t_base  = angle[0] ? v : angle[1] ? 12'(t2) : 12'(t0);
   assign r_base  = angle[0] ? r13 : r02;
 
   assign p_next  = (angle < 5'd8  ? 10'sd0 : p_base)            + 10'(addend(sample_data, negate_p)) + 10'(negate_p);
   assign q_next  = (angle < 5'd9  ? 10'sd0 : q_base)            + 10'(addend(sample_data, negate_q)) + 10'(negate_q);
   assign g_next  = (angle < 5'd4  ? 11'sd0 : g_base)            + 11'(addend(sample_data, negate_g)) + 11'(negate_g);
   assign h_next  = (angle < 5'd5  ? 11'sd0 : h_base)            + 11'(addend(sample_data, negate_h)) + 11'(negate_h);
-  assign t_next  = (angle < 5'd3  ? 11'sd0 : t_base)            + 11'(addend(sample_data, negate_t)) + 11'(negate_t);
-  assign v_next  = (angle < 5'd3  ? 12'sd0 : v)                 + 12'(addend(sample_data, negate_t)) + 12'(negate_t);
+  assign t_next  = (angle < 5'd3  ? 12'sd0 : t_base)            + 12'(addend(sample_data, negate_t)) + 12'(negate_t);
   assign w_next  = (angle < 5'd2  ? 12'sd0 : w)                 + 12'(addend(sample_data, negate_w)) + 12'(negate_w);
   assign r_next  = (angle < 5'd2  ? 12'sd0 : r_base)            + 12'(addend(sample_data, negate_r)) + 12'(negate_r);
   assign dc_next = (angle == 5'd0 ? 13'd0  : dc)                + 13'(sample_data);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Basis clocks
+  // Each group of terms is clocked only by the samples that update it, so
+  // its registers need no hold multiplexers.
+  localparam int HALF_GROUPS    = 9;
+  localparam int QUARTER_GROUPS = 5;
+
+  logic [HALF_GROUPS-1:0]    half_clock;
+  logic [QUARTER_GROUPS-1:0] quarter_clock;
+  logic                      odd_clock;
+  logic                      even_clock;
+  logic                      t0_clock;
+  logic                      t2_clock;
+  logic                      total_clock;
+
+  for (genvar group = 0; group < HALF_GROUPS; group++) begin : g_half_gate
+    pfom_clkgate u_gate (
+      .clk         (clk),
+      .enable      (take && (fold_half == 4'(group))),
+      .test_enable (scan_mode),
+      .gated_clk   (half_clock[group])
+    );
+  end
+
+  for (genvar group = 0; group < QUARTER_GROUPS; group++) begin : g_quarter_gate
+    pfom_clkgate u_gate (
+      .clk         (clk),
+      .enable      (take && (fold_quarter == 3'(group))),
+      .test_enable (scan_mode),
+      .gated_clk   (quarter_clock[group])
+    );
+  end
+
+  pfom_clkgate u_odd_gate (
+    .clk         (clk),
+    .enable      (take && angle[0]),
+    .test_enable (scan_mode),
+    .gated_clk   (odd_clock)
+  );
+
+  pfom_clkgate u_even_gate (
+    .clk         (clk),
+    .enable      (take && !angle[0]),
+    .test_enable (scan_mode),
+    .gated_clk   (even_clock)
+  );
+
+  pfom_clkgate u_t0_gate (
+    .clk         (clk),
+    .enable      (take && (angle[1:0] == 2'd0)),
+    .test_enable (scan_mode),
+    .gated_clk   (t0_clock)
+  );
+
+  pfom_clkgate u_t2_gate (
+    .clk         (clk),
+    .enable      (take && (angle[1:0] == 2'd2)),
+    .test_enable (scan_mode),
+    .gated_clk   (t2_clock)
+  );
+
+  pfom_clkgate u_total_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_mode),
+    .gated_clk   (total_clock)
+  );
+
+  // Half-turn terms
+  always_ff @(posedge half_clock[0] or negedge rst_n) begin
+    if (!rst_n)
+      p0 <= '0;
+    else
+      p0 <= 9'(p_next);
+  end
+
+  for (genvar m = 1; m < 8; m++) begin : g_half
+    logic signed [9:0] p_term;
+    logic signed [9:0] q_term;
+
+    always_ff @(posedge half_clock[m] or negedge rst_n) begin
+      if (!rst_n) begin
+        p_term <= '0;
+        q_term <= '0;
+      end else begin
+        p_term <= p_next;
+        q_term <= q_next;
+      end
+    end
+
+    assign p[m] = p_term;
+    assign q[m] = q_term;
+  end
+
+  always_ff @(posedge half_clock[8] or negedge rst_n) begin
+    if (!rst_n)
+      q8 <= '0;
+    else
+      q8 <= 9'(q_next);
+  end
+
+  // Quarter-turn terms
+  always_ff @(posedge quarter_clock[0] or negedge rst_n) begin
+    if (!rst_n)
+      g0 <= '0;
+    else
+      g0 <= 10'(g_next);
+  end
+
+  for (genvar m = 1; m < 4; m++) begin : g_quarter
+    logic signed [10:0] g_term;
+    logic signed [10:0] h_term;
+
+    always_ff @(posedge quarter_clock[m] or negedge rst_n) begin
+      if (!rst_n) begin
+        g_term <= '0;
+        h_term <= '0;
+      end else begin
+        g_term <= g_next;
+        h_term <= h_next;
+      end
+    end
+
+    assign g[m] = g_term;
+    assign h[m] = h_term;
+  end
+
+  always_ff @(posedge quarter_clock[4] or negedge rst_n) begin
+    if (!rst_n)
+      e4 <= '0;
+    else
+      e4 <= 10'(h_next);
+  end
+
+  // Eighth-turn terms and the sum
+  always_ff @(posedge odd_clock or negedge rst_n) begin
     if (!rst_n) begin
-      for (int m = 1; m < 8; m++) begin
-        p[m] <= '0;
-        q[m] <= '0;
-      end
-      for (int m = 1; m < 4; m++) begin
-        g[m] <= '0;
-        h[m] <= '0;
-      end
-      p0  <= '0;
-      q8  <= '0;
-      g0  <= '0;
-      e4  <= '0;
-      t0  <= '0;
-      t2  <= '0;
       v   <= '0;
       w   <= '0;
-      r02 <= '0;
       r13 <= '0;
-      dc  <= '0;
-    end else if (take) begin
-      case (fold_half)
-        4'd0:    p0 <= 9'(p_next);
-        4'd8:    q8 <= 9'(q_next);
-        default: begin
-          p[fold_half[2:0]] <= p_next;
-          q[fold_half[2:0]] <= q_next;
-        end
-      endcase
-      case (fold_quarter)
-        3'd0:    g0 <= 10'(g_next);
-        3'd4:    e4 <= 10'(h_next);
-        default: begin
-          g[fold_quarter[1:0]] <= g_next;
-          h[fold_quarter[1:0]] <= h_next;
-        end
-      endcase
-      if (angle[0]) begin
-        v   <= v_next;
-        w   <= w_next;
-        r13 <= r_next;
-      end else begin
-        r02 <= r_next;
-        if (angle[1])
-          t2 <= t_next;
-        else
-          t0 <= t_next;
-      end
-      dc <= dc_next;
+    end else begin
+      v   <= t_next;
+      w   <= w_next;
+      r13 <= r_next;
     end
+  end
+
+  always_ff @(posedge even_clock or negedge rst_n) begin
+    if (!rst_n)
+      r02 <= '0;
+    else
+      r02 <= r_next;
+  end
+
+  always_ff @(posedge t0_clock or negedge rst_n) begin
+    if (!rst_n)
+      t0 <= '0;
+    else
+      t0 <= 11'(t_next);
+  end
+
+  always_ff @(posedge t2_clock or negedge rst_n) begin
+    if (!rst_n)
+      t2 <= '0;
+    else
+      t2 <= 11'(t_next);
+  end
+
+  always_ff @(posedge total_clock or negedge rst_n) begin
+    if (!rst_n)
+      dc <= '0;
+    else
+      dc <= dc_next;
   end
 
   // ==========================================================================
@@ -275,31 +396,45 @@ module pfom_angft
   assign next_step  = pass_step(count_next[4:0]);
 
   // Operand selection
-  // The family and the order are kept one-hot so that each select line of
-  // the operand multiplexers comes straight from a register.
-  logic [9:1]  family;
-  logic [3:0]  order;
-  logic [0:7]  negate;
-  logic        swap;
+  // The even and odd families, the order and the swap select the wide
+  // multiplexers, so they come straight from registers. The other families,
+  // the signs and the restore constant are decoded from the count.
+  localparam int WIDE_FIRST = int'(EVEN_REAL);
 
-  assign swap = order[1] | order[3];
+  step_t                  step;
+  logic [9:HALF_REAL]     family;
+  logic [9:WIDE_FIRST]    wide_family;
+  logic [3:0]             order;
+  logic [0:7]             negate;
+  logic                   swap;
 
-  logic signed [13:0] operand0;
+  assign step   = pass_step(count[4:0]);
+  assign negate = step.negate;
+
+  always_comb begin
+    for (int k = int'(HALF_REAL); k < WIDE_FIRST; k++)
+      family[k] = (step.family == family_t'(k));
+    family[9:WIDE_FIRST] = wide_family;
+  end
+
+  logic signed [11:0] operand0;
   logic signed [9:0]  operand_odd [4];
   logic signed [10:0] operand2;
   logic signed [11:0] operand4;
   logic signed [10:0] operand6;
+  logic signed [10:0] pair_low;
+  logic signed [10:0] pair_high;
+  logic signed [9:0]  odd_term [4];
 
   always_comb begin
-    operand0 = ({14{family[TOTAL]}}        & $signed({1'b0, dc}))
-             | ({14{family[HALF_REAL]}}    & 14'(r02))
-             | ({14{family[HALF_IMAG]}}    & 14'(r13))
-             | ({14{family[QUARTER_REAL]}} & 14'(t0))
-             | ({14{family[QUARTER_IMAG]}} & 14'(t2))
-             | ({14{family[EVEN_REAL]}}    & 14'(g0))
-             | ({14{family[EVEN_IMAG]}}    & 14'(e4))
-             | ({14{family[ODD_REAL]}}     & 14'(p0))
-             | ({14{family[ODD_IMAG]}}     & 14'(q8));
+    operand0 = ({12{family[HALF_REAL]}}    & r02)
+             | ({12{family[HALF_IMAG]}}    & r13)
+             | ({12{family[QUARTER_REAL]}} & 12'(t0))
+             | ({12{family[QUARTER_IMAG]}} & 12'(t2))
+             | ({12{family[EVEN_REAL]}}    & 12'(g0))
+             | ({12{family[EVEN_IMAG]}}    & 12'(e4))
+             | ({12{family[ODD_REAL]}}     & 12'(p0))
+             | ({12{family[ODD_IMAG]}}     & 12'(q8));
 
     operand4 = ({12{family[QUARTER_REAL]}} & v)
              | ({12{family[QUARTER_IMAG]}} & w)
@@ -308,19 +443,27 @@ module pfom_angft
              | ({12{family[ODD_REAL]}}     & 12'(p[4]))
              | ({12{family[ODD_IMAG]}}     & 12'(q[4]));
 
-    {operand2, operand6} = ({22{family[EVEN_REAL]}} & (swap ? {g[3], g[1]} : {g[1], g[3]}))
-                         | ({22{family[EVEN_IMAG]}} & (swap ? {h[1], h[3]} : {h[3], h[1]}))
-                         | ({22{family[ODD_REAL]}}  & (swap ? {11'(p[6]), 11'(p[2])} : {11'(p[2]), 11'(p[6])}))
-                         | ({22{family[ODD_IMAG]}}  & (swap ? {11'(q[2]), 11'(q[6])} : {11'(q[6]), 11'(q[2])}));
+    // The imaginary terms pair in reverse order (h[3] with g[1], q[8 - j]
+    // with p[j]), so one swap and one slot order serve both parts.
+    pair_low  = ({11{family[EVEN_REAL]}} & g[1])
+              | ({11{family[EVEN_IMAG]}} & h[3])
+              | ({11{family[ODD_REAL]}}  & 11'(p[2]))
+              | ({11{family[ODD_IMAG]}}  & 11'(q[6]));
+    pair_high = ({11{family[EVEN_REAL]}} & g[3])
+              | ({11{family[EVEN_IMAG]}} & h[1])
+              | ({11{family[ODD_REAL]}}  & 11'(p[6]))
+              | ({11{family[ODD_IMAG]}}  & 11'(q[2]));
+    {operand2, operand6} = swap ? {pair_high, pair_low} : {pair_low, pair_high};
 
-    // The imaginary part takes q in the reverse slot order of p
+    for (int i = 0; i < 4; i++)
+      odd_term[i] = ({10{family[ODD_REAL]}} & p[2 * i + 1])
+                  | ({10{family[ODD_IMAG]}} & q[7 - 2 * i]);
+
     for (int i = 0; i < 4; i++) begin
       operand_odd[i] = '0;
       for (int k = 0; k < 4; k++)
         if (order[k])
-          operand_odd[i] = operand_odd[i]
-                         | ({10{family[ODD_REAL]}} & p[odd_index(k, i)])
-                         | ({10{family[ODD_IMAG]}} & q[odd_index(k, 3 - i)]);
+          operand_odd[i] = operand_odd[i] | odd_term[odd_index(k, i) / 2];
     end
   end
 
@@ -329,7 +472,7 @@ module pfom_angft
   // the negated slots are added back as one constant (restore). Every operand
   // is then offset by half its range so that all rows of the sum are positive,
   // a subtracted row enters as its complement, and ROW_OFFSET removes both.
-  logic [13:0] offset0;
+  logic [11:0] offset0;
   logic [9:0]  offset1;
   logic [10:0] offset2;
   logic [9:0]  offset3;
@@ -345,7 +488,7 @@ module pfom_angft
   logic [10:0] complement6;
   logic [9:0]  restore;
 
-  assign offset0     = operand0       ^ {~negate[0], {13{negate[0]}}};
+  assign offset0     = operand0       ^ {~negate[0], {11{negate[0]}}};
   assign offset1     = operand_odd[0] ^ {~negate[1], {9{negate[1]}}};
   assign offset2     = operand2       ^ {~negate[2], {10{negate[2]}}};
   assign offset3     = operand_odd[1] ^ {~negate[3], {9{negate[3]}}};
@@ -360,14 +503,26 @@ module pfom_angft
   assign complement5 = ~offset5;
   assign complement6 = ~offset6;
 
-  always_comb begin
-    restore = '0;
+  function automatic logic [9:0] negated_sum(input logic [0:7] negated);
+    negated_sum = '0;
     for (int m = 0; m < 8; m++)
-      if (negate[m])
-        restore = restore + 10'(cos7(5'(m)));
+      if (negated[m])
+        negated_sum = negated_sum + 10'(cos7(5'(m)));
+  endfunction
+
+  logic [31:0][9:0] restore_table;
+
+  always_comb begin
+    step_t entry;
+    for (int index = 0; index < 32; index++) begin
+      entry                = pass_step(5'(index));
+      restore_table[index] = negated_sum(entry.negate);
+    end
   end
 
-  localparam int OPERAND_OFFSET    = 128 * 2**13 + 126 * 2**9 + 118 * 2**10 + 106 * 2**9
+  assign restore = restore_table[count[4:0]];
+
+  localparam int OPERAND_OFFSET    = 128 * 2**11 + 126 * 2**9 + 118 * 2**10 + 106 * 2**9
                                    + 91 * 2**11 + 71 * 2**9 + 49 * 2**10 + 25 * 2**9;
   localparam int COMPLEMENT_OFFSET = (2**10 - 1) * (2**1)
                                    + (2**11 - 1) * (2**3 + 2**1)
@@ -420,7 +575,9 @@ module pfom_angft
   logic signed [10:0] shifted;
   logic               fits;
 
-  assign scaled  = upper + 11'(lower);
+  // G_re[0] is the sample sum over 8, so step 0 takes it here and slot 0
+  // needs no room for the 13-bit sum.
+  assign scaled  = (count == 6'd1) ? 11'(dc[12:3]) : upper + 11'(lower);
   assign shifted = scaled >>> exponent;
   assign fits    = (shifted <= 11'sd127) && (shifted >= -11'sd127);
 
@@ -430,15 +587,28 @@ module pfom_angft
   assign retry  = (count == 6'd32) && (failed || !fits) && (exponent != 2'd3);
   assign finish = passing && (count == 6'd32) && !retry;
 
+  // Words
+  // A word is written in the cycle that scales its last byte, from the seven
+  // bytes before it and the byte being scaled. Step 1 is the imaginary part
+  // of harmonic 0, always 0, so its byte carries the radius's exponent.
+  logic [55:0] word_bytes;
+  logic [7:0]  scaled_byte;
+
+  assign scaled_byte = {shifted[7:2], shifted[1:0] | (exponent & {2{count == 6'd2}})};
+
+  assign spectrum_write_valid   = (count != 6'd0) && (count[2:0] == 3'd0);
+  assign spectrum_write_address = {radius, count[4:3] - 2'd1};
+  assign spectrum_write_data    = {shifted[7:0], word_bytes};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      upper               <= '0;
-      lower               <= '0;
-      spectrum_write_data <= '0;
+      upper      <= '0;
+      lower      <= '0;
+      word_bytes <= '0;
     end else begin
-      upper               <= upper_next;
-      lower               <= lower_next[14:10];
-      spectrum_write_data <= {shifted[7:0], spectrum_write_data[63:8]};
+      upper      <= upper_next;
+      lower      <= lower_next[14:10];
+      word_bytes <= {scaled_byte, word_bytes[55:8]};
     end
   end
 
@@ -448,36 +618,27 @@ module pfom_angft
 
   logic last_radius;
 
-  assign exponent_write_valid  = spectrum_write_valid && (spectrum_write_address[1:0] == 2'd0);
-  assign exponent_write_radius = spectrum_write_address[5:2];
-  assign exponent_write_value  = exponent;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      angle                  <= '0;
-      radius                 <= '0;
-      frame_meta             <= '0;
-      passing                <= 1'b0;
-      count                  <= '0;
-      family                 <= '0;
-      order                  <= '0;
-      negate                 <= '0;
-      exponent               <= '0;
-      failed                 <= 1'b0;
-      sample_ready           <= 1'b0;
-      spectrum_write_valid   <= 1'b0;
-      spectrum_write_address <= '0;
-      last_radius            <= 1'b0;
-      spectrum_done          <= 1'b0;
+      angle         <= '0;
+      radius        <= '0;
+      passing       <= 1'b0;
+      count         <= '0;
+      wide_family   <= '0;
+      order         <= '0;
+      swap          <= 1'b0;
+      exponent      <= '0;
+      failed        <= 1'b0;
+      input_open    <= 1'b0;
+      last_radius   <= 1'b0;
+      spectrum_done <= 1'b0;
     end else begin
 
       // Samples
       if (take) begin
         angle <= angle + 5'd1;
-        if (sample_first) begin
-          radius     <= '0;
-          frame_meta <= sample_meta;
-        end
+        if (sample_first)
+          radius <= '0;
       end
       // Exponent of G_re[0], from the sum of the samples
       if (radius_taken) begin
@@ -487,10 +648,10 @@ module pfom_angft
 
       // Steps
       count <= count_next;
-      for (int k = 1; k < 10; k++)
-        family[k] <= (next_step.family == family_t'(k));
-      order  <= 4'(1) << next_step.order;
-      negate <= next_step.negate;
+      for (int k = WIDE_FIRST; k < 10; k++)
+        wide_family[k] <= (next_step.family == family_t'(k));
+      order <= 4'(1) << next_step.order;
+      swap  <= next_step.order[0];
       if (count != 6'd0)
         failed <= (failed && count != 6'd1) || !fits;
       if (retry)
@@ -500,13 +661,8 @@ module pfom_angft
         radius  <= radius + 4'd1;
       end
       // A frame's last radius keeps the input stopped until its done pulse,
-      // so that the next frame's tag does not replace this one too early.
-      sample_ready <= !(radius_taken || (passing && !finish) || (finish && radius == 4'd15) || last_radius);
-
-      // Words
-      spectrum_write_valid <= (count != 6'd0) && (count[2:0] == 3'd0);
-      if (count != 6'd0 && count[2:0] == 3'd0)
-        spectrum_write_address <= {radius, count[4:3] - 2'd1};
+      // so that the next frame's tag goes to the next spectrum buffer.
+      input_open <= !(radius_taken || (passing && !finish) || (finish && radius == 4'd15) || last_radius);
 
       // Frame complete
       last_radius   <= finish && (radius == 4'd15);

@@ -81,8 +81,10 @@ module pfom_corr_lane
   logic signed [2*MANTISSA_WIDTH-1:0] imag_imag;
   logic signed [2*MANTISSA_WIDTH-1:0] imag_real;
   logic signed [2*MANTISSA_WIDTH-1:0] real_imag;
-  logic signed [PRODUCT_WIDTH-1:0]    product_real_next;
-  logic signed [PRODUCT_WIDTH-1:0]    product_imag_next;
+  logic signed [PRODUCT_WIDTH-1:0]    product_real_sum;
+  logic signed [PRODUCT_WIDTH-1:0]    product_imag_sum;
+  logic [ACCUM_WIDTH-1:0]             product_real_next;
+  logic [ACCUM_WIDTH-1:0]             product_imag_next;
 
   assign spectrum_real     = spectrum_value[7:0];
   assign spectrum_imag     = spectrum_value[15:8];
@@ -92,8 +94,13 @@ module pfom_corr_lane
   assign imag_imag         = spectrum_imag * template_imag;
   assign imag_real         = spectrum_imag * template_real;
   assign real_imag         = spectrum_real * template_imag;
-  assign product_real_next = real_real + imag_imag;
-  assign product_imag_next = imag_real - real_imag;
+  assign product_real_sum  = real_real + imag_imag;
+  assign product_imag_sum  = imag_real - real_imag;
+
+  // The exponent shift is taken here, where the multiply leaves time, so
+  // that the accumulate stage holds only its adder
+  assign product_real_next = ACCUM_WIDTH'(product_real_sum) << operand_exponent;
+  assign product_imag_next = ACCUM_WIDTH'(product_imag_sum) << operand_exponent;
 
   // ==========================================================================
   // Product register, edge E+3
@@ -108,29 +115,23 @@ module pfom_corr_lane
     .gated_clk   (product_clock)
   );
 
-  logic [PRODUCT_WIDTH-1:0] product_real;
-  logic [PRODUCT_WIDTH-1:0] product_imag;
-  logic                     product_first;
-  logic [INDEX_WIDTH-1:0]   product_index;
-  logic [1:0]               product_exponent;
+  logic [ACCUM_WIDTH-1:0] product_real;
+  logic [ACCUM_WIDTH-1:0] product_imag;
+  logic                   product_first;
 
   always_ff @(posedge product_clock or negedge rst_n) begin
     if (!rst_n) begin
-      product_real     <= '0;
-      product_imag     <= '0;
-      product_first    <= 1'b0;
-      product_index    <= '0;
-      product_exponent <= '0;
+      product_real  <= '0;
+      product_imag  <= '0;
+      product_first <= 1'b0;
     end else begin
-      product_real     <= product_real_next;
-      product_imag     <= product_imag_next;
-      product_first    <= operand_first;
-      product_index    <= operand_index;
-      product_exponent <= operand_exponent;
+      product_real  <= product_real_next;
+      product_imag  <= product_imag_next;
+      product_first <= operand_first;
     end
   end
 
-  // Accumulator enables
+  // Accumulator enables, one-hot, which also select the sum that is read
   logic [SUMS-1:0] sum_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -148,24 +149,25 @@ module pfom_corr_lane
   // ==========================================================================
 
   logic [2*ACCUM_WIDTH-1:0] current_sum;
-  logic [ACCUM_WIDTH-1:0]   shifted_real;
-  logic [ACCUM_WIDTH-1:0]   shifted_imag;
   logic [ACCUM_WIDTH-1:0]   base_real;
   logic [ACCUM_WIDTH-1:0]   base_imag;
   logic [ACCUM_WIDTH-1:0]   next_real;
   logic [ACCUM_WIDTH-1:0]   next_imag;
 
-  assign shifted_real = {{3{product_real[PRODUCT_WIDTH-1]}}, product_real} << product_exponent;
-  assign shifted_imag = {{3{product_imag[PRODUCT_WIDTH-1]}}, product_imag} << product_exponent;
+  always_comb begin
+    current_sum = '0;
+    for (int index = 0; index < SUMS; index++) begin
+      current_sum = current_sum | (sums[index] & {2*ACCUM_WIDTH{sum_enable[index]}});
+    end
+  end
 
   // Radius 0 loads in place of adding
-  assign current_sum = sums[product_index];
-  assign base_real   = product_first ? '0 : current_sum[ACCUM_WIDTH-1:0];
-  assign base_imag   = product_first ? '0 : current_sum[2*ACCUM_WIDTH-1:ACCUM_WIDTH];
+  assign base_real = product_first ? '0 : current_sum[ACCUM_WIDTH-1:0];
+  assign base_imag = product_first ? '0 : current_sum[2*ACCUM_WIDTH-1:ACCUM_WIDTH];
 
   // Sums wrap modulo 2^20
-  assign next_real = base_real + shifted_real;
-  assign next_imag = base_imag + shifted_imag;
+  assign next_real = base_real + product_real;
+  assign next_imag = base_imag + product_imag;
 
   generate
     for (genvar index = 0; index < SUMS; index++) begin : g_sum

@@ -5,16 +5,22 @@
 module pfom_tx (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_mode,
 
-  // Finished record from ranking
+  // Frame metadata, one entry per correlation start
+  input  logic                correlate_start,
+  input  logic [31:0]         correlate_meta,
+  output logic [15:0]         rank_threshold,
+
+  // Finished list from ranking
   input  logic                record_valid,
-  input  logic [15:0]         record_tag,
-  input  logic [2:0]          record_count,
-  input  logic [3:0]          record_entry_valid,
-  input  logic [3:0]          record_entry_flag,
-  input  logic [3:0][6:0]     record_entry_template,
-  input  logic [3:0][9:0]     record_entry_angle,
-  input  logic [3:0][28:0]    record_entry_score,
+  output logic                record_take,
+  input  logic [3:0][1:0]     record_order,
+  input  logic [3:0]          record_slot_valid,
+  input  logic [3:0]          record_slot_flag,
+  input  logic [3:0][6:0]     record_slot_template,
+  input  logic [3:0][9:0]     record_slot_angle,
+  input  logic [3:0][27:0]    record_slot_score,
 
   // Result stream
   output logic                res_valid,
@@ -24,121 +30,173 @@ module pfom_tx (
 );
 
   // ==========================================================================
-  // Two record slots
+  // Frame metadata
   // ==========================================================================
 
-  logic [1:0][15:0]       slot_tag;
-  logic [1:0][2:0]        slot_count;
-  logic [1:0][3:0]        slot_valid;
-  logic [1:0][3:0]        slot_flag;
-  logic [1:0][3:0][6:0]   slot_template;
-  logic [1:0][3:0][9:0]   slot_angle;
-  logic [1:0][3:0][28:0]  slot_score;
-  logic [1:0]             slot_full;
-  logic                   write_slot;
-  logic                   read_slot;
+  // The frame in ranking keeps its tag and threshold in the head register.
+  // A frame that starts correlation before that list is taken parks its
+  // metadata in the output register instead. This is safe because the
+  // sequencer starts a frame only while fewer than two records are
+  // reserved, so every record ahead of the one in ranking has been sent and
+  // res_valid stays low until the list is taken. The parked entry then
+  // moves to the head.
+  logic [31:0] head_meta;
+  logic        head_full;
+  logic        parked;
+  logic        park;
+  logic        head_enable;
+  logic        head_clock;
+
+  assign park        = correlate_start && head_full && !record_take;
+  assign head_enable = record_take || (correlate_start && !head_full);
+
+  pfom_clkgate u_head_gate (
+    .clk         (clk),
+    .enable      (head_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock or negedge rst_n) begin
+    if (!rst_n)
+      head_meta <= '0;
+    else
+      head_meta <= parked ? res_data : correlate_meta;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_tag      <= '0;
-      slot_count    <= '0;
-      slot_valid    <= '0;
-      slot_flag     <= '0;
-      slot_template <= '0;
-      slot_angle    <= '0;
-      slot_score    <= '0;
-      write_slot    <= 1'b0;
-    end else if (record_valid) begin
-      slot_tag[write_slot]      <= record_tag;
-      slot_count[write_slot]    <= record_count;
-      slot_valid[write_slot]    <= record_entry_valid;
-      slot_flag[write_slot]     <= record_entry_flag;
-      slot_template[write_slot] <= record_entry_template;
-      slot_angle[write_slot]    <= record_entry_angle;
-      slot_score[write_slot]    <= record_entry_score;
-      write_slot                <= !write_slot;
+      head_full <= 1'b0;
+      parked    <= 1'b0;
+    end else begin
+      if (record_take) begin
+        head_full <= parked || correlate_start;
+        parked    <= 1'b0;
+      end else if (correlate_start) begin
+        head_full <= 1'b1;
+        parked    <= head_full;
+      end
     end
   end
 
+  assign rank_threshold = head_meta[15:0];
+
   always_ff @(posedge clk) begin
-    assert (!rst_n || !(record_valid && slot_full[write_slot])) else $error("pfom_tx: record buffer overflow");
+    assert (!rst_n || !(park && (parked || res_valid))) else $error("pfom_tx: no room for frame metadata");
+    assert (!rst_n || !(record_take && parked && correlate_start)) else $error("pfom_tx: no room for frame metadata");
+    assert (!rst_n || !(record_take && !head_full)) else $error("pfom_tx: record taken without metadata");
+  end
+
+  // ==========================================================================
+  // Record store
+  // ==========================================================================
+
+  // The header goes straight to the output register, so only the slots and
+  // their order are kept. The store is busy exactly while res_valid is high.
+  logic [3:0][1:0]  store_order;
+  logic [3:0]       store_valid;
+  logic [3:0]       store_flag;
+  logic [3:0][6:0]  store_template;
+  logic [3:0][9:0]  store_angle;
+  logic [3:0][27:0] store_score;
+  logic             store_clock;
+
+  assign record_take = record_valid && !res_valid;
+
+  pfom_clkgate u_store_gate (
+    .clk         (clk),
+    .enable      (record_take),
+    .test_enable (scan_mode),
+    .gated_clk   (store_clock)
+  );
+
+  always_ff @(posedge store_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      store_order    <= '0;
+      store_valid    <= '0;
+      store_flag     <= '0;
+      store_template <= '0;
+      store_angle    <= '0;
+      store_score    <= '0;
+    end else begin
+      store_order    <= record_order;
+      store_valid    <= record_slot_valid;
+      store_flag     <= record_slot_flag;
+      store_template <= record_slot_template;
+      store_angle    <= record_slot_angle;
+      store_score    <= record_slot_score;
+    end
   end
 
   // ==========================================================================
   // Word format
   // ==========================================================================
 
-  function automatic logic [31:0] record_word(input logic [15:0]      tag,
-                                              input logic [2:0]       count,
-                                              input logic [3:0]       valid,
-                                              input logic [3:0]       flag,
-                                              input logic [3:0][6:0]  template_index,
-                                              input logic [3:0][9:0]  angle,
-                                              input logic [3:0][28:0] score,
-                                              input logic [3:0]       word);
-    logic [1:0]       entry;
-    logic [3:0][6:0]  entry_template;
-    logic [3:0][9:0]  entry_angle;
-    logic [3:0][28:0] entry_score;
-    entry          = 2'((word - 4'd1) >> 1);
-    entry_template = template_index >> (7 * entry);
-    entry_angle    = angle >> (10 * entry);
-    entry_score    = score >> (29 * entry);
-    if (word == 4'd0)
-      return {tag, 13'd0, count};
-    if (word[0])
-      return {valid[entry], flag[entry], 7'd0, entry_template[0], 6'd0, entry_angle[0]};
-    return {{3{entry_score[0][28]}}, entry_score[0]};
-  endfunction
+  logic [2:0]  record_count;
+  logic [31:0] header_word;
+  logic [3:0]  word;
+  logic [1:0]  next_slot;
+  logic [27:0] next_score;
+  logic [31:0] next_word;
 
-  logic       take;
-  logic       last_take;
-  logic [3:0] word;
-  logic [31:0] continue_word;
-  logic [31:0] first_word;
+  assign record_count = 3'(record_slot_valid[0]) + 3'(record_slot_valid[1])
+                      + 3'(record_slot_valid[2]) + 3'(record_slot_valid[3]);
+  assign header_word  = {head_meta[31:16], 13'd0, record_count};
 
-  assign take      = res_valid && res_ready;
-  assign last_take = take && (word == 4'd8);
-
-  assign continue_word = record_word(slot_tag[read_slot], slot_count[read_slot],
-                                     slot_valid[read_slot], slot_flag[read_slot],
-                                     slot_template[read_slot], slot_angle[read_slot],
-                                     slot_score[read_slot], word + 4'd1);
-  assign first_word = {slot_tag[read_slot], 13'd0, slot_count[read_slot]};
+  // Word 1 + 2e follows an even word and word 2 + 2e an odd one. Scores
+  // get their bit 0 back here.
+  assign next_slot  = store_order[word[2:1]];
+  assign next_score = store_score[next_slot];
+  assign next_word  = word[0] ? {{3{next_score[27]}}, next_score, 1'b0}
+                              : {store_valid[next_slot], store_flag[next_slot], 7'd0,
+                                 store_template[next_slot], 6'd0, store_angle[next_slot]};
 
   // ==========================================================================
   // Output register
   // ==========================================================================
 
+  // Records are separated by one idle cycle
+  logic take;
+  logic last_take;
+  logic data_enable;
+  logic data_clock;
+
+  assign take        = res_valid && res_ready;
+  assign last_take   = take && (word == 4'd8);
+  assign data_enable = record_take || park || (take && !last_take);
+
+  pfom_clkgate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (data_clock)
+  );
+
+  always_ff @(posedge data_clock or negedge rst_n) begin
+    if (!rst_n)
+      res_data <= '0;
+    else if (record_take)
+      res_data <= header_word;
+    else if (park)
+      res_data <= correlate_meta;
+    else
+      res_data <= next_word;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid   <= 1'b0;
-      res_data    <= '0;
       word        <= '0;
-      read_slot   <= 1'b0;
-      slot_full   <= '0;
       record_sent <= 1'b0;
     end else begin
       record_sent <= last_take;
-
-      if (record_valid)
-        slot_full[write_slot] <= 1'b1;
-
-      if (last_take) begin
-        slot_full[read_slot] <= 1'b0;
-        read_slot            <= !read_slot;
-      end
-
-      // Records are separated by one idle cycle
-      if (take && !last_take) begin
-        res_data <= continue_word;
-        word     <= word + 4'd1;
+      if (record_take) begin
+        res_valid <= 1'b1;
+        word      <= '0;
       end else if (last_take) begin
         res_valid <= 1'b0;
-      end else if (!res_valid && slot_full[read_slot]) begin
-        res_valid <= 1'b1;
-        res_data  <= first_word;
-        word      <= '0;
+      end else if (take) begin
+        word <= word + 4'd1;
       end
     end
   end

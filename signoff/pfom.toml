@@ -8,14 +8,14 @@ patience = 3
 
 [files]
 synth = "build/pfom/1_synth.v"
-odb   = "build/pfom/6_final.odb"
-gds   = "build/pfom/6_final.gds"
+odb   = "build/pfom/10_final.odb"
+gds   = "build/pfom/10_final.gds"
 
 # Hardened partition
 [[macro]]
 name = "pfom_corr"
 lef  = "build/pfom_corr/views/pfom_corr.lef"
-gds  = "build/pfom_corr/6_final.gds"
+gds  = "build/pfom_corr/10_final.gds"
 lib  = { slow = "build/pfom_corr/views/pfom_corr_slow.lib", typical = "build/pfom_corr/views/pfom_corr_typ.lib", fast = "build/pfom_corr/views/pfom_corr_fast.lib" }
 
 # Modes

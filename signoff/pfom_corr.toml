@@ -5,10 +5,14 @@
 include = "signoff/pfom_corr.limits.toml"
 design  = "designs/pfom_corr.json"
 
+# Build folder, which a trial run can point elsewhere (-D build=...)
+[vars]
+build = "build/pfom_corr"
+
 [files]
-synth = "build/pfom_corr/1_synth.v"
-odb   = "build/pfom_corr/6_final.odb"
-gds   = "build/pfom_corr/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/10_final.odb"
+gds   = "$build/10_final.gds"
 
 # Top-level memories, simulated where the partition is tested
 [[macro]]

@@ -1,0 +1,50 @@
+# ============================================================================
+# 10_final.tcl  Fill, extraction, final reports and views
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+
+read_db $build/9_detail_route.odb
+set ::clock_tree_built 1
+load_constraints
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# Plain fill only: the kit's decap cells are left out
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# ============================================================================
+# Extraction and routed timing
+# ============================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_spef $build/10_final.spef
+
+read_spef -corner slow $build/10_final.spef
+read_spef -corner fast $build/10_final.spef
+report_stage_timing $build/reports/10_final_timing.txt
+
+utl::redirectFileBegin $build/reports/10_final_checks.txt
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_skew -setup
+report_clock_skew -hold
+utl::redirectFileEnd
+
+# ============================================================================
+# Checkpoint and exports
+# ============================================================================
+
+check_supply_pins
+
+write_db      $build/10_final.odb
+write_def     $build/10_final.def
+write_verilog $build/10_final.v
+write_verilog -include_pwr_gnd $build/10_final_power.v
+
+save_image -resolution 2 $build/reports/10_final.png
