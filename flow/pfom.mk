@@ -70,8 +70,23 @@ TOP_STRAP_OFFSET   := 1.50
 # Placement
 # ============================================================================
 
-PLACE_DENSITY := 0.60
+# The top region is full, so cells are placed without padding at a
+# density just above its utilization
+PLACE_DENSITY := 0.90
 PLACE_PADDING := 0
 
 # Setup repair at placement works on the worst paths alone
 REPAIR_TNS    := 0
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+CTS_BUFFER_DISTANCE := 100
+HOLD_MARGIN         := 0.05
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+CLOCK_LAYERS := Metal3-TopMetal1

@@ -356,6 +356,37 @@ def same_result(first, second):
     return first[1:] == second[1:]
 
 
+def peak_fit(case, pixels, template):
+    """Peak index and refined offset of one template against a frame sent now."""
+    registers = case.matcher.registers
+    spectrum, exponents = model.polar_spectrum(pixels, registers[model.CENTER_X],
+                                               registers[model.CENTER_Y],
+                                               registers[model.RADIUS_STEP])
+    sums = model.harmonic_sums(spectrum, exponents, case.matcher.templates[template])
+    correlation = model.inverse_transform(model.accumulators(sums))
+    angle, score = model.peak_search(correlation)
+    peak = correlation.index(score)
+    offset = (angle - 32 * peak + 512) % UNITS_PER_TURN - 512
+    return peak, offset
+
+
+def turned_frame(case, library, rng, peak, fraction):
+    """A loaded template's structure turned by peak + fraction angle steps."""
+    turn = 2 * math.pi * (peak + fraction) / model.ANGLES
+    for _ in range(60):
+        template = rng.randrange(model.TEMPLATES)
+        if case.origins[template] is None:
+            continue
+        structure, orientation = case.origins[template]
+        pixels = render(library.structures[structure], orientation + turn)
+        if case.preview(pixels)[0][1] != template:
+            continue
+        found, offset = peak_fit(case, pixels, template)
+        if found == peak and offset != 0:
+            return pixels, (structure, orientation + turn), template, offset
+    raise AssertionError("no frame peaks at angle %d with an offset" % peak)
+
+
 def doubled_components(components):
     # Negative values of -64 or less become -128, which the design stores as -127
     return [[(max(-128, min(127, 2 * real)), max(-128, min(127, 2 * imaginary)))
@@ -444,8 +475,20 @@ def config_case(library):
         case.frame(pixels, intent)
         assert valid_count(case.last_record()) == wanted
 
-    # back to back with writes between
+    # peaks at angles 0, 8, 16 and 24 with an offset of either sign
+    # Each frame is a loaded template turned by a whole number of angle steps and a
+    # fraction, so the offset's sign shows which neighbour was taken on each side.
     case.config(model.THRESHOLD, 0)
+    turned = random.Random(210)
+    for peak in (8, 24, 0, 16):
+        for fraction in (0.3, -0.3):
+            pixels, intent, template, offset = turned_frame(case, library, turned,
+                                                            peak, fraction)
+            case.frame(pixels, intent)
+            case.notes.append("frame %04x peaks at angle %d with offset %+d (template %d)"
+                              % (case.last_tag(), peak, offset, template))
+
+    # back to back with writes between
     pattern_frame(case, library)
     case.config(model.CENTER_Y, 520)
     pattern_frame(case, library)
@@ -590,8 +633,11 @@ def bright_case(library):
 def stall_case(library):
     case = Case("stall", 600)
     case.load_library(library)
-    case.hold(12000)
-    for _ in range(4):
+
+    # The sink stalls long enough for two records and two spectra to wait, so the
+    # fifth frame's first sample is held at the angular transform.
+    case.hold(30000)
+    for _ in range(7):
         pattern_frame(case, library)
     return case
 

@@ -149,6 +149,9 @@ module pfom
   logic        spectrum_write_valid;
   logic [5:0]  spectrum_write_address;
   logic [63:0] spectrum_write_data;
+  logic        exponent_write_valid;
+  logic [3:0]  exponent_write_radius;
+  logic [1:0]  exponent_write_value;
   logic        spectrum_done;
   logic        spectrum_free;
 
@@ -167,6 +170,9 @@ module pfom
     .spectrum_write_valid   (spectrum_write_valid),
     .spectrum_write_address (spectrum_write_address),
     .spectrum_write_data    (spectrum_write_data),
+    .exponent_write_valid   (exponent_write_valid),
+    .exponent_write_radius  (exponent_write_radius),
+    .exponent_write_value   (exponent_write_value),
     .spectrum_done          (spectrum_done),
     .spectrum_free          (spectrum_free)
   );
@@ -193,6 +199,9 @@ module pfom
     .spectrum_write_valid   (spectrum_write_valid),
     .spectrum_write_address (spectrum_write_address),
     .spectrum_write_data    (spectrum_write_data),
+    .exponent_write_valid   (exponent_write_valid),
+    .exponent_write_radius  (exponent_write_radius),
+    .exponent_write_value   (exponent_write_value),
     .spectrum_done          (spectrum_done),
     .spectrum_free          (spectrum_free),
     .template_write_valid   (template_write_valid),

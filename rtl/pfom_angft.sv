@@ -21,6 +21,9 @@ module pfom_angft
   output logic        spectrum_write_valid,
   output logic [5:0]  spectrum_write_address,
   output logic [63:0] spectrum_write_data,
+  output logic        exponent_write_valid,
+  output logic [3:0]  exponent_write_radius,
+  output logic [1:0]  exponent_write_value,
   output logic        spectrum_done,
   input  logic        spectrum_free
 );
@@ -589,16 +592,17 @@ module pfom_angft
 
   // Words
   // A word is written in the cycle that scales its last byte, from the seven
-  // bytes before it and the byte being scaled. Step 1 is the imaginary part
-  // of harmonic 0, always 0, so its byte carries the radius's exponent.
+  // bytes before it and the byte being scaled.
   logic [55:0] word_bytes;
-  logic [7:0]  scaled_byte;
-
-  assign scaled_byte = {shifted[7:2], shifted[1:0] | (exponent & {2{count == 6'd2}})};
 
   assign spectrum_write_valid   = (count != 6'd0) && (count[2:0] == 3'd0);
   assign spectrum_write_address = {radius, count[4:3] - 2'd1};
   assign spectrum_write_data    = {shifted[7:0], word_bytes};
+
+  // Exponent with the first word of the radius, again after a repeated pass
+  assign exponent_write_valid  = spectrum_write_valid && (count[4:3] == 2'd1);
+  assign exponent_write_radius = radius;
+  assign exponent_write_value  = exponent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -608,7 +612,7 @@ module pfom_angft
     end else begin
       upper      <= upper_next;
       lower      <= lower_next[14:10];
-      word_bytes <= {scaled_byte, word_bytes[55:8]};
+      word_bytes <= {shifted[7:0], word_bytes[55:8]};
     end
   end
 

@@ -15,6 +15,9 @@ module pfom_spec
   input  logic        spectrum_write_valid,
   input  logic [5:0]  spectrum_write_address,
   input  logic [63:0] spectrum_write_data,
+  input  logic        exponent_write_valid,
+  input  logic [3:0]  exponent_write_radius,
+  input  logic [1:0]  exponent_write_value,
   input  logic        spectrum_done,
   output logic        spectrum_free,
 
@@ -113,6 +116,22 @@ module pfom_spec
 
   // Valid with correlate_start
   assign correlate_meta = frame_meta[read_pointer];
+
+  // ==========================================================================
+  // Exponents
+  // ==========================================================================
+
+  logic [1:0] exponent_store [2][RADII];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int buffer = 0; buffer < 2; buffer++)
+        for (int radius = 0; radius < RADII; radius++)
+          exponent_store[buffer][radius] <= '0;
+    end else if (exponent_write_valid) begin
+      exponent_store[write_pointer][exponent_write_radius] <= exponent_write_value;
+    end
+  end
 
   // ==========================================================================
   // Pass sequencer
@@ -294,17 +313,7 @@ module pfom_spec
   // Data one slot behind its control
   // A template word is loaded from the port in its write's slot stage and
   // held through the control slot, because the port may show the next word
-  // by its data slot. The first word of a radius carries the radius's
-  // exponent in bits 9 to 8, the imaginary part of harmonic 0, which is
-  // always 0 on the bus.
-  logic [63:0] captured_word;
-  logic [63:0] read_word;
-  logic        radius_first;
-
-  assign captured_word = capture[broadcast_buffer];
-  assign radius_first  = (bc_addr[1:0] == 2'd0);
-  assign read_word     = {captured_word[63:10], captured_word[9:8] & {2{!radius_first}}, captured_word[7:0]};
-
+  // by its data slot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bc_data <= '0;
@@ -313,12 +322,9 @@ module pfom_spec
       if (slot_write)
         bc_data <= template_write_data;
       else if (!bc_write)
-        bc_data <= read_word;
+        bc_data <= capture[broadcast_buffer];
 
-      if (bc_write)
-        bc_exp <= '0;
-      else if (radius_first)
-        bc_exp <= captured_word[9:8];
+      bc_exp <= bc_write ? 2'd0 : exponent_store[broadcast_buffer][bc_addr[5:2]];
     end
   end
 
