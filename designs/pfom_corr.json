@@ -3,6 +3,7 @@
   "files": [
     "rtl/pfom_pkg.sv",
     "rtl/pfom_clkgate.sv",
+    "rtl/pfom_rstsync.sv",
     "rtl/pfom_sram_1024x64.sv",
     "rtl/pfom_corr_bus.sv",
     "rtl/pfom_corr_tmem.sv",

@@ -267,7 +267,11 @@ shift    1            1          40 ns
 `rst_n` is asynchronous and active low. The top synchronizes its release in two stages
 (`pfom_rstsync`) and uses the synchronized reset as the asynchronous reset of its own
 registers and of each partition's `rst_n`. The release at a partition is timed as a
-synchronous input. With `scan_mode` high the synchronizer is bypassed. The minimum reset
+synchronous input. Each partition passes it through the same two registers before its
+own logic, so that the tree to its roughly 1,800 flops has a whole cycle, and its logic leaves
+reset two cycles after the top's. The top addresses no partition that early, because
+the broadcast starts only after a packet has been received. With `scan_mode` high both
+register pairs are bypassed. The minimum reset
 length is two clock periods, because the assertion is asynchronous and the release needs
 no pipeline to drain.
 

@@ -59,10 +59,32 @@ global_route -congestion_iterations 100 \
   -verbose
 
 # ============================================================================
+# Repair on global route parasitics
+# ============================================================================
+
+# Routed nets come out longer than placement estimates them, mostly at the
+# high-fanout selects of the lanes. The global route estimate reads about
+# 0.5 ns worse than extraction, so repairing it to zero leaves a margin.
+estimate_parasitics -global_routing
+report_stage_timing $build/reports/8_global_route_before_repair.txt
+
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+# Buffers cannot be removed while the routing is incremental (the tool
+# crashes in remove_buffers), so this pass only sizes and buffers
+repair_timing -setup -skip_last_gasp -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+detailed_placement
+global_connect
+# The repair buffers leave a few crowded tiles, which detailed routing
+# clears
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/8_global_route_congestion_repair.rpt
+
+# ============================================================================
 # Antenna repair
 # ============================================================================
 
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
 global_connect
 check_placement -verbose
 

@@ -90,3 +90,6 @@ HOLD_MARGIN         := 0.05
 # ============================================================================
 
 CLOCK_LAYERS := Metal3-TopMetal1
+
+# Setup margin of the repair on global route parasitics
+ROUTE_SETUP_MARGIN := 0.0

@@ -9,7 +9,7 @@ DESIGN := pfom_corr
 # ============================================================================
 
 RTL_FILES  := rtl/pfom_pkg.sv $(sort $(wildcard rtl/pfom_corr*.sv)) \
-              rtl/pfom_sram_1024x64.sv rtl/pfom_clkgate.sv
+              rtl/pfom_sram_1024x64.sv rtl/pfom_clkgate.sv rtl/pfom_rstsync.sv
 BLACKBOXES :=
 MACROS     := RM_IHPSG13_1P_1024x64_c2_bm_bist
 BLOCKS     :=
@@ -79,3 +79,6 @@ HOLD_MARGIN         := 0.05
 # ============================================================================
 
 CLOCK_LAYERS := Metal3-Metal5
+
+# Setup margin of the repair on global route parasitics
+ROUTE_SETUP_MARGIN := 0.0

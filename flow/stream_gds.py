@@ -19,9 +19,11 @@ layouts = os.environ["STREAM_GDS"].split()
 technology = db.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-options.lefdef_config.map_file = layers
-options.lefdef_config.lef_files = lefs
-options.lefdef_config.read_lef_with_def = False
+config = options.lefdef_config
+config.map_file = layers
+config.lef_files = lefs
+config.read_lef_with_def = False
+options.lefdef_config = config
 
 layout = db.Layout()
 layout.read(f"{build}/10_final.def", options)
@@ -54,6 +56,18 @@ for cell in final.each_cell():
     if cell.name != design and cell.parent_cells() == 0:
         print(f"error: cell {cell.name} is not placed")
         errors += 1
+
+# Every component of the DEF is placed in the GDS
+with open(f"{build}/10_final.def") as channel:
+    for line in channel:
+        if line.startswith("COMPONENTS"):
+            components = int(line.split()[1])
+            break
+placed = sum(1 for inst in final.cell(design).each_inst() if not inst.cell.name.startswith("VIA"))
+print(f"components {components}, placed {placed}")
+if placed != components:
+    print(f"error: {components - placed} components of the DEF are not in the GDS")
+    errors += 1
 
 vias = sum(1 for cell in final.each_cell() if cell.name.startswith("VIA"))
 print(f"cells {final.cells()}, via cells {vias}")

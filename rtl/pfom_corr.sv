@@ -46,6 +46,18 @@ module pfom_corr
   // Scan chains are stitched by the flow
   assign scan_out = '0;
 
+  // Local reset release. The pin's release is timed against the top's
+  // register, and a register here gives the tree to 1,800 flops a whole
+  // cycle of its own. The logic leaves reset two cycles after the pin.
+  logic logic_rst_n;
+
+  pfom_rstsync u_rstsync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (logic_rst_n)
+  );
+
   // ==========================================================================
   // Broadcast and return buses
   // ==========================================================================
@@ -69,7 +81,7 @@ module pfom_corr
 
   pfom_corr_bus u_bus (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (logic_rst_n),
     .bc_valid_i       (bc_valid_i),
     .bc_write_i       (bc_write_i),
     .bc_sel_i         (bc_sel_i),
@@ -117,7 +129,7 @@ module pfom_corr
 
   pfom_corr_tmem u_tmem (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (logic_rst_n),
     .scan_mode    (scan_mode),
     .slot_read    (slot_read),
     .slot_write   (slot_write),
@@ -141,7 +153,7 @@ module pfom_corr
         .LANE (lane)
       ) u_lane (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (logic_rst_n),
         .scan_mode        (scan_mode),
         .read_south       (read_south),
         .operand_valid    (operand_valid),
@@ -167,7 +179,7 @@ module pfom_corr
 
   pfom_corr_drain u_drain (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (logic_rst_n),
     .scan_mode    (scan_mode),
     .operand_last (operand_last),
     .sums         (harmonic_sums),

@@ -31,186 +31,6 @@ module pfom_ift
   typedef logic signed [17:0]          fold_t;
   typedef logic signed [18:0]          wide_t;
   typedef logic signed [SUM_WIDTH-1:0] sum_t;
-  typedef logic [GROUPS-1:0]           mask_t;
-
-  // ==========================================================================
-  // Slot tables
-  // ==========================================================================
-
-  // The spread slots hold the odd-pair products 126, 106, 71 and 25 of the
-  // odd angles. An even group prepares the cosine sum of the group after it,
-  // an odd group takes its own sine sum.
-  function automatic int spread_factor(input int slot);
-    case (slot)
-      0:       return 126;
-      1:       return 106;
-      2:       return 71;
-      default: return 25;
-    endcase
-  endfunction
-
-  // The side slots hold the products 118, 49 and 91, one set for the cosine
-  // and one for the sine. Odd groups take pairs 2, 6 and 4. Even groups take
-  // folds: for 118 and 49, 2 is the outer fold and 3 the inner one; for 91,
-  // 1 is the side fold and 2 the total fold.
-  function automatic int side_factor(input int slot);
-    case (slot)
-      0:       return 118;
-      1:       return 49;
-      default: return 91;
-    endcase
-  endfunction
-
-  function automatic int magnitude(input logic signed [8:0] weight);
-    int result;
-    result = weight;
-    if (result < 0)
-      result = -result;
-    return result;
-  endfunction
-
-  function automatic logic signed [8:0] weight(input logic sine, input int phase);
-    logic [4:0] index;
-    index = phase[4:0];
-    if (sine)
-      return sin7(index);
-    return cos7(index);
-  endfunction
-
-  // {used, negate, pair 1, 3, 5 or 7 as 0 to 3}
-  function automatic logic [3:0] spread_entry(input int group, input int slot);
-    logic [3:0]        entry;
-    logic signed [8:0] factor;
-    int                angle;
-    entry = '0;
-    angle = (group % 2 == 1) ? group : group + 1;
-    for (int index = 0; index < 4; index++) begin
-      factor = weight(group % 2 == 1, (2 * index + 1) * angle);
-      if (group != 8 && magnitude(factor) == spread_factor(slot))
-        entry = {1'b1, factor < 0, 2'(index)};
-    end
-    return entry;
-  endfunction
-
-  // Side entries of the even groups, {used, negate, source}:
-  //   group 2  Co = 118 outer + 49 inner, Ce has 91 side
-  //            So = 118 inner + 49 outer, Se has 91 side
-  //   group 6  Co = 49 outer - 118 inner, Ce has -91 side
-  //            So = 118 outer - 49 inner, Se has 91 side
-  //   group 4  Co = 91 alternate, So = 91 twist
-  localparam logic [3:0] OUTER  = 4'b1010;
-  localparam logic [3:0] INNER  = 4'b1011;
-  localparam logic [3:0] SIDE   = 4'b1001;
-  localparam logic [3:0] TOTAL  = 4'b1010;
-  localparam logic [3:0] NEGATE = 4'b0100;
-
-  function automatic logic [3:0] side_entry(input int group, input int part, input int slot);
-    logic [3:0]        entry;
-    logic signed [8:0] factor;
-    logic              sine;
-    entry = '0;
-    sine  = (part == 1);
-    if (group % 2 == 1) begin
-      if (slot == 2) begin
-        factor = weight(sine, 4 * group);
-        entry  = {1'b1, factor < 0, 2'd0};
-      end else begin
-        for (int index = 0; index < 2; index++) begin
-          factor = weight(sine, (4 * index + 2) * group);
-          if (magnitude(factor) == side_factor(slot))
-            entry = {1'b1, factor < 0, 2'(index)};
-        end
-      end
-    end else if (group == 2) begin
-      if (slot == 0)
-        entry = sine ? INNER : OUTER;
-      else if (slot == 1)
-        entry = sine ? OUTER : INNER;
-      else
-        entry = SIDE;
-    end else if (group == 4) begin
-      if (slot == 2)
-        entry = TOTAL;
-    end else if (group == 6) begin
-      if (slot == 0)
-        entry = sine ? OUTER : INNER | NEGATE;
-      else if (slot == 1)
-        entry = sine ? INNER | NEGATE : OUTER;
-      else
-        entry = sine ? SIDE : SIDE | NEGATE;
-    end
-    return entry;
-  endfunction
-
-  function automatic mask_t spread_mask(input int slot, input int index, input int odd);
-    mask_t      mask;
-    logic [3:0] entry;
-    mask = '0;
-    for (int group = 0; group < GROUPS; group++) begin
-      entry = spread_entry(group, slot);
-      mask[group] = entry[3] && entry[1:0] == 2'(index) && group % 2 == odd;
-    end
-    return mask;
-  endfunction
-
-  function automatic mask_t spread_negate_mask(input int slot);
-    mask_t      mask;
-    logic [3:0] entry;
-    mask = '0;
-    for (int group = 0; group < GROUPS; group++) begin
-      entry = spread_entry(group, slot);
-      mask[group] = entry[3] && entry[2];
-    end
-    return mask;
-  endfunction
-
-  function automatic mask_t side_mask(input int part, input int slot, input int source);
-    mask_t      mask;
-    logic [3:0] entry;
-    mask = '0;
-    for (int group = 0; group < GROUPS; group++) begin
-      entry = side_entry(group, part, slot);
-      mask[group] = entry[3] && entry[1:0] == 2'(source);
-    end
-    return mask;
-  endfunction
-
-  function automatic mask_t side_negate_mask(input int part, input int slot);
-    mask_t      mask;
-    logic [3:0] entry;
-    mask = '0;
-    for (int group = 0; group < GROUPS; group++) begin
-      entry = side_entry(group, part, slot);
-      mask[group] = entry[3] && entry[2];
-    end
-    return mask;
-  endfunction
-
-  // Table multiple of an input that was inverted for a negative weight. The
-  // factor is added back, because f * ~x = -f * x - f.
-  function automatic sum_t times(input sum_t value, input logic negate, input int factor);
-    sum_t x;
-    sum_t product;
-    x = value ^ {SUM_WIDTH{negate}};
-    case (factor)
-      126:     product = (x <<< 7) - (x <<< 1);
-      106:     product = (x <<< 7) - (x <<< 4) - (x <<< 2) - (x <<< 1);
-      71:      product = (x <<< 6) + (x <<< 3) - x;
-      25:      product = (x <<< 5) - (x <<< 3) + x;
-      118:     product = (x <<< 7) - (x <<< 3) - (x <<< 1);
-      49:      product = (x <<< 6) - (x <<< 4) + x;
-      91:      product = (x <<< 7) - (x <<< 5) - (x <<< 2) - x;
-      default: product = '0;
-    endcase
-    return product + (negate ? sum_t'(factor) : sum_t'(0));
-  endfunction
-
-  // A shifted term, enabled and signed by single group bits
-  function automatic sum_t term(input sum_t value, input logic enable, input logic negate,
-                                input int shift);
-    return (((value & {SUM_WIDTH{enable}}) ^ {SUM_WIDTH{negate}}) <<< shift)
-         + (negate ? (sum_t'(1) <<< shift) : sum_t'(0));
-  endfunction
 
   // ==========================================================================
   // Capture
@@ -268,8 +88,7 @@ module pfom_ift
   assign harmonic_valid = |capture_valid;
   assign harmonic_flag  = |(capture_valid & capture_flag);
 
-  // One bit for each harmonic of a template, so that every select below is
-  // a single gate deep
+  // One bit for each harmonic of a template
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       harmonic_position <= 16'd1;
@@ -297,40 +116,63 @@ module pfom_ift
   end
 
   // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  // Registers are grouped by the harmonics that write them, one gate a group
+  localparam int GATE_EARLY  = 0;
+  localparam int GATE_PAIR   = 1;
+  localparam int GATE_EIGHT  = 2;
+  localparam int GATE_OUTER  = 3;
+  localparam int GATE_SIDE   = 4;
+  localparam int GATE_INNER  = 5;
+  localparam int GATE_CENTER = 6;
+  localparam int GATE_TOTAL  = 7;
+  localparam int GATE_COUNT  = 8;
+
+  logic [GATE_COUNT-1:0] gate_enable;
+  logic [GATE_COUNT-1:0] gate_clock;
+
+  assign gate_enable[GATE_EARLY]  = |harmonic_write[7:0];
+  assign gate_enable[GATE_PAIR]   = |harmonic_write[15:9];
+  assign gate_enable[GATE_EIGHT]  = harmonic_write[8];
+  assign gate_enable[GATE_OUTER]  = harmonic_write[9]  || harmonic_write[15];
+  assign gate_enable[GATE_SIDE]   = harmonic_write[10] || harmonic_write[14];
+  assign gate_enable[GATE_INNER]  = harmonic_write[11] || harmonic_write[13];
+  assign gate_enable[GATE_CENTER] = harmonic_write[12];
+  assign gate_enable[GATE_TOTAL]  = harmonic_write[13] || harmonic_write[15];
+
+  for (genvar gate = 0; gate < GATE_COUNT; gate++) begin : g_gate
+    pfom_clkgate u_gate (
+      .clk         (clk),
+      .enable      (gate_enable[gate]),
+      .test_enable (scan_mode),
+      .gated_clk   (gate_clock[gate])
+    );
+  end
+
+  // ==========================================================================
   // Early harmonics
   // ==========================================================================
 
-  // Harmonics 0 to 7 wait here for their partners 16 - k. Slot 0 keeps only
-  // the real part, because the sine of harmonic 0 is zero.
+  // Harmonics 0 to 7 shift in, so harmonic p waits in slot 7 - p for its
+  // partner 16 - p. The sine of harmonic 0 is zero and falls off the end.
   half_t early_real [8];
-  half_t early_imag [8];
+  half_t early_imag [7];
 
-  for (genvar slot = 0; slot < 8; slot++) begin : g_early
-    logic early_clock;
-
-    pfom_clkgate u_gate (
-      .clk         (clk),
-      .enable      (harmonic_write[slot]),
-      .test_enable (scan_mode),
-      .gated_clk   (early_clock)
-    );
-
-    always_ff @(posedge early_clock or negedge rst_n) begin
-      if (!rst_n)
+  always_ff @(posedge gate_clock[GATE_EARLY] or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < 8; slot++)
         early_real[slot] <= '0;
-      else
-        early_real[slot] <= harmonic_real;
-    end
-
-    if (slot == 0) begin : g_zero
-      assign early_imag[slot] = '0;
-    end else begin : g_pair
-      always_ff @(posedge early_clock or negedge rst_n) begin
-        if (!rst_n)
-          early_imag[slot] <= '0;
-        else
-          early_imag[slot] <= harmonic_imag;
-      end
+      for (int slot = 0; slot < 7; slot++)
+        early_imag[slot] <= '0;
+    end else begin
+      early_real[0] <= harmonic_real;
+      early_imag[0] <= harmonic_imag;
+      for (int slot = 1; slot < 8; slot++)
+        early_real[slot] <= early_real[slot-1];
+      for (int slot = 1; slot < 7; slot++)
+        early_imag[slot] <= early_imag[slot-1];
     end
   end
 
@@ -338,8 +180,8 @@ module pfom_ift
   // Pair folding
   // ==========================================================================
 
-  // Harmonic k = 16 - p meets harmonic p. For even angles the pair enters as
-  // u+ = re[p] + re[k] and t- = im[p] - im[k], for odd angles as u- and t+.
+  // Harmonic 16 - p meets harmonic p. Odd angles take u- = re[p] - re[16 - p]
+  // and t+ = im[p] + im[16 - p], even angles u+ and t-.
   half_t partner_real;
   half_t partner_imag;
   pair_t plus_real;
@@ -350,10 +192,10 @@ module pfom_ift
   always_comb begin
     partner_real = '0;
     partner_imag = '0;
-    for (int index = 8; index < 16; index++) begin
-      if (harmonic_position[index]) begin
-        partner_real = early_real[(16 - index) % 8];
-        partner_imag = early_imag[(16 - index) % 8];
+    for (int slot = 0; slot < 7; slot++) begin
+      if (harmonic_position[9+slot]) begin
+        partner_real = partner_real | early_real[slot];
+        partner_imag = partner_imag | early_imag[slot];
       end
     end
   end
@@ -367,10 +209,10 @@ module pfom_ift
   // Stored pair values
   // ==========================================================================
 
-  // Odd angles use u- and t+ of every pair. Even angles use folds of u+ and
-  // t- across the pairs p and 8 - p, so that each needs at most one product:
+  // Odd values of pair p shift in at harmonic 16 - p and end in slot p.
+  // Even values are kept as folds across the pairs p and 8 - p:
   //   cosine  outer u1 - u7, inner u3 - u5, total u1 + u3 + u5 + u7,
-  //           alternate u1 - u3 - u5 + u7, center h8 + u4, side u2 +- u6
+  //           alternate u1 - u3 - u5 + u7, center u4, side u2 +- u6
   //   sine    outer t1 + t7, inner t3 + t5, twist t1 + t3 - t5 - t7,
   //           skew t1 - t3 + t5 - t7, side t2 +- t6, center t4
   half_t zero_real;
@@ -383,45 +225,80 @@ module pfom_ift
   fold_t cosine_inner;
   wide_t cosine_total;
   wide_t cosine_alternate;
-  fold_t cosine_center;
+  pair_t cosine_center;
   fold_t cosine_side_sum;
   fold_t cosine_side_difference;
   fold_t sine_outer;
   fold_t sine_inner;
   wide_t sine_twist;
   wide_t sine_skew;
+  pair_t sine_center;
   fold_t sine_side_sum;
   fold_t sine_side_difference;
-  pair_t sine_center;
 
-  // The first member of a fold is parked in the register of its result, and
-  // the later member combines with it there. The partner input is zero while
-  // a member is parked.
+  always_ff @(posedge gate_clock[GATE_PAIR] or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int pair = 1; pair < 8; pair++) begin
+        odd_real[pair] <= '0;
+        odd_imag[pair] <= '0;
+      end
+    end else begin
+      odd_real[1] <= minus_real;
+      odd_imag[1] <= plus_imag;
+      for (int pair = 2; pair < 8; pair++) begin
+        odd_real[pair] <= odd_real[pair-1];
+        odd_imag[pair] <= odd_imag[pair-1];
+      end
+    end
+  end
+
+  always_ff @(posedge gate_clock[GATE_EIGHT] or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_real  <= '0;
+      eight_real <= '0;
+      eight_imag <= '0;
+    end else begin
+      zero_real  <= early_real[7];
+      eight_real <= harmonic_real;
+      eight_imag <= harmonic_imag;
+    end
+  end
+
+  always_ff @(posedge gate_clock[GATE_CENTER] or negedge rst_n) begin
+    if (!rst_n) begin
+      cosine_center <= '0;
+      sine_center   <= '0;
+    end else begin
+      cosine_center <= plus_real;
+      sine_center   <= minus_imag;
+    end
+  end
+
+  // The first member of a fold is parked in the register of its result and
+  // the later member combines with it there. The partner is zero while a
+  // member is parked.
   fold_t cosine_partner;
   fold_t sine_partner;
   fold_t cosine_fold_sum;
   fold_t cosine_fold_difference;
   fold_t sine_fold_sum;
   fold_t sine_fold_difference;
-  wide_t cosine_carry;
-  wide_t sine_carry;
 
+  // The position is one-hot, so the partner is an AND-OR without priority
   always_comb begin
     cosine_partner = '0;
     sine_partner   = '0;
-    if (harmonic_position[12])
-      cosine_partner = fold_t'(eight_real);
     if (harmonic_position[13]) begin
-      cosine_partner = cosine_inner;
-      sine_partner   = sine_inner;
+      cosine_partner = cosine_partner | cosine_inner;
+      sine_partner   = sine_partner | sine_inner;
     end
     if (harmonic_position[14]) begin
-      cosine_partner = cosine_side_difference;
-      sine_partner   = sine_side_sum;
+      cosine_partner = cosine_partner | cosine_side_difference;
+      sine_partner   = sine_partner | sine_side_sum;
     end
     if (harmonic_position[15]) begin
-      cosine_partner = cosine_outer;
-      sine_partner   = sine_outer;
+      cosine_partner = cosine_partner | cosine_outer;
+      sine_partner   = sine_partner | sine_outer;
     end
   end
 
@@ -429,93 +306,9 @@ module pfom_ift
   assign cosine_fold_difference = fold_t'(plus_real) - cosine_partner;
   assign sine_fold_sum          = fold_t'(minus_imag) + sine_partner;
   assign sine_fold_difference   = fold_t'(minus_imag) - sine_partner;
-  assign cosine_carry           = harmonic_position[15] ? cosine_total : '0;
-  assign sine_carry             = harmonic_position[15] ? sine_twist : '0;
 
-  // Write groups, each behind one clock gate
-  localparam int STORE_GROUPS = 12;
-
-  logic [STORE_GROUPS-1:0] store_enable;
-  logic [STORE_GROUPS-1:0] store_clock;
-
-  always_comb begin
-    store_enable[0]  = harmonic_write[8];
-    for (int pair = 1; pair < 8; pair++)
-      store_enable[pair] = harmonic_write[16 - pair];
-    store_enable[8]  = harmonic_write[9]  || harmonic_write[15];
-    store_enable[9]  = harmonic_write[10] || harmonic_write[14];
-    store_enable[10] = harmonic_write[11] || harmonic_write[13];
-    store_enable[11] = harmonic_write[13] || harmonic_write[15];
-  end
-
-  for (genvar group = 0; group < STORE_GROUPS; group++) begin : g_store_gate
-    pfom_clkgate u_gate (
-      .clk         (clk),
-      .enable      (store_enable[group]),
-      .test_enable (scan_mode),
-      .gated_clk   (store_clock[group])
-    );
-  end
-
-  // Harmonic 8, with harmonic 0 moved out of the early slots
-  always_ff @(posedge store_clock[0] or negedge rst_n) begin
-    if (!rst_n) begin
-      zero_real  <= '0;
-      eight_real <= '0;
-      eight_imag <= '0;
-    end else begin
-      zero_real  <= early_real[0];
-      eight_real <= harmonic_real;
-      eight_imag <= harmonic_imag;
-    end
-  end
-
-  // Odd-angle values of pair p, written at harmonic 16 - p
-  for (genvar pair = 1; pair < 8; pair++) begin : g_odd
-    always_ff @(posedge store_clock[pair] or negedge rst_n) begin
-      if (!rst_n) begin
-        odd_real[pair] <= '0;
-        odd_imag[pair] <= '0;
-      end else begin
-        odd_real[pair] <= minus_real;
-        odd_imag[pair] <= plus_imag;
-      end
-    end
-  end
-
-  // Harmonic 12 (pair 4), 14 (pair 2) and 15 (pair 1) also close folds
-  always_ff @(posedge store_clock[4] or negedge rst_n) begin
-    if (!rst_n) begin
-      cosine_center <= '0;
-      sine_center   <= '0;
-    end else begin
-      cosine_center <= cosine_fold_sum;
-      sine_center   <= pair_t'(sine_fold_sum);
-    end
-  end
-
-  always_ff @(posedge store_clock[2] or negedge rst_n) begin
-    if (!rst_n) begin
-      cosine_side_sum      <= '0;
-      sine_side_difference <= '0;
-    end else begin
-      cosine_side_sum      <= cosine_fold_sum;
-      sine_side_difference <= sine_fold_difference;
-    end
-  end
-
-  always_ff @(posedge store_clock[1] or negedge rst_n) begin
-    if (!rst_n) begin
-      cosine_alternate <= '0;
-      sine_skew        <= '0;
-    end else begin
-      cosine_alternate <= wide_t'(partner_real) + wide_t'(harmonic_real) + wide_t'(cosine_partner) - cosine_total;
-      sine_skew        <= wide_t'(partner_imag) - wide_t'(harmonic_imag) - wide_t'(sine_partner) - sine_twist;
-    end
-  end
-
-  // Folds that park a member first: pairs 7 and 1, 6 and 2, 5 and 3
-  always_ff @(posedge store_clock[8] or negedge rst_n) begin
+  // Pairs 7 and 1
+  always_ff @(posedge gate_clock[GATE_OUTER] or negedge rst_n) begin
     if (!rst_n) begin
       cosine_outer <= '0;
       sine_outer   <= '0;
@@ -525,17 +318,23 @@ module pfom_ift
     end
   end
 
-  always_ff @(posedge store_clock[9] or negedge rst_n) begin
+  // Pairs 6 and 2, the sum and twist difference written once at pair 6 too
+  always_ff @(posedge gate_clock[GATE_SIDE] or negedge rst_n) begin
     if (!rst_n) begin
+      cosine_side_sum        <= '0;
       cosine_side_difference <= '0;
       sine_side_sum          <= '0;
+      sine_side_difference   <= '0;
     end else begin
+      cosine_side_sum        <= cosine_fold_sum;
       cosine_side_difference <= cosine_fold_difference;
       sine_side_sum          <= sine_fold_sum;
+      sine_side_difference   <= sine_fold_difference;
     end
   end
 
-  always_ff @(posedge store_clock[10] or negedge rst_n) begin
+  // Pairs 5 and 3
+  always_ff @(posedge gate_clock[GATE_INNER] or negedge rst_n) begin
     if (!rst_n) begin
       cosine_inner <= '0;
       sine_inner   <= '0;
@@ -545,14 +344,22 @@ module pfom_ift
     end
   end
 
-  // Sums of pairs 3 and 5 park in the total and the twist until pair 1
-  always_ff @(posedge store_clock[11] or negedge rst_n) begin
+  // Folds of pairs 3 and 5 park in the total and twist until pair 1
+  logic last_pair;
+
+  assign last_pair = harmonic_position[15];
+
+  always_ff @(posedge gate_clock[GATE_TOTAL] or negedge rst_n) begin
     if (!rst_n) begin
-      cosine_total <= '0;
-      sine_twist   <= '0;
+      cosine_total     <= '0;
+      cosine_alternate <= '0;
+      sine_twist       <= '0;
+      sine_skew        <= '0;
     end else begin
-      cosine_total <= wide_t'(partner_real) + wide_t'(harmonic_real) + wide_t'(cosine_partner) + cosine_carry;
-      sine_twist   <= wide_t'(partner_imag) - wide_t'(harmonic_imag) - wide_t'(sine_partner) + sine_carry;
+      cosine_total     <= wide_t'(cosine_fold_sum) + (last_pair ? cosine_total : wide_t'(0));
+      cosine_alternate <= wide_t'(cosine_fold_sum) - cosine_total;
+      sine_twist       <= wide_t'(sine_fold_difference) + (last_pair ? sine_twist : wide_t'(0));
+      sine_skew        <= wide_t'(sine_fold_difference) - sine_twist;
     end
   end
 
@@ -560,92 +367,23 @@ module pfom_ift
   // Readout sequence
   // ==========================================================================
 
-  // Groups 0 to 8 are read on the nine cycles after harmonic 15, one bit of
-  // the step each. The next template's first store write is its harmonic 8,
-  // which comes no earlier than the cycle of group 8, so one copy of the
-  // stored values is enough.
-  mask_t read_step;
-  mask_t read_next;
+  // Groups 0 to 8 are read on the nine cycles after harmonic 15. The next
+  // template's first stored value is its harmonic 8, which comes no earlier
+  // than the cycle of group 8, and its pair chain moves after that.
+  logic [GROUPS-1:0] read_step;
+  logic [GROUPS-1:0] read_next;
+  logic              idle;
 
   assign read_next = {read_step[GROUPS-2:0], harmonic_write[15]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       read_step <= '0;
     else
       read_step <= read_next;
   end
 
-  // Slot selects are decoded from the next step and registered, because each
-  // drives a whole operand.
-  logic [3:0][7:0]      spread_enable;
-  logic [3:0]           spread_negate;
-  logic [1:0][2:0][3:0] side_enable;
-  logic [1:0][2:0]      side_negate;
-  logic                 step_zero;
-  logic                 step_four;
-  logic                 step_other;
-  logic                 step_ends;
-  logic                 step_eight;
-  logic                 step_sides;
-  logic                 step_six;
-  logic                 step_odd;
-  logic                 step_turn;
-
-  logic [3:0][7:0]      spread_enable_next;
-  logic [3:0]           spread_negate_next;
-  logic [1:0][2:0][3:0] side_enable_next;
-  logic [1:0][2:0]      side_negate_next;
-
-  for (genvar slot = 0; slot < 4; slot++) begin : g_spread_select
-    for (genvar source = 0; source < 8; source++) begin : g_source
-      assign spread_enable_next[slot][source] = |(read_next & spread_mask(slot, source % 4, source / 4));
-    end
-
-    assign spread_negate_next[slot] = |(read_next & spread_negate_mask(slot));
-  end
-
-  for (genvar part = 0; part < 2; part++) begin : g_side_select
-    for (genvar slot = 0; slot < 3; slot++) begin : g_slot
-      for (genvar source = 0; source < 4; source++) begin : g_source
-        assign side_enable_next[part][slot][source] = |(read_next & side_mask(part, slot, source));
-      end
-
-      assign side_negate_next[part][slot] = |(read_next & side_negate_mask(part, slot));
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      spread_enable <= '0;
-      spread_negate <= '0;
-      side_enable   <= '0;
-      side_negate   <= '0;
-      step_zero     <= 1'b0;
-      step_four     <= 1'b0;
-      step_other    <= 1'b0;
-      step_ends     <= 1'b0;
-      step_eight    <= 1'b0;
-      step_sides    <= 1'b0;
-      step_six      <= 1'b0;
-      step_odd      <= 1'b0;
-      step_turn     <= 1'b0;
-    end else begin
-      spread_enable <= spread_enable_next;
-      spread_negate <= spread_negate_next;
-      side_enable   <= side_enable_next;
-      side_negate   <= side_negate_next;
-      step_zero     <= read_next[0];
-      step_four     <= read_next[4];
-      step_other    <= !read_next[4];
-      step_ends     <= read_next[0] || read_next[8];
-      step_eight    <= read_next[8];
-      step_sides    <= read_next[2] || read_next[6];
-      step_six      <= read_next[6];
-      step_odd      <= read_next[1] || read_next[3] || read_next[5] || read_next[7];
-      step_turn     <= read_next[3] || read_next[7];
-    end
-  end
+  assign idle = !(|read_step);
 
   always_ff @(posedge clk) begin
     assert (!rst_n || !(harmonic_write[8] && |read_step[GROUPS-2:0]))
@@ -653,138 +391,483 @@ module pfom_ift
   end
 
   // ==========================================================================
-  // Spread slots
+  // Group sums
   // ==========================================================================
 
-  sum_t [3:0] spread_product;
-  sum_t       spread_sum;
+  // Each field of sum_value is one adder tree over a few slots. A slot takes
+  // one stored value a group, chosen by a select code, and multiplies it by a
+  // fixed factor PLUS - MINUS, one adder row a digit. A plain source takes
+  // the leading digit alone.
 
-  for (genvar slot = 0; slot < 4; slot++) begin : g_spread
-    pair_t value;
+  // Stored values, 0 for none
+  localparam int U1                     = 1;
+  localparam int T1                     = 8;
+  localparam int ZERO_REAL              = 15;
+  localparam int EIGHT_REAL             = 16;
+  localparam int EIGHT_IMAG             = 17;
+  localparam int COSINE_OUTER           = 18;
+  localparam int COSINE_INNER           = 19;
+  localparam int COSINE_TOTAL           = 20;
+  localparam int COSINE_ALTERNATE       = 21;
+  localparam int COSINE_CENTER          = 22;
+  localparam int COSINE_SIDE_SUM        = 23;
+  localparam int COSINE_SIDE_DIFFERENCE = 24;
+  localparam int SINE_OUTER             = 25;
+  localparam int SINE_INNER             = 26;
+  localparam int SINE_TWIST             = 27;
+  localparam int SINE_SKEW              = 28;
+  localparam int SINE_CENTER            = 29;
+  localparam int SINE_SIDE_SUM          = 30;
+  localparam int SINE_SIDE_DIFFERENCE   = 31;
+  localparam int SOURCES                = 32;
+
+  localparam int U2 = U1 + 1;
+  localparam int U3 = U1 + 2;
+  localparam int U4 = U1 + 3;
+  localparam int U5 = U1 + 4;
+  localparam int U6 = U1 + 5;
+  localparam int U7 = U1 + 6;
+  localparam int T2 = T1 + 1;
+  localparam int T3 = T1 + 2;
+  localparam int T4 = T1 + 3;
+  localparam int T5 = T1 + 4;
+  localparam int T6 = T1 + 5;
+  localparam int T7 = T1 + 6;
+
+  // Fields of sum_value
+  localparam int COSINE_FIRST  = 0;
+  localparam int COSINE_SECOND = 1;
+  localparam int SINE_FIRST    = 3;
+  localparam int SINE_SECOND   = 4;
+  localparam int SPREAD        = 5;
+  localparam int FIELDS        = 6;
+
+  localparam int SUM_SLOTS = 15;
+  localparam int CODES     = 8;
+  localparam int IDLE      = GROUPS;
+
+  // Slot tables
+  localparam logic [SUM_SLOTS * 32 - 1:0] SLOT_FIELD = {
+    32'(SPREAD), 32'(SPREAD), 32'(SPREAD), 32'(SPREAD),
+    32'(COSINE_FIRST), 32'(COSINE_FIRST), 32'(COSINE_FIRST),
+    32'(COSINE_SECOND), 32'(COSINE_SECOND), 32'(COSINE_SECOND), 32'(COSINE_SECOND),
+    32'(SINE_FIRST), 32'(SINE_FIRST),
+    32'(SINE_SECOND), 32'(SINE_SECOND)
+  };
+
+  localparam logic [SUM_SLOTS * 32 - 1:0] SLOT_WIDTH = {
+    32'd17, 32'd17, 32'd17, 32'd17,
+    32'd19, 32'd18, 32'd17,
+    32'd19, 32'd16, 32'd17, 32'd18,
+    32'd19, 32'd18,
+    32'd19, 32'd17
+  };
+
+  // Slots of one select set share their select flops. Set 0 uses the read
+  // step itself, because each of its codes belongs to a single group.
+  localparam logic [SUM_SLOTS * 32 - 1:0] SLOT_SET = {
+    32'd0, 32'd0, 32'd1, 32'd1,
+    32'd2, 32'd3, 32'd3,
+    32'd4, 32'd4, 32'd4, 32'd4,
+    32'd4, 32'd4,
+    32'd4, 32'd4
+  };
+
+  //                                                factor
+  localparam logic [SUM_SLOTS * 8 - 1:0] SLOT_PLUS = {
+    8'b1000_0000,                               // 126
+    8'b0110_1010,                               // 106
+    8'b0100_1000,                               // 71
+    8'b0001_1001,                               // 25
+    8'b1000_0000,                               // 118, plain 128
+    8'b0100_0001,                               // 49, plain 64
+    8'b1000_0000,                               // 128
+    8'b1000_0000,                               // 91, plain 128
+    8'b0100_0000,                               // 64
+    8'b1000_0000,                               // 128
+    8'b1000_0000,                               // 128
+    8'b1000_0000,                               // 118, plain 128
+    8'b0011_0001,                               // 49
+    8'b1000_0000,                               // 91
+    8'b1000_0000                                // 128
+  };
+
+  localparam logic [SUM_SLOTS * 8 - 1:0] SLOT_MINUS = {
+    8'b0000_0010,
+    8'b0000_0000,
+    8'b0000_0001,
+    8'b0000_0000,
+    8'b0000_1010,
+    8'b0001_0000,
+    8'b0000_0000,
+    8'b0010_0101,
+    8'b0000_0000,
+    8'b0000_0000,
+    8'b0000_0000,
+    8'b0000_1010,
+    8'b0000_0000,
+    8'b0010_0101,
+    8'b0000_0000
+  };
+
+  // Source of select codes 1 to 8
+  localparam logic [SUM_SLOTS * CODES * 32 - 1:0] SLOT_SOURCE = {
+    32'(U1), 32'(U3), 32'(U5), 32'(U7), 32'(T1), 32'(T3), 32'(T5), 32'(T7),
+    32'(U1), 32'(U3), 32'(U5), 32'(U7), 32'(T1), 32'(T3), 32'(T5), 32'(T7),
+    32'(U1), 32'(U3), 32'(U5), 32'(U7), 32'(T1), 32'(T3), 32'(T5), 32'(T7),
+    32'(U1), 32'(U3), 32'(U5), 32'(U7), 32'(T1), 32'(T3), 32'(T5), 32'(T7),
+    32'(U2), 32'(U2), 32'(U6), 32'(U6), 32'(EIGHT_REAL), 32'(COSINE_INNER), 32'(COSINE_OUTER), 32'(COSINE_TOTAL),
+    32'(U2), 32'(U2), 32'(U6), 32'(U6), 32'(ZERO_REAL), 32'(COSINE_INNER), 32'(COSINE_OUTER), 32'd0,
+    32'(COSINE_CENTER), 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0,
+    32'(U4), 32'(U4), 32'(EIGHT_REAL), 32'(COSINE_ALTERNATE), 32'(COSINE_SIDE_DIFFERENCE), 32'(COSINE_SIDE_DIFFERENCE), 32'd0, 32'd0,
+    32'(ZERO_REAL), 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0,
+    32'(EIGHT_REAL), 32'(COSINE_CENTER), 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0,
+    32'(COSINE_SIDE_SUM), 32'(COSINE_SIDE_SUM), 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0,
+    32'(T2), 32'(T6), 32'(SINE_SKEW), 32'(SINE_INNER), 32'(SINE_OUTER), 32'(SINE_SIDE_DIFFERENCE), 32'd0, 32'd0,
+    32'(T2), 32'(T6), 32'(SINE_INNER), 32'(SINE_OUTER), 32'd0, 32'd0, 32'd0, 32'd0,
+    32'(T4), 32'(T4), 32'(SINE_TWIST), 32'(SINE_SIDE_SUM), 32'd0, 32'd0, 32'd0, 32'd0,
+    32'(EIGHT_IMAG), 32'(EIGHT_IMAG), 32'(SINE_CENTER), 32'(SINE_CENTER), 32'd0, 32'd0, 32'd0, 32'd0
+  };
+
+  // Codes 1 to 8 that take the inverted source
+  localparam logic [SUM_SLOTS * 8 - 1:0] SLOT_INVERT = {
+    8'b0111_0010,
+    8'b0000_0101,
+    8'b0101_0000,
+    8'b0100_0001,
+    8'b0101_0100,
+    8'b0101_0000,
+    8'b1000_0000,
+    8'b0100_0100,
+    8'b0000_0000,
+    8'b1000_0000,
+    8'b0100_0000,
+    8'b0000_0000,
+    8'b0110_0000,
+    8'b0100_0000,
+    8'b0101_0000
+  };
+
+  // Codes 1 to 8 that take a plain source
+  localparam logic [SUM_SLOTS * 8 - 1:0] SLOT_PLAIN = {
+    8'b0000_0000,
+    8'b0000_0000,
+    8'b0000_0000,
+    8'b0000_0000,
+    8'b0000_1001,
+    8'b0000_1000,
+    8'b0000_0000,
+    8'b0010_0000,
+    8'b0000_0000,
+    8'b0000_0000,
+    8'b0000_0000,
+    8'b0010_0100,
+    8'b0000_0000,
+    8'b0000_0000,
+    8'b0000_0000
+  };
+
+  // Select code by group 0 to 8, then idle
+  localparam logic [SUM_SLOTS * (GROUPS + 1) * 32 - 1:0] SLOT_CODE = {
+    32'd1, 32'd8, 32'd3, 32'd6, 32'd2, 32'd7, 32'd4, 32'd5, 32'd0, 32'd0,
+    32'd2, 32'd7, 32'd1, 32'd8, 32'd4, 32'd5, 32'd3, 32'd6, 32'd0, 32'd0,
+    32'd3, 32'd6, 32'd4, 32'd5, 32'd1, 32'd8, 32'd2, 32'd7, 32'd0, 32'd0,
+    32'd4, 32'd5, 32'd2, 32'd7, 32'd3, 32'd6, 32'd1, 32'd8, 32'd0, 32'd0,
+    32'd8, 32'd1, 32'd7, 32'd4, 32'd5, 32'd3, 32'd6, 32'd2, 32'd0, 32'd0,
+    32'd0, 32'd3, 32'd6, 32'd1, 32'd5, 32'd2, 32'd7, 32'd4, 32'd0, 32'd0,
+    32'd0, 32'd0, 32'd0, 32'd0, 32'd1, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0,
+    32'd3, 32'd1, 32'd5, 32'd2, 32'd4, 32'd2, 32'd6, 32'd1, 32'd3, 32'd0,
+    32'd1, 32'd1, 32'd1, 32'd1, 32'd0, 32'd1, 32'd1, 32'd1, 32'd1, 32'd1,
+    32'd2, 32'd0, 32'd1, 32'd0, 32'd0, 32'd0, 32'd1, 32'd0, 32'd2, 32'd0,
+    32'd1, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd2, 32'd0,
+    32'd0, 32'd2, 32'd4, 32'd1, 32'd6, 32'd1, 32'd5, 32'd2, 32'd3, 32'd0,
+    32'd0, 32'd1, 32'd4, 32'd2, 32'd0, 32'd2, 32'd3, 32'd1, 32'd0, 32'd0,
+    32'd0, 32'd1, 32'd4, 32'd1, 32'd3, 32'd2, 32'd4, 32'd2, 32'd0, 32'd0,
+    32'd0, 32'd1, 32'd3, 32'd2, 32'd0, 32'd1, 32'd4, 32'd2, 32'd0, 32'd0
+  };
+
+  // Table entries, slot 0 first. The tables are flat vectors, because the
+  // four-state simulator takes no array parameters.
+  function automatic logic [31:0] slot_field(input int slot);
+    return SLOT_FIELD[(SUM_SLOTS - 1 - slot) * 32 +: 32];
+  endfunction
+
+  function automatic logic [31:0] slot_width(input int slot);
+    return SLOT_WIDTH[(SUM_SLOTS - 1 - slot) * 32 +: 32];
+  endfunction
+
+  function automatic logic [31:0] slot_set(input int slot);
+    return SLOT_SET[(SUM_SLOTS - 1 - slot) * 32 +: 32];
+  endfunction
+
+  function automatic logic [7:0] slot_digits(input int slot);
+    return SLOT_PLUS[(SUM_SLOTS - 1 - slot) * 8 +: 8];
+  endfunction
+
+  function automatic logic slot_plus(input int slot, input int shift);
+    return SLOT_PLUS[(SUM_SLOTS - 1 - slot) * 8 + shift];
+  endfunction
+
+  function automatic logic slot_minus(input int slot, input int shift);
+    return SLOT_MINUS[(SUM_SLOTS - 1 - slot) * 8 + shift];
+  endfunction
+
+  function automatic logic [CODES-1:0] slot_inverted(input int slot);
+    return SLOT_INVERT[(SUM_SLOTS - 1 - slot) * CODES +: CODES];
+  endfunction
+
+  function automatic logic slot_invert(input int slot, input int code);
+    return SLOT_INVERT[(SUM_SLOTS - 1 - slot) * CODES + CODES - 1 - code];
+  endfunction
+
+  function automatic logic slot_plain(input int slot, input int code);
+    return SLOT_PLAIN[(SUM_SLOTS - 1 - slot) * CODES + CODES - 1 - code];
+  endfunction
+
+  function automatic logic [31:0] slot_source(input int slot, input int code);
+    return SLOT_SOURCE[(SUM_SLOTS * CODES - 1 - slot * CODES - code) * 32 +: 32];
+  endfunction
+
+  function automatic logic [31:0] slot_code(input int slot, input int group);
+    return SLOT_CODE[(SUM_SLOTS * (GROUPS + 1) - 1 - slot * (GROUPS + 1) - group) * 32 +: 32];
+  endfunction
+
+  // Table functions
+  function automatic int lead_digit(input logic [7:0] digits);
+    int lead;
+    lead = 0;
+    for (int shift = 0; shift < 8; shift++) begin
+      if (digits[shift])
+        lead = shift;
+    end
+    return lead;
+  endfunction
+
+  // Every row enters with its sign bit flipped, which adds 2^(w-1), so that
+  // no row is sign extended. The tree starts from minus these offsets, plus
+  // the carries of slots that never invert, which are constant.
+  function automatic sum_t row_offset(input int field);
+    sum_t offset;
+    offset = '0;
+    for (int slot = 0; slot < SUM_SLOTS; slot++) begin
+      for (int shift = 0; shift < 8; shift++) begin
+        if (slot_field(slot) == field && (slot_plus(slot, shift) || slot_minus(slot, shift)))
+          offset = offset - (sum_t'(1) << (slot_width(slot) - 1 + shift));
+        if (slot_field(slot) == field && slot_inverted(slot) == '0 && slot_minus(slot, shift))
+          offset = offset + (sum_t'(1) << shift);
+      end
+    end
+    return offset;
+  endfunction
+
+  // Groups of a select code, idle in the top bit
+  function automatic logic [GROUPS:0] code_groups(input int slot, input int code);
+    logic [GROUPS:0] groups;
+    for (int group = 0; group <= GROUPS; group++)
+      groups[group] = slot_code(slot, group) == code + 1;
+    return groups;
+  endfunction
+
+  // Codes of one set with the same groups share the flop of the first
+  function automatic int select_owner(input int slot, input int code);
+    for (int other = 0; other < SUM_SLOTS * CODES; other++) begin
+      if (slot_set(other / CODES) == slot_set(slot) &&
+          slot_source(other / CODES, other % CODES) != 0 &&
+          code_groups(other / CODES, other % CODES) == code_groups(slot, code))
+        return other;
+    end
+    return slot * CODES + code;
+  endfunction
+
+  // Sources
+  wide_t source [SOURCES];
+
+  always_comb begin
+    for (int number = 0; number < SOURCES; number++)
+      source[number] = '0;
+    for (int pair = 1; pair < 8; pair++) begin
+      source[U1 + pair - 1] = wide_t'(odd_real[pair]);
+      source[T1 + pair - 1] = wide_t'(odd_imag[pair]);
+    end
+    source[ZERO_REAL]              = wide_t'(zero_real);
+    source[EIGHT_REAL]             = wide_t'(eight_real);
+    source[EIGHT_IMAG]             = wide_t'(eight_imag);
+    source[COSINE_OUTER]           = wide_t'(cosine_outer);
+    source[COSINE_INNER]           = wide_t'(cosine_inner);
+    source[COSINE_TOTAL]           = cosine_total;
+    source[COSINE_ALTERNATE]       = cosine_alternate;
+    source[COSINE_CENTER]          = wide_t'(cosine_center);
+    source[COSINE_SIDE_SUM]        = wide_t'(cosine_side_sum);
+    source[COSINE_SIDE_DIFFERENCE] = wide_t'(cosine_side_difference);
+    source[SINE_OUTER]             = wide_t'(sine_outer);
+    source[SINE_INNER]             = wide_t'(sine_inner);
+    source[SINE_TWIST]             = sine_twist;
+    source[SINE_SKEW]              = sine_skew;
+    source[SINE_CENTER]            = wide_t'(sine_center);
+    source[SINE_SIDE_SUM]          = wide_t'(sine_side_sum);
+    source[SINE_SIDE_DIFFERENCE]   = wide_t'(sine_side_difference);
+  end
+
+  // Slots
+  logic [GROUPS:0]            next_step;
+  logic [SUM_SLOTS*CODES-1:0] select_flop;
+  sum_t                       row   [SUM_SLOTS][8];
+  logic                       carry [SUM_SLOTS][8];
+
+  assign next_step = {!(|read_next), read_next};
+
+  for (genvar slot = 0; slot < SUM_SLOTS; slot++) begin : g_slot
+    localparam int WIDTH = slot_width(slot);
+    localparam int LEAD  = lead_digit(slot_digits(slot));
+
+    logic [CODES-1:0] select;
+    wide_t            choice [CODES];
+    wide_t            plain_value;
+    wide_t            tail_value;
+    wide_t            lead_value;
+    logic             negate;
+
+    // The select flops are kept, like the read step and the sum register.
+    // Merged by group, one flop would drive every field and a sum port.
+    for (genvar code = 0; code < CODES; code++) begin : g_code
+      localparam int              NUMBER = slot * CODES + code;
+      localparam int              OWNER  = select_owner(slot, code);
+      localparam logic [GROUPS:0] TAKEN  = code_groups(slot, code);
+      localparam int              SOURCE = slot_source(slot, code);
+      localparam bit              INVERT = slot_invert(slot, code);
+
+      if (SOURCE != 0) begin : g_used
+        if (slot_set(slot) == 0) begin : g_step
+          assign select_flop[NUMBER] = |(read_step & TAKEN[GROUPS-1:0]);
+        end else if (OWNER == NUMBER) begin : g_owner
+          logic enable;
+
+          (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n)
+              enable <= TAKEN[IDLE];
+            else
+              enable <= |(next_step & TAKEN);
+          end
+
+          assign select_flop[NUMBER] = enable;
+        end else begin : g_shared
+          assign select_flop[NUMBER] = select_flop[OWNER];
+        end
+
+        assign select[code] = select_flop[NUMBER];
+        assign choice[code] = INVERT ? ~source[SOURCE] : source[SOURCE];
+      end else begin : g_unused
+        assign select_flop[NUMBER] = 1'b0;
+        assign select[code]        = 1'b0;
+        assign choice[code]        = '0;
+      end
+    end
+
+    // A plain source is left out of the tail rows, which then read as an
+    // empty slot
+    localparam logic [CODES-1:0] INVERTED = slot_inverted(slot);
+    localparam logic [CODES-1:0] PLAIN    = SLOT_PLAIN[(SUM_SLOTS - 1 - slot) * CODES +: CODES];
 
     always_comb begin
-      value = '0;
-      for (int index = 0; index < 4; index++) begin
-        if (spread_enable[slot][index])
-          value = value | odd_real[2 * index + 1];
-        if (spread_enable[slot][index + 4])
-          value = value | odd_imag[2 * index + 1];
-      end
-    end
-
-    assign spread_product[slot] = times(sum_t'(value), spread_negate[slot], spread_factor(slot));
-  end
-
-  assign spread_sum = spread_product[0] + spread_product[1] + spread_product[2] + spread_product[3];
-
-  // ==========================================================================
-  // Side slots and group sums
-  // ==========================================================================
-
-  // Each part has two sums of one tree each. The first takes the 118 and 49
-  // products, the second the 91 product, and shifted values fill in:
-  //   odd group      Ce = first + second, Co from the previous spread sum,
-  //                  Se = first + second, So from this spread sum
-  //   groups 0 2 6 8 Co, So = first and Ce, Se = second
-  //   group 4        Ce, Se = first and Co, So = second
-  wide_t side_value [2][3];
-
-  for (genvar part = 0; part < 2; part++) begin : g_side
-    wide_t choice [2][4];
-
-    if (part == 0) begin : g_cosine
-      assign choice[0][0] = wide_t'(odd_real[2]);
-      assign choice[0][1] = wide_t'(odd_real[6]);
-      assign choice[0][2] = wide_t'(cosine_outer);
-      assign choice[0][3] = wide_t'(cosine_inner);
-      assign choice[1][0] = wide_t'(odd_real[4]);
-      assign choice[1][1] = wide_t'(cosine_side_difference);
-      assign choice[1][2] = cosine_alternate;
-    end else begin : g_sine
-      assign choice[0][0] = wide_t'(odd_imag[2]);
-      assign choice[0][1] = wide_t'(odd_imag[6]);
-      assign choice[0][2] = wide_t'(sine_outer);
-      assign choice[0][3] = wide_t'(sine_inner);
-      assign choice[1][0] = wide_t'(odd_imag[4]);
-      assign choice[1][1] = wide_t'(sine_side_sum);
-      assign choice[1][2] = sine_twist;
-    end
-
-    assign choice[1][3] = '0;
-
-    for (genvar slot = 0; slot < 3; slot++) begin : g_slot
-      wide_t value;
-
-      always_comb begin
-        value = '0;
-        for (int source = 0; source < 4; source++) begin
-          if (side_enable[part][slot][source])
-            value = value | choice[slot / 2][source];
+      plain_value = '0;
+      tail_value  = '0;
+      negate      = 1'b0;
+      for (int code = 0; code < CODES; code++) begin
+        if (select[code]) begin
+          negate = negate | INVERTED[CODES-1-code];
+          if (PLAIN[CODES-1-code])
+            plain_value = plain_value | choice[code];
+          else
+            tail_value = tail_value | choice[code];
         end
       end
+    end
 
-      assign side_value[part][slot] = value;
+    assign lead_value = tail_value | plain_value;
+
+    // An inverted value is one short, and so is every minus row, so the
+    // carry bit of a row makes it exact
+    for (genvar shift = 0; shift < 8; shift++) begin : g_row
+      localparam bit PLUS  = slot_plus(slot, shift);
+      localparam bit MINUS = slot_minus(slot, shift);
+
+      if (PLUS || MINUS) begin : g_digit
+        wide_t            value;
+        logic [WIDTH-1:0] bits;
+
+        assign value = shift == LEAD ? lead_value : tail_value;
+        assign bits  = value[WIDTH-1:0] ^ {WIDTH{MINUS}};
+
+        assign row[slot][shift]   = sum_t'({~bits[WIDTH-1], bits[WIDTH-2:0]}) << shift;
+        assign carry[slot][shift] = MINUS ? !negate : negate;
+      end else begin : g_blank
+        assign row[slot][shift]   = '0;
+        assign carry[slot][shift] = 1'b0;
+      end
     end
   end
 
-  sum_t cosine_first;
-  sum_t cosine_second;
-  sum_t sine_first;
-  sum_t sine_second;
+  // One adder tree a field
+  sum_t field_sum [FIELDS];
 
-  assign cosine_first  = times(sum_t'(side_value[0][0]), side_negate[0][0], 118)
-                       + times(sum_t'(side_value[0][1]), side_negate[0][1], 49)
-                       + term(sum_t'(cosine_total), step_zero, 1'b0, 7)
-                       + term(sum_t'(zero_real), step_four, 1'b0, 6)
-                       + term(sum_t'(eight_real), step_four, 1'b0, 8)
-                       + term(sum_t'(cosine_center), step_four, step_four, 7);
+  // Rows of a field, and the rows whose carry is added, one bit a row
+  function automatic logic [SUM_SLOTS*8-1:0] field_rows(input int field, input bit carried);
+    logic [SUM_SLOTS*8-1:0] rows;
+    rows = '0;
+    for (int slot = 0; slot < SUM_SLOTS; slot++)
+      for (int shift = 0; shift < 8; shift++)
+        rows[slot * 8 + shift] = slot_field(slot) == field
+                              && (slot_plus(slot, shift) || slot_minus(slot, shift))
+                              && (!carried || slot_inverted(slot) != '0);
+    return rows;
+  endfunction
 
-  assign cosine_second = times(sum_t'(side_value[0][2]), side_negate[0][2], 91)
-                       + term(sum_t'(zero_real), step_other, 1'b0, 6)
-                       + term(sum_t'(cosine_center), step_ends, 1'b0, 7)
-                       + term(sum_t'(cosine_side_sum), step_ends, step_eight, 7)
-                       + term(sum_t'(eight_real), step_sides, step_sides, 7);
+  for (genvar field = 0; field < FIELDS; field++) begin : g_field
+    localparam sum_t                   OFFSET  = row_offset(field);
+    localparam logic [SUM_SLOTS*8-1:0] ROWS    = field_rows(field, 1'b0);
+    localparam logic [SUM_SLOTS*8-1:0] CARRIES = field_rows(field, 1'b1);
 
-  assign sine_first    = times(sum_t'(side_value[1][0]), side_negate[1][0], 118)
-                       + times(sum_t'(side_value[1][1]), side_negate[1][1], 49)
-                       + term(sum_t'(sine_skew), step_eight, 1'b0, 7)
-                       + term(sum_t'(sine_side_difference), step_four, 1'b0, 7);
-
-  assign sine_second   = times(sum_t'(side_value[1][2]), side_negate[1][2], 91)
-                       + term(sum_t'(eight_imag), step_odd, step_turn, 7)
-                       + term(sum_t'(sine_center), step_sides, step_six, 7);
+    always_comb begin
+      field_sum[field] = OFFSET;
+      for (int slot = 0; slot < SUM_SLOTS; slot++) begin
+        for (int shift = 0; shift < 8; shift++) begin
+          if (ROWS[slot * 8 + shift])
+            field_sum[field] = field_sum[field] + row[slot][shift];
+          if (CARRIES[slot * 8 + shift])
+            field_sum[field] = field_sum[field] + (sum_t'(carry[slot][shift]) << shift);
+        end
+      end
+    end
+  end
 
   // ==========================================================================
   // Sum register
   // ==========================================================================
 
-  // The spread sum of an even group is the next group's Co and waits one
-  // cycle in the hold. Fields 2 and 5 matter for odd groups alone.
-  sum_t cosine_hold;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The spread sum of an even group is the next group's Co and is shown
+  // again one cycle later as field 2. Kept, so that no select flop is merged
+  // into a port flop.
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cosine_hold <= '0;
-      sum_valid   <= 1'b0;
-      sum_group   <= '0;
-      sum_odd     <= 1'b0;
-      sum_swap    <= 1'b0;
-      sum_value   <= '0;
+      sum_valid <= 1'b0;
+      sum_group <= '0;
+      sum_odd   <= 1'b0;
+      sum_swap  <= 1'b0;
+      sum_value <= '0;
     end else begin
-      cosine_hold  <= spread_sum;
-      sum_valid    <= |read_step;
-      sum_odd      <= step_odd;
-      sum_swap     <= step_four;
+      sum_valid    <= !idle;
+      sum_odd      <= read_step[1] || read_step[3] || read_step[5] || read_step[7];
+      sum_swap     <= read_step[4];
       for (int group = 0; group < GROUPS; group++) begin
         if (read_step[group])
           sum_group <= 4'(group);
       end
-      sum_value[0] <= cosine_first;
-      sum_value[1] <= cosine_second;
-      sum_value[2] <= cosine_hold;
-      sum_value[3] <= sine_first;
-      sum_value[4] <= sine_second;
-      sum_value[5] <= spread_sum;
+      sum_value[COSINE_FIRST]  <= field_sum[COSINE_FIRST];
+      sum_value[COSINE_SECOND] <= field_sum[COSINE_SECOND];
+      sum_value[2]             <= sum_value[SPREAD];
+      sum_value[SINE_FIRST]    <= field_sum[SINE_FIRST];
+      sum_value[SINE_SECOND]   <= field_sum[SINE_SECOND];
+      sum_value[SPREAD]        <= field_sum[SPREAD];
     end
   end
 
