@@ -9,6 +9,20 @@ set ::clock_tree_built 1
 load_constraints
 
 # ============================================================================
+# Names
+# ============================================================================
+
+# The input antenna cells are named after their ports. Bus brackets in an
+# instance name do not survive the netlist and SPEF, so they become
+# underscores before anything is written.
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[string match *_diode $name] && [regexp {[][]} $name]} {
+    $inst rename [string map {[ _ ] {}} $name]
+  }
+}
+
+# ============================================================================
 # Fill
 # ============================================================================
 

@@ -67,48 +67,100 @@ module pfom_rx (
   logic [3:0]    frames_outstanding;
 
   // ==========================================================================
-  // Beat acceptance
+  // Input stage
+  // ==========================================================================
+
+  // Every beat is registered before decode. The data register loads in every
+  // cycle and only a taken beat is marked valid, so the port sees no enable.
+  logic        beat_taken;
+  logic        stage_valid;
+  logic [31:0] stage_data;
+
+  assign beat_taken = rx_valid & rx_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_data  <= '0;
+    end else begin
+      stage_valid <= beat_taken;
+      stage_data  <= rx_data;
+    end
+  end
+
+  // ==========================================================================
+  // Staged beat
   // ==========================================================================
 
   logic [3:0] header_type;
-  logic       header_ready;
-  logic       payload_ready;
+  logic       stage_header;
+  logic       stage_opens;
   logic       header_taken;
   logic       payload_taken;
+  logic       last_beat;
 
-  assign header_type = rx_data[31:28];
+  assign header_type  = stage_data[31:28];
+  assign stage_header = (packet_state == STATE_HEADER);
+  assign stage_opens  = (header_type == TYPE_FRAME) | (header_type == TYPE_TEMPLATE);
 
-  // Frame and template headers also wait for the last template word to
-  // leave, because they reuse the word register and the template index.
+  // A taken beat is never refused here, because rx_ready already checked it
+  assign header_taken  = stage_valid & stage_header;
+  assign payload_taken = stage_valid & ~stage_header;
+
+  assign last_beat = (packet_state == STATE_FRAME) ? (beat_count == FRAME_LAST_BEAT)
+                                                   : (beat_count == TEMPLATE_LAST_BEAT);
+
+  // ==========================================================================
+  // Beat acceptance
+  // ==========================================================================
+
+  // The offered beat follows the staged one, so its place in the packet is
+  // found from the staged beat and the state before it.
+  logic port_header;
+  logic port_frame;
+  logic port_odd;
+
+  assign port_header = stage_header ? ~(stage_valid & stage_opens) : (stage_valid & last_beat);
+  assign port_frame  = stage_header ? (header_type == TYPE_FRAME) : (packet_state == STATE_FRAME);
+  assign port_odd    = ~stage_header & (stage_valid ^ beat_count[0]);
+
+  // A template word is busy while it can still be taken a cycle later. The
+  // word completed by the staged beat counts, because it is offered next.
+  logic template_pending;
+  logic word_busy;
+
+  assign template_pending = template_write_valid & ~template_write_ready;
+  assign word_busy        = template_pending | (stage_valid & (packet_state == STATE_TEMPLATE) & beat_count[0]);
+
+  // Frame and template headers wait for the last template word to leave,
+  // because they reuse the word register and the template index.
+  logic frame_ready;
+  logic template_ready;
+  logic header_ready;
+  logic payload_ready;
+
+  assign frame_ready    = frame_free & ~word_busy;
+  assign template_ready = (frames_outstanding == '0) & ~word_busy;
+
   always_comb begin
-    case (header_type)
-      TYPE_FRAME:    header_ready = frame_free & ~template_write_valid;
-      TYPE_TEMPLATE: header_ready = (frames_outstanding == '0) & ~template_write_valid;
+    case (rx_data[31:28])
+      TYPE_FRAME:    header_ready = frame_ready;
+      TYPE_TEMPLATE: header_ready = template_ready;
       default:       header_ready = 1'b1;
     endcase
   end
 
   // The word register is shared, so the beat that completes a template word
-  // waits while the previous word is still offered.
-  assign payload_ready = (packet_state == STATE_FRAME) | ~(beat_count[0] & template_write_valid);
+  // waits while the previous word is offered and not taken.
+  assign payload_ready = port_frame | ~(port_odd & template_pending);
 
   // The synchronized reset gates rx_ready directly, so that the first cycle
   // after the release can take a header.
-  assign rx_ready = rst_n & ((packet_state == STATE_HEADER) ? header_ready : payload_ready);
-
-  // Payload beats are taken without the header decode, which comes late
-  // from the input pins.
-  assign header_taken  = rst_n & rx_valid & (packet_state == STATE_HEADER) & header_ready;
-  assign payload_taken = rst_n & rx_valid & (packet_state != STATE_HEADER) & payload_ready;
+  assign rx_ready = rst_n & (port_header ? header_ready : payload_ready);
 
   // ==========================================================================
   // Packet state
   // ==========================================================================
-
-  logic last_beat;
-
-  assign last_beat = (packet_state == STATE_FRAME) ? (beat_count == FRAME_LAST_BEAT)
-                                                   : (beat_count == TEMPLATE_LAST_BEAT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,11 +200,11 @@ module pfom_rx (
       radius_step <= STEP_RESET;
       threshold   <= THRESHOLD_RESET;
     end else if (config_write) begin
-      case (rx_data[19:16])
-        REGISTER_CENTER_X:    center_x    <= rx_data[9:0];
-        REGISTER_CENTER_Y:    center_y    <= rx_data[9:0];
-        REGISTER_RADIUS_STEP: radius_step <= rx_data[5:0];
-        REGISTER_THRESHOLD:   threshold   <= rx_data[15:0];
+      case (stage_data[19:16])
+        REGISTER_CENTER_X:    center_x    <= stage_data[9:0];
+        REGISTER_CENTER_Y:    center_y    <= stage_data[9:0];
+        REGISTER_RADIUS_STEP: radius_step <= stage_data[5:0];
+        REGISTER_THRESHOLD:   threshold   <= stage_data[15:0];
         default:              ;
       endcase
     end
@@ -177,7 +229,7 @@ module pfom_rx (
     end else begin
       frame_start <= frame_header;
       if (frame_header) begin
-        frame_tag         <= rx_data[15:0];
+        frame_tag         <= stage_data[15:0];
         frame_center_x    <= center_x;
         frame_center_y    <= center_y;
         frame_radius_step <= radius_step;
@@ -202,7 +254,7 @@ module pfom_rx (
   logic [63:0] word_data;
   logic        word_done;
 
-  assign beat_data = (packet_state == STATE_TEMPLATE) ? clamp_components(rx_data) : rx_data;
+  assign beat_data = (packet_state == STATE_TEMPLATE) ? clamp_components(stage_data) : stage_data;
   assign word_done = payload_taken & beat_count[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -250,7 +302,7 @@ module pfom_rx (
       template_write_word  <= '0;
     end else begin
       if (header_taken & (header_type == TYPE_TEMPLATE)) begin
-        template_write_index <= rx_data[6:0];
+        template_write_index <= stage_data[6:0];
       end
       if (word_done & (packet_state == STATE_TEMPLATE)) begin
         template_write_valid <= 1'b1;

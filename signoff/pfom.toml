@@ -40,6 +40,12 @@ from   = ["rst_n"]
 modes  = ["shift"]
 reason = "scan_mode takes the internal reset from rst_n directly, so that the tester controls it"
 
+# Lockup latches that end the top's part of each scan chain
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each chain leaves the top's flops through a lockup latch, so that the first partition's scan flop captures half a cycle later"
+
 # Scan added by the flow
 [[inserted]]
 hold   = { scan_en = 0 }

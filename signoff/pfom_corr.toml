@@ -37,6 +37,18 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis; the RTL ties scan_out low"
 
+# Lockup latches that end the scan chains
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each chain ends in a lockup latch, so that the next partition's first scan flop captures half a cycle later"
+
+# Reserved return flag, driven low until the accumulators saturate
+[[allow]]
+what   = "constant_output"
+names  = ["rt_flag_o[0]"]
+reason = "the partition's own return flag is reserved and driven low in this revision"
+
 # ============================================================================
 # Port budgets of the partition, set by P3 (plan section 8, review R2 and R11)
 # ============================================================================

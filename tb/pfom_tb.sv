@@ -42,7 +42,7 @@ module pfom_tb;
   // ==========================================================================
 
   logic        clk       = 1'b0;
-  logic        rst_n     = 1'b0;
+  logic        rst_n     = 1'b1;
   logic        rx_valid  = 1'b0;
   logic [31:0] rx_data   = '0;
   logic        rx_ready;
@@ -608,6 +608,9 @@ module pfom_tb;
 
     // Cycles
     if (!failed) begin
+      // rst_n falls before the first clock edge, so that the asynchronous
+      // reset acts on whatever state the registers start in
+      #(quarter_period);
       rst_n     = 1'b0;
       reset_low = START_RESET;
       fork

@@ -1,0 +1,82 @@
+.. ============================================================================
+.. corr_route_1.rst  First routed partitions and their sign-off
+.. ============================================================================
+
+=====================================================
+corr-route-1 to corr-route-3: the partition routed
+=====================================================
+
+The partition was taken from detailed placement through scan stitching, the clock tree,
+global and detailed routing, fill, extraction and GDS (flow stages 7 to 10), three times.
+Timing below is at the slow corner. The flow's own figures use OpenRCX with the kit's
+nominal rules, and the sign-off figures use max RC (the nominal capacitance times 1.12),
+which is why they read worse.
+
+1 corr-route-1
+==============
+
+The first run used the lane as it stood in `corr-place-2`. Setup repair after the clock
+tree first strung 30 single-input buffers in series on one product path and stopped at
+-0.79 ns. Removing the chained repair buffers and repairing again by sizing alone gave
+-0.03 ns, and the flow now does so after every setup pass. Routed and extracted, the
+accumulate path of every lane missed:
+
+::
+
+    setup wns slow (ns)       -1.291
+    setup tns slow (ns)      -25.907
+    hold wns fast (ns)         0.052
+
+    g_lane[2].u_lane.g_sum[0].value[19]$_DFF_PN0_/D   10.74   12.03   -1.29 (VIOLATED)
+
+The path ran from the product index register through a 4:1 selection of the lane's
+accumulators, the exponent shift and a 20-bit adder. The lane was changed in the RTL:
+the product register now holds the product already shifted by the exponent (the multiply
+stage had 3 ns to spare), and the accumulator that is read is chosen by the registered
+one-hot enables. Unplaced, the accumulate path went from 7.69 to 5.19 ns, and the
+partition from 12,742 to 11,824 cells.
+
+2 corr-route-2
+==============
+
+With the new lane the clock tree stage met setup (+0.003 ns) and the routed partition
+read -0.595 ns in the flow. A whole sign-off run of that layout gave the following
+misses, each with its cause:
+
+======================================  ===============================================
+Sign-off item                           Cause
+======================================  ===============================================
+setup, func, slow: -1.139 ns            one-hot enables of a lane drive 40 gates spread
+                                        over the lane, and a few weak gates drive long
+                                        routed nets
+recovery, func, slow: -0.859 ns         the tree from the `rst_n` pin to 1,800 flops
+                                        was built by repair as nine buffers in series
+output setup, func, slow: -0.312 ns     broadcast feedthroughs at max RC
+capacitance, slow: 1 pin at 329 fF      one product register's output
+parasitics, power, IR drop              input antenna cells named `scan_in[5]_diode`,
+                                        which the netlist and SPEF do not match
+GDS cells and wires, LVS                the GDS script lost its LEF settings, so the
+                                        standard cells had no layout
+gate simulation                         a check in `pfom_spec` fired at the first clock
+                                        edge, before the reset had acted, because the
+                                        testbench held `rst_n` low from time 0
+latch, constant output                  lockup latches and the reserved `rt_flag_o[0]`
+                                        not yet listed
+routing and DRC: 9,897 minimum-area     the detailed router leaves Metal2 to Metal4
+spots on Metal2 to Metal4               pads of stacked vias below 0.144 um2 and reports
+                                        no violation
+======================================  ===============================================
+
+The fixes that followed: the partition passes its reset through the two registers of
+`pfom_rstsync`, so the tree has a whole cycle; a repair pass on global route parasitics
+(the estimate there reads about 0.5 ns worse than extraction, so repairing it to zero
+leaves a margin); the antenna cells are renamed without brackets before export; the GDS
+script sets its LEF list on the reader and checks that every DEF component is placed;
+the testbench lets `rst_n` fall before the first clock edge; the latches and the flag are
+listed in the configuration. The minimum-area spots are not fixed (see
+`signoff/pending`).
+
+3 corr-route-3
+==============
+
+This run carries all of the above.
