@@ -45,7 +45,7 @@ The first review gave eleven findings, listed in the following table.
      - Metal1 rails and TopMetal2 straps are both horizontal, so most rails and the top SRAMs' Metal4 pins are not reached.
      - TopMetal1 straps over the top region and the clock channel, Metal5 straps on each top SRAM's pin windows, TopMetal2 across the die.
      - `check_power_grid` on VDD and VSS in the top's power-grid stage, and the top's IR figure.
-     - grid check passes (run `top-place-1`); IR drop not run
+     - grid check passes (runs `top-place-1` and `top-place-4`); the partition's grid and IR drop pass at sign-off (`corr-route-3`); the top's IR drop not run
    * - R4
      - serious
      - A radius step of 0, an all-255 frame or every sample off the frame makes the refinement divide 0 by 0, and equal scores arrive in partition order.
@@ -127,4 +127,4 @@ The second review gave three cases, listed in the following table.
      - Scan from P0's last register to P1's first across a 20 um channel: 0.2 ns of clock-to-out against up to 0.4 ns of skew, with no cells in the channels.
      - A lockup latch, open while `clk` is low, ends each partition chain, so the link is a half-cycle path.
      - Flat hold at fast in mode `shift` across the partition boundaries, and the scan shift simulation.
-     - not built
+     - latches built; the scan shift simulation of the placed top with four routed partitions passes (8 chains, 10,873 flops); flat hold in mode `shift` not run

@@ -68,10 +68,8 @@ global_route -congestion_iterations 100 \
 estimate_parasitics -global_routing
 report_stage_timing $build/reports/8_global_route_before_repair.txt
 
-# Sign-off extracts 12% more capacitance than the flow's rules, so the
-# electrical margins are wider here than at placement
 global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 40
+repair_design -slew_margin 20 -cap_margin 20
 # Buffers cannot be removed while the routing is incremental (the tool
 # crashes in remove_buffers), so this pass only sizes and buffers
 repair_timing -setup -skip_last_gasp -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS)

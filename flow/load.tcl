@@ -49,10 +49,6 @@ proc load_constraints {} {
   set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
   set_dont_use [lmap cell $::env(DONT_USE_CELLS) {get_lib_cells */$cell}]
-
-  # Repair leaves the smallest buffer out: strung on long routed nets it cost
-  # up to 1.1 ns a stage
-  set_dont_use [get_lib_cells */sg13g2_buf_1]
 }
 
 # An unconstrained endpoint, an unclocked register or a combinational loop
