@@ -79,4 +79,40 @@ listed in the configuration. The minimum-area spots are not fixed (see
 3 corr-route-3
 ==============
 
-This run carries all of the above.
+This run carries all of the above (RTL and flow of commit `5cce955`). Its reset recovery
+now passes with 3.35 ns to spare, and the whole sign-off run gives 23 checks passed and
+five failed, each listed in `signoff/pending`:
+
+::
+
+    FAIL  mutants      1 of 2 items passed
+    FAIL  routing      5 of 8 items passed
+    FAIL  drc          3 of 8 items passed
+    FAIL  slack        40 of 42 items passed
+    FAIL  electrical   17 of 19 items passed
+    figures: synth_cells=12090 cell_area_um2=2.7137e+05 power_mw=12.058
+             setup_slack_ns=-1.4113 hold_slack_ns=0.026646
+
+The following table compares the three runs.
+
+================================  ============  ============  ============
+Figure                            corr-route-1  corr-route-2  corr-route-3
+================================  ============  ============  ============
+setup WNS after the tree (ns)     -0.343        +0.003        -0.026
+setup WNS at global route (ns)    -0.847        -1.094        -0.594
+setup WNS, flow extraction (ns)   -1.291        -0.595        -0.768
+setup WNS, sign-off (ns)          not run       -1.139        -1.411
+recovery, sign-off (ns)           not run       -0.859        +3.353
+hold, fast (ns)                   0.052         0.003         0.021
+router violations at the end      0             0             0
+standard-cell area (um2)          273,956       266,869       271,373
+================================  ============  ============  ============
+
+Partition IR drop is 0.098% on VDD and 0.071% on VSS against 1.5%, port-register skew
+108 ps at slow, line and branch coverage 100% and 97.8%, and LVS is clean.
+
+A fourth run left the smallest buffer out of repair and widened the electrical margins
+of the repair on global route parasitics. Its global route did not converge (GRT-0116
+after 100 iterations), and the flow went back to the settings of this run. The lane's
+setup miss, the feedthroughs and the minimum-area spots remain the next work on the
+partition. Hold in mode `shift` across the partitions and the flat timing were not run.

@@ -48,3 +48,32 @@ The testbench fails on a copy of the `flat` case with one expected word changed:
 
 The check of an unconnected supply (`check_power_grid` in the power-grid stage) has not yet
 been run on a bad input.
+
+The plan check fails on a chain cut at one scan input (`plan_broken_chain.tcl`), which
+leaves the rest of the chain unreached:
+
+::
+
+    scan chains                  FAIL  {chain 1 breaks after u_bus.read_last$_DFF_PN0_} {92 scan flops on no chain}
+
+The scan shift simulation fails on the same cut chain (`SCAN_CASE=tests/cases/plan_broken_chain.tcl
+tb/scan_shift.sh build/pfom_corr/6_detail_place.odb`):
+
+::
+
+    reads x after 290 zeros
+    chains hold 1582 flops, the netlist 1808
+    SCAN FAIL
+
+The GDS script (`flow/stream_gds.py`) fails when a component of the DEF is missing from
+the GDS (the final DEF of `corr-route-3` edited to declare one more component) and when a
+placed cell has no layout (the standard-cell GDS left out of the merge):
+
+::
+
+    components 41932, placed 41931
+    error: 1 components of the DEF are not in the GDS
+
+    error: cell sg13g2_antennanp has no layout
+
+Both bad inputs were made by hand in the build folder and are not committed.

@@ -7,9 +7,12 @@ Runs
 ====
 
 The following table lists the runs that decided something, failed ones included. Timing
-is at the slow corner (1.08 V, 125 C) with placement parasitics, and hold at the fast
-corner before the clock tree, with ideal clocks. A dash means that the stage was not
-reached. Area is the standard-cell area after the stage, without the SRAMs.
+is setup at the slow corner (1.08 V, 125 C) and hold at the fast corner, at the last
+stage reached: with placement parasitics and ideal clocks before the clock tree, and with
+the flow's own extraction (nominal RC) after routing. Where a sign-off run was made, its
+figure (max RC at slow) follows in parentheses. A dash means that the stage was not
+reached. Area is the standard-cell area after the stage, without the SRAMs. DRC is the
+detailed router's count, then sign-off's minimum-area spots.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +99,57 @@ reached. Area is the standard-cell area after the stage, without the SRAMs.
      - -
      - 92,958 before, 28,189 after
      - `top_place_1.rst`
+   * - corr-route-1
+     - GDS
+     - -1.291
+     - -25.907
+     - 0.052
+     - 0
+     - 0
+     - 273,956
+     - `corr_route_1.rst`
+   * - corr-route-2
+     - GDS, sign-off
+     - -0.595 (-1.139)
+     - -41.491
+     - 0.003
+     - 0
+     - 0
+     - 266,869
+     - `corr_route_1.rst`
+   * - corr-route-3
+     - GDS, sign-off
+     - -0.768 (-1.411)
+     - -23.182
+     - 0.021 (0.027)
+     - 0
+     - 0, then 9,854
+     - 271,374
+     - `corr_route_1.rst`
+   * - top-place-4
+     - detailed placement
+     - -3.673
+     - -313.881
+     - -0.438
+     - -
+     - -
+     - 413,451 (synthesis, scan flops counted)
+     - `top_place_2.rst`
+   * - top-place-5
+     - detailed placement
+     - -2.491
+     - -195.829
+     - -0.466
+     - -
+     - -
+     - 416,128 (synthesis, scan flops counted)
+     - `top_place_2.rst`
+   * - top-place-6
+     - global placement; detailed placement fails at 85.0%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 429,066 (synthesis, scan flops counted)
+     - `top_place_2.rst`
