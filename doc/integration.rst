@@ -60,6 +60,18 @@ clock periods.
 `make views LEVEL=pfom_corr` writes the partition's abstract LEF and its Liberty views at
 the slow, typical and fast corners, which the top level reads. Each corner is written in a
 session of its own, from an SDC without a driving cell on the clock, so that each view has
-its own clock-to-output times. In this revision the views come from the placed partition,
-before clock tree synthesis and routing, and the full set of hand-off views (GDS, LEF,
-Liberty, netlist, SPEF and SDC of both levels) is not yet built.
+its own clock-to-output times. The views come from the routed partition with its own
+extraction at nominal RC. `make gds LEVEL=pfom_corr` leaves the partition's GDS, netlist
+(`10_final.v`, and `10_final_power.v` with supplies), SPEF and DEF in
+`build/pfom_corr/`. The top has no routed views yet, so the hand-off set of both levels is
+not complete.
+
+4 Scan
+======
+
+Each level stitches its scan flops into 8 chains after global placement, ordered by
+location, and ends each chain in a lockup latch (`sg13g2_dllrq_1`, open while `clk` is
+low). A partition's `scan_out` is gated by `scan_mode`, so it is held low in mode
+`func`. Each partition holds 8 chains of 227 or 228 flops, and the top 8 chains of 454
+or 455, so a chain from `scan_in` to `scan_out` holds about 1,365 flops (figures of
+`corr-route-3` and `top-place-5`).
