@@ -111,8 +111,29 @@ standard-cell area (um2)          273,956       266,869       271,373
 Partition IR drop is 0.098% on VDD and 0.071% on VSS against 1.5%, port-register skew
 108 ps at slow, line and branch coverage 100% and 97.8%, and LVS is clean.
 
-A fourth run left the smallest buffer out of repair and widened the electrical margins
-of the repair on global route parasitics. Its global route did not converge (GRT-0116
-after 100 iterations), and the flow went back to the settings of this run. The lane's
-setup miss, the feedthroughs and the minimum-area spots remain the next work on the
-partition. Hold in mode `shift` across the partitions and the flat timing were not run.
+4 corr-route-4 and corr-route-5
+===============================
+
+Run `corr-route-4` left the smallest buffer out of repair and widened the electrical
+margins of the repair on global route parasitics. Its global route did not converge
+(GRT-0116 after 100 iterations), and the flow went back to the settings of
+`corr-route-3`.
+
+Run `corr-route-5` split the lane's read selection: the real half of the sum by the
+enables and the imaginary half by an inverted copy, since synthesis merges a copy of
+equal polarity back into its original. It routed clean but came out worse:
+
+::
+
+    setup wns slow (ns)       -0.932
+    setup tns slow (ns)      -31.802
+    hold wns fast (ns)         0.065
+
+    g_lane[3].u_lane.sum_enable[0]$_DFF_PN0_/Q   8   0.118 pF   0.648 ns
+    fanout1846/X (sg13g2_buf_1)                  8   0.150 pF   0.930 ns
+
+With half the loads, each enable still crosses about 0.15 pF of wire, because a lane's
+accumulator bits are spread over the band. The change was not kept. Grouping each lane's
+cells in a placement region is the next step for this path, and the feedthroughs and the
+minimum-area spots remain open. Hold in mode `shift` across the partitions and the flat
+timing were not run.

@@ -153,3 +153,21 @@ detailed router's count, then sign-off's minimum-area spots.
      - -
      - 429,066 (synthesis, scan flops counted)
      - `top_place_2.rst`
+   * - corr-route-4
+     - global route does not converge (GRT-0116)
+     - -
+     - -
+     - -
+     - overflow left
+     - -
+     - -
+     - `corr_route_1.rst`
+   * - corr-route-5
+     - GDS, not kept
+     - -0.932
+     - -31.802
+     - 0.065
+     - 0
+     - 0
+     - 274,705
+     - `corr_route_1.rst`
