@@ -92,7 +92,7 @@ The test command, which CI runs, is:
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants)
 at both levels, the partition's flow through detailed placement with its plan check, the
 sign-off command's early checks of the placed partition and of the synthesized top, and
-the four-state simulation. It takes about 15 minutes on a clean clone.
+the four-state simulation. It takes about 18 minutes on a clean clone.
 
 Other targets:
 
