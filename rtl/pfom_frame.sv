@@ -43,8 +43,11 @@ module pfom_frame (
 
   // Frames alternate between the buffers in stream order, so one pointer
   // names the buffer of the next header and another the buffer polar reads.
+  // The centre has its own copy of the read pointer, because the centre
+  // multiplexers start the resampler's position path.
   logic       next_buffer;
   logic       read_buffer;
+  logic       center_buffer;
   logic [1:0] buffer_busy;
   logic [1:0] buffer_full;
   logic       fill_buffer;
@@ -53,10 +56,11 @@ module pfom_frame (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_buffer <= 1'b0;
-      read_buffer <= 1'b0;
-      buffer_busy <= '0;
-      buffer_full <= '0;
+      next_buffer   <= 1'b0;
+      read_buffer   <= 1'b0;
+      center_buffer <= 1'b0;
+      buffer_busy   <= '0;
+      buffer_full   <= '0;
     end else begin
       if (frame_start) begin
         next_buffer              <= ~next_buffer;
@@ -67,6 +71,7 @@ module pfom_frame (
       end
       if (frame_release) begin
         read_buffer              <= ~read_buffer;
+        center_buffer            <= ~center_buffer;
         buffer_busy[read_buffer] <= 1'b0;
         buffer_full[read_buffer] <= 1'b0;
       end
@@ -105,8 +110,8 @@ module pfom_frame (
   end
 
   assign full_tag         = buffer_tag[read_buffer];
-  assign full_center_x    = buffer_center_x[read_buffer];
-  assign full_center_y    = buffer_center_y[read_buffer];
+  assign full_center_x    = buffer_center_x[center_buffer];
+  assign full_center_y    = buffer_center_y[center_buffer];
   assign full_radius_step = buffer_radius_step[read_buffer];
   assign full_threshold   = buffer_threshold[read_buffer];
 
@@ -150,18 +155,19 @@ module pfom_frame (
   // Read capture
   // ==========================================================================
 
+  // The buffer select has one copy per byte lane, so no flop drives all 64
+  // read data multiplexers on the resampler's row path. The hold is written
+  // as logic rather than an enable to keep synthesis from merging the copies.
   logic [1:0] read_issued;
-  logic       data_buffer;
+  logic [7:0] data_buffer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_issued <= '0;
-      data_buffer <= 1'b0;
+      data_buffer <= '0;
     end else begin
       read_issued <= buffer_read;
-      if (|read_issued) begin
-        data_buffer <= read_issued[1];
-      end
+      data_buffer <= {8{read_issued[1]}} | (data_buffer & {8{~read_issued[0]}});
     end
   end
 
@@ -187,7 +193,9 @@ module pfom_frame (
     end
   end
 
-  assign frame_read_data = capture_data[data_buffer];
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    assign frame_read_data[8*lane +: 8] = capture_data[data_buffer[lane]][8*lane +: 8];
+  end
 
   // ==========================================================================
   // Checks

@@ -33,60 +33,54 @@ module pfom_ift
   typedef logic signed [SUM_WIDTH-1:0] sum_t;
 
   // ==========================================================================
-  // Capture
+  // Capture and bus select
   // ==========================================================================
 
-  // Only H >>> 4 is used, so the low four bits of each part are left out.
-  logic [3:0]        capture_valid;
-  logic [3:0][15:0]  capture_real;
-  logic [3:0][15:0]  capture_imag;
-  logic [3:0]        capture_flag;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_valid <= '0;
-      capture_real  <= '0;
-      capture_imag  <= '0;
-      capture_flag  <= '0;
-    end else begin
-      capture_valid <= rt_valid;
-      capture_flag  <= rt_flag;
-      for (int bus = 0; bus < 4; bus++) begin
-        capture_real[bus] <= rt_data[40*bus+4  +: 16];
-        capture_imag[bus] <= rt_data[40*bus+24 +: 16];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    assert (!rst_n || (capture_valid & (capture_valid - 4'd1)) == 4'd0)
-      else $error("pfom_ift: two return buses valid at once");
-  end
-
-  // ==========================================================================
-  // Bus select and harmonic count
-  // ==========================================================================
-
+  // The return buses arrive early in the cycle, so the bus is chosen ahead
+  // of the register. Only H >>> 4 is used, so the low four bits of each part
+  // are left out.
   logic        harmonic_valid;
   logic        harmonic_flag;
   half_t       harmonic_real;
   half_t       harmonic_imag;
+  half_t       bus_real;
+  half_t       bus_imag;
   logic [15:0] harmonic_position;
   logic [15:0] harmonic_write;
 
   always_comb begin
-    harmonic_real = '0;
-    harmonic_imag = '0;
+    bus_real = '0;
+    bus_imag = '0;
     for (int bus = 0; bus < 4; bus++) begin
-      if (capture_valid[bus]) begin
-        harmonic_real = harmonic_real | capture_real[bus];
-        harmonic_imag = harmonic_imag | capture_imag[bus];
+      if (rt_valid[bus]) begin
+        bus_real = bus_real | rt_data[40*bus+4  +: 16];
+        bus_imag = bus_imag | rt_data[40*bus+24 +: 16];
       end
     end
   end
 
-  assign harmonic_valid = |capture_valid;
-  assign harmonic_flag  = |(capture_valid & capture_flag);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      harmonic_valid <= 1'b0;
+      harmonic_flag  <= 1'b0;
+      harmonic_real  <= '0;
+      harmonic_imag  <= '0;
+    end else begin
+      harmonic_valid <= |rt_valid;
+      harmonic_flag  <= |(rt_valid & rt_flag);
+      harmonic_real  <= bus_real;
+      harmonic_imag  <= bus_imag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!rst_n || (rt_valid & (rt_valid - 4'd1)) == 4'd0)
+      else $error("pfom_ift: two return buses valid at once");
+  end
+
+  // ==========================================================================
+  // Harmonic count
+  // ==========================================================================
 
   // One bit for each harmonic of a template
   always_ff @(posedge clk or negedge rst_n) begin
@@ -120,27 +114,29 @@ module pfom_ift
   // ==========================================================================
 
   // Registers are grouped by the harmonics that write them, one gate a group
-  localparam int GATE_EARLY  = 0;
-  localparam int GATE_PAIR   = 1;
-  localparam int GATE_EIGHT  = 2;
-  localparam int GATE_OUTER  = 3;
-  localparam int GATE_SIDE   = 4;
-  localparam int GATE_INNER  = 5;
-  localparam int GATE_CENTER = 6;
-  localparam int GATE_TOTAL  = 7;
-  localparam int GATE_COUNT  = 8;
+  localparam int GATE_EARLY   = 0;
+  localparam int GATE_PAIR    = 1;
+  localparam int GATE_EIGHT   = 2;
+  localparam int GATE_OUTER   = 3;
+  localparam int GATE_SIDE    = 4;
+  localparam int GATE_INNER   = 5;
+  localparam int GATE_CENTER  = 6;
+  localparam int GATE_TOTAL   = 7;
+  localparam int GATE_PARTNER = 8;
+  localparam int GATE_COUNT   = 9;
 
   logic [GATE_COUNT-1:0] gate_enable;
   logic [GATE_COUNT-1:0] gate_clock;
 
-  assign gate_enable[GATE_EARLY]  = |harmonic_write[7:0];
-  assign gate_enable[GATE_PAIR]   = |harmonic_write[15:9];
-  assign gate_enable[GATE_EIGHT]  = harmonic_write[8];
-  assign gate_enable[GATE_OUTER]  = harmonic_write[9]  || harmonic_write[15];
-  assign gate_enable[GATE_SIDE]   = harmonic_write[10] || harmonic_write[14];
-  assign gate_enable[GATE_INNER]  = harmonic_write[11] || harmonic_write[13];
-  assign gate_enable[GATE_CENTER] = harmonic_write[12];
-  assign gate_enable[GATE_TOTAL]  = harmonic_write[13] || harmonic_write[15];
+  assign gate_enable[GATE_EARLY]   = |harmonic_write[7:0];
+  assign gate_enable[GATE_PAIR]    = |harmonic_write[15:9];
+  assign gate_enable[GATE_EIGHT]   = harmonic_write[8];
+  assign gate_enable[GATE_OUTER]   = harmonic_write[9]  || harmonic_write[15];
+  assign gate_enable[GATE_SIDE]    = harmonic_write[10] || harmonic_write[14];
+  assign gate_enable[GATE_INNER]   = harmonic_write[11] || harmonic_write[13];
+  assign gate_enable[GATE_CENTER]  = harmonic_write[12];
+  assign gate_enable[GATE_TOTAL]   = harmonic_write[11] || harmonic_write[13] || harmonic_write[15];
+  assign gate_enable[GATE_PARTNER] = |harmonic_write[14:8];
 
   for (genvar gate = 0; gate < GATE_COUNT; gate++) begin : g_gate
     pfom_clkgate u_gate (
@@ -189,14 +185,29 @@ module pfom_ift
   pair_t plus_imag;
   pair_t minus_imag;
 
+  // The partner of harmonic p is loaded on the edge that takes harmonic
+  // p - 1, from slots that no longer move after harmonic 7
+  half_t next_partner_real;
+  half_t next_partner_imag;
+
   always_comb begin
-    partner_real = '0;
-    partner_imag = '0;
+    next_partner_real = '0;
+    next_partner_imag = '0;
     for (int slot = 0; slot < 7; slot++) begin
-      if (harmonic_position[9+slot]) begin
-        partner_real = partner_real | early_real[slot];
-        partner_imag = partner_imag | early_imag[slot];
+      if (harmonic_position[8+slot]) begin
+        next_partner_real = next_partner_real | early_real[slot];
+        next_partner_imag = next_partner_imag | early_imag[slot];
       end
+    end
+  end
+
+  always_ff @(posedge gate_clock[GATE_PARTNER] or negedge rst_n) begin
+    if (!rst_n) begin
+      partner_real <= '0;
+      partner_imag <= '0;
+    end else begin
+      partner_real <= next_partner_real;
+      partner_imag <= next_partner_imag;
     end
   end
 
@@ -284,22 +295,38 @@ module pfom_ift
   fold_t sine_fold_sum;
   fold_t sine_fold_difference;
 
+  // Copies of harmonic_position[15:13] for the fold selects, one a side,
+  // to keep the load of each position bit small. The sine copy is stored
+  // inverted, so that synthesis does not merge the copies back into one.
+  logic [15:13] cosine_position;
+  logic [15:13] sine_position_n;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cosine_position <= '0;
+      sine_position_n <= '1;
+    end else if (harmonic_valid) begin
+      cosine_position <= harmonic_position[14:12];
+      sine_position_n <= ~harmonic_position[14:12];
+    end
+  end
+
   // The position is one-hot, so the partner is an AND-OR without priority
   always_comb begin
     cosine_partner = '0;
     sine_partner   = '0;
-    if (harmonic_position[13]) begin
+    if (cosine_position[13])
       cosine_partner = cosine_partner | cosine_inner;
-      sine_partner   = sine_partner | sine_inner;
-    end
-    if (harmonic_position[14]) begin
+    if (cosine_position[14])
       cosine_partner = cosine_partner | cosine_side_difference;
-      sine_partner   = sine_partner | sine_side_sum;
-    end
-    if (harmonic_position[15]) begin
+    if (cosine_position[15])
       cosine_partner = cosine_partner | cosine_outer;
-      sine_partner   = sine_partner | sine_outer;
-    end
+    if (!sine_position_n[13])
+      sine_partner = sine_partner | sine_inner;
+    if (!sine_position_n[14])
+      sine_partner = sine_partner | sine_side_sum;
+    if (!sine_position_n[15])
+      sine_partner = sine_partner | sine_outer;
   end
 
   assign cosine_fold_sum        = fold_t'(plus_real) + cosine_partner;
@@ -344,10 +371,45 @@ module pfom_ift
     end
   end
 
-  // Folds of pairs 3 and 5 park in the total and twist until pair 1
-  logic last_pair;
+  // The four-member folds take one member a step. Pair 5 adds to pair 7 in
+  // the outer registers, pairs 3 and 1 to the fold's own register. With
+  // t = t-, u = u+:
+  //   total      u5 + u7, u3 + total, u1 + total
+  //   alternate  u5 - u7, u3 + alternate, u1 - alternate
+  //   twist      t5 + t7, t3 - twist, t1 + twist
+  //   skew       t5 - t7, t3 - skew, t1 - skew
+  // The stored operand and its sign depend on the position only, so each
+  // fold is one add after the pair sum. A negated operand is inverted and
+  // gets a carry in. The controls are loaded with the partner, each in its
+  // own flop, and the sine take is stored inverted, so that synthesis merges
+  // none of them with a copy of the position.
+  logic  cosine_take_outer;
+  logic  sine_take_outer_n;
+  logic  alternate_invert;
+  logic  twist_invert;
+  wide_t total_operand;
+  wide_t alternate_operand;
+  wide_t twist_operand;
+  wide_t skew_operand;
 
-  assign last_pair = harmonic_position[15];
+  always_ff @(posedge gate_clock[GATE_PARTNER] or negedge rst_n) begin
+    if (!rst_n) begin
+      cosine_take_outer <= 1'b0;
+      sine_take_outer_n <= 1'b1;
+      alternate_invert  <= 1'b0;
+      twist_invert      <= 1'b0;
+    end else begin
+      cosine_take_outer <= harmonic_position[10];
+      sine_take_outer_n <= !harmonic_position[10];
+      alternate_invert  <= harmonic_position[10] || harmonic_position[14];
+      twist_invert      <= harmonic_position[12];
+    end
+  end
+
+  assign total_operand     = cosine_take_outer ? wide_t'(cosine_outer) : cosine_total;
+  assign alternate_operand = cosine_take_outer ? wide_t'(cosine_outer) : cosine_alternate;
+  assign twist_operand     = !sine_take_outer_n ? wide_t'(sine_outer) : sine_twist;
+  assign skew_operand      = !sine_take_outer_n ? wide_t'(sine_outer) : sine_skew;
 
   always_ff @(posedge gate_clock[GATE_TOTAL] or negedge rst_n) begin
     if (!rst_n) begin
@@ -356,10 +418,12 @@ module pfom_ift
       sine_twist       <= '0;
       sine_skew        <= '0;
     end else begin
-      cosine_total     <= wide_t'(cosine_fold_sum) + (last_pair ? cosine_total : wide_t'(0));
-      cosine_alternate <= wide_t'(cosine_fold_sum) - cosine_total;
-      sine_twist       <= wide_t'(sine_fold_difference) + (last_pair ? sine_twist : wide_t'(0));
-      sine_skew        <= wide_t'(sine_fold_difference) - sine_twist;
+      cosine_total     <= wide_t'(plus_real) + total_operand;
+      cosine_alternate <= wide_t'(plus_real) + (alternate_operand ^ {19{alternate_invert}})
+                        + wide_t'(alternate_invert);
+      sine_twist       <= wide_t'(minus_imag) + (twist_operand ^ {19{twist_invert}})
+                        + wide_t'(twist_invert);
+      sine_skew        <= wide_t'(minus_imag) - skew_operand;
     end
   end
 
@@ -463,14 +527,14 @@ module pfom_ift
     32'd19, 32'd17
   };
 
-  // Slots of one select set share their select flops. Set 0 uses the read
-  // step itself, because each of its codes belongs to a single group.
+  // Slots of one select set share their select flops. The sets stop at a
+  // field, so that no select flop drives more than one adder tree.
   localparam logic [SUM_SLOTS * 32 - 1:0] SLOT_SET = {
     32'd0, 32'd0, 32'd1, 32'd1,
     32'd2, 32'd3, 32'd3,
     32'd4, 32'd4, 32'd4, 32'd4,
-    32'd4, 32'd4,
-    32'd4, 32'd4
+    32'd5, 32'd5,
+    32'd6, 32'd6
   };
 
   //                                                factor
@@ -737,9 +801,7 @@ module pfom_ift
       localparam bit              INVERT = slot_invert(slot, code);
 
       if (SOURCE != 0) begin : g_used
-        if (slot_set(slot) == 0) begin : g_step
-          assign select_flop[NUMBER] = |(read_step & TAKEN[GROUPS-1:0]);
-        end else if (OWNER == NUMBER) begin : g_owner
+        if (OWNER == NUMBER) begin : g_owner
           logic enable;
 
           (* keep *) always_ff @(posedge clk or negedge rst_n) begin

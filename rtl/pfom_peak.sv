@@ -36,13 +36,12 @@ module pfom_peak (
 
   // Odd groups send Ce and Se in two parts with Co and So apart. Even groups
   // send Co and So first and Ce and Se second, except group 4, which swaps.
-  logic          sum_plain;
+  // Ce - Co is the sum less twice one part, so that part is kept in place of
+  // the difference to take the adder out of this stage.
   half_sum_t     cosine_sum;
-  half_sum_t     cosine_difference;
+  logic [25:0]   cosine_part;
   half_sum_t     sine_sum;
-  half_sum_t     sine_difference;
-
-  assign sum_plain = !sum_odd && !sum_swap;
+  logic [25:0]   sine_part;
 
   function automatic half_sum_t total(input logic [25:0] first, input logic [25:0] second,
                                       input logic [25:0] apart, input logic odd);
@@ -50,34 +49,65 @@ module pfom_peak (
          + (odd ? half_sum_t'($signed(apart)) : half_sum_t'(0));
   endfunction
 
-  // Ce - Co, with each negated part inverted and its 1 added back
-  function automatic half_sum_t difference(input logic [25:0] first, input logic [25:0] second,
-                                           input logic [25:0] apart, input logic odd,
-                                           input logic plain, input logic swap);
-    return (half_sum_t'($signed(first)) ^ {27{plain}}) + half_sum_t'(plain)
-         + (half_sum_t'($signed(second)) ^ {27{swap}}) + half_sum_t'(swap)
-         + ((odd ? half_sum_t'($signed(apart)) : half_sum_t'(0)) ^ {27{odd}}) + half_sum_t'(odd);
+  function automatic logic [25:0] part(input logic [25:0] first, input logic [25:0] second,
+                                       input logic [25:0] apart, input logic odd, input logic swap);
+    return odd ? apart : (swap ? second : first);
   endfunction
+
+  // Signs of Ss and Sd, each judged for every kind of group and picked late
+  typedef logic signed [27:0] sign_sum_t;
+
+  sign_sum_t sine_pair;
+  sign_sum_t sine_triple;
+  sign_sum_t sine_first_less;
+  sign_sum_t sine_second_less;
+  sign_sum_t sine_apart_more;
+  logic      sine_positive;
+  logic      sine_difference_negative;
+
+  assign sine_pair        = -sign_sum_t'($signed(sum_value[3])) - sign_sum_t'($signed(sum_value[4]));
+  assign sine_triple      = sine_pair - sign_sum_t'($signed(sum_value[5]));
+  assign sine_first_less  = sign_sum_t'($signed(sum_value[3])) - sign_sum_t'($signed(sum_value[4]));
+  assign sine_second_less = sign_sum_t'($signed(sum_value[4])) - sign_sum_t'($signed(sum_value[3]));
+  assign sine_apart_more  = sign_sum_t'($signed(sum_value[3])) + sign_sum_t'($signed(sum_value[4]))
+                          - sign_sum_t'($signed(sum_value[5]));
+
+  assign sine_positive = sum_odd ? sine_triple[27] : sine_pair[27];
+  assign sine_difference_negative = sum_odd  ? sine_apart_more[27]
+                                  : sum_swap ? sine_first_less[27]
+                                             : sine_second_less[27];
 
   logic       stage_valid;
   logic [3:0] stage_group;
+  logic       outer_upper;
+  logic       inner_upper;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid       <= 1'b0;
-      stage_group       <= '0;
-      cosine_sum        <= '0;
-      cosine_difference <= '0;
-      sine_sum          <= '0;
-      sine_difference   <= '0;
+      stage_valid <= 1'b0;
+      stage_group <= '0;
+      cosine_sum  <= '0;
+      cosine_part <= '0;
+      sine_sum    <= '0;
+      sine_part   <= '0;
+      outer_upper <= 1'b0;
+      inner_upper <= 1'b0;
     end else begin
-      stage_valid       <= sum_valid;
-      stage_group       <= sum_group;
-      cosine_sum        <= total(sum_value[0], sum_value[1], sum_value[2], sum_odd);
-      cosine_difference <= difference(sum_value[0], sum_value[1], sum_value[2], sum_odd, sum_plain, sum_swap);
-      sine_sum          <= total(sum_value[3], sum_value[4], sum_value[5], sum_odd);
-      sine_difference   <= difference(sum_value[3], sum_value[4], sum_value[5], sum_odd, sum_plain, sum_swap);
+      stage_valid <= sum_valid;
+      stage_group <= sum_group;
+      cosine_sum  <= total(sum_value[0], sum_value[1], sum_value[2], sum_odd);
+      cosine_part <= part(sum_value[0], sum_value[1], sum_value[2], sum_odd, sum_swap);
+      sine_sum    <= total(sum_value[3], sum_value[4], sum_value[5], sum_odd);
+      sine_part   <= part(sum_value[3], sum_value[4], sum_value[5], sum_odd, sum_swap);
+      outer_upper <= sine_positive;
+      inner_upper <= sine_difference_negative;
     end
+  end
+
+  // Cd = Cs - 2 Pc holds only if no odd group is marked as swapped
+  always_ff @(posedge clk) begin
+    assert (!rst_n || !(sum_valid && sum_odd && sum_swap))
+      else $error("pfom_peak: odd group marked as swapped");
   end
 
   // ==========================================================================
@@ -86,13 +116,21 @@ module pfom_peak (
 
   // Group g gives angles g, 16 - g, 16 + g and 32 - g on lanes 0 to 3, which
   // is also their order, except that lane 3 of group 0 is angle 0 again.
+  // Cd and Sd are Cs - 2 Pc and Ss - 2 Ps for the kept parts Pc and Ps.
   value_t [3:0]    lane_value;
   logic [3:0][4:0] lane_angle;
   value_t [3:0]    previous_value;
+  value_t          cosine_twice;
+  value_t          sine_twice;
 
+  assign cosine_twice = value_t'($signed(cosine_part)) <<< 1;
+  assign sine_twice   = value_t'($signed(sine_part)) <<< 1;
+
+  // Lanes 1 and 2 share no partial sum with lanes 0 and 3, which would chain
+  // two carry paths
   assign lane_value[0] = value_t'(cosine_sum) - value_t'(sine_sum);
-  assign lane_value[1] = value_t'(cosine_difference) + value_t'(sine_difference);
-  assign lane_value[2] = value_t'(cosine_difference) - value_t'(sine_difference);
+  assign lane_value[1] = value_t'(cosine_sum) - cosine_twice + value_t'(sine_sum) - sine_twice;
+  assign lane_value[2] = sine_twice - cosine_twice + value_t'(cosine_sum) - value_t'(sine_sum);
   assign lane_value[3] = value_t'(cosine_sum) + value_t'(sine_sum);
 
   assign lane_angle[0] = 5'(stage_group);
@@ -114,32 +152,42 @@ module pfom_peak (
   // ==========================================================================
 
   // Lanes 0 and 3 differ by twice the sine sum and lanes 1 and 2 by twice the
-  // sine difference, so the outer candidate is Cs + |Ss| and the inner one
-  // Cd + |Sd|. A tie keeps the lower angle: the outer lane wins it only as
-  // lane 0, which is folded into the comparison as a borrow.
-  logic                        outer_upper;
-  logic                        inner_upper;
+  // sine difference, so the outer candidate is lane 3 when Ss > 0 and the
+  // inner one lane 2 when Sd < 0. A tie keeps the lower angle, so the outer
+  // lane wins it only as lane 0. Each of the four pairings is judged apart
+  // from the parts, half their lane difference, and the signs pick one.
   logic [1:0]                  outer_lane;
   logic [1:0]                  inner_lane;
-  logic signed [VALUE_WIDTH:0] outer_margin;
+  logic signed [VALUE_WIDTH:0] upper_lower_margin;
+  logic signed [VALUE_WIDTH:0] upper_upper_margin;
+  logic signed [VALUE_WIDTH:0] lower_lower_margin;
+  logic signed [VALUE_WIDTH:0] lower_upper_margin;
   logic                        outer_wins;
   logic [1:0]                  group_lane;
 
-  function automatic logic signed [VALUE_WIDTH:0] widen(input half_sum_t value, input logic negate);
-    return (VALUE_WIDTH+1)'(value) ^ {(VALUE_WIDTH+1){negate}};
+  function automatic logic signed [VALUE_WIDTH:0] widen(input logic [25:0] value);
+    return (VALUE_WIDTH+1)'($signed(value));
   endfunction
 
-  assign outer_upper = !sine_sum[26] && (sine_sum != '0);
-  assign inner_upper = sine_difference[26];
-  assign outer_lane  = outer_upper ? 2'd3 : 2'd0;
-  assign inner_lane  = inner_upper ? 2'd2 : 2'd1;
+  assign upper_lower_margin = -widen(cosine_part) - widen(sine_part);
+  assign upper_upper_margin = widen(sine_part) - widen(cosine_part) - (VALUE_WIDTH+1)'(sine_sum);
+  assign lower_lower_margin = widen(cosine_part) + widen(sine_part) - (VALUE_WIDTH+1)'(sine_sum);
+  assign lower_upper_margin = widen(cosine_part) - widen(sine_part);
 
-  assign outer_margin = widen(cosine_sum, 1'b0) + widen(sine_sum, sine_sum[26])
-                      + (VALUE_WIDTH+1)'(sine_sum[26])
-                      + widen(cosine_difference, 1'b1) + widen(sine_difference, !inner_upper)
-                      + (VALUE_WIDTH+1)'(!inner_upper) + (VALUE_WIDTH+1)'(1) - (VALUE_WIDTH+1)'(outer_upper);
-  assign outer_wins   = !outer_margin[VALUE_WIDTH];
-  assign group_lane   = outer_wins ? outer_lane : inner_lane;
+  assign outer_lane = outer_upper ? 2'd3 : 2'd0;
+  assign inner_lane = inner_upper ? 2'd2 : 2'd1;
+
+  // Lane 3 must win outright, so its margins are negated and read as < 0
+  always_comb begin
+    case ({outer_upper, inner_upper})
+      2'b11:   outer_wins = upper_upper_margin[VALUE_WIDTH];
+      2'b10:   outer_wins = upper_lower_margin[VALUE_WIDTH];
+      2'b01:   outer_wins = !lower_upper_margin[VALUE_WIDTH];
+      default: outer_wins = !lower_lower_margin[VALUE_WIDTH];
+    endcase
+  end
+
+  assign group_lane = outer_wins ? outer_lane : inner_lane;
 
   // The winner waits one cycle with the neighbour it has in the previous
   // group. The other neighbour is in the group that arrives meanwhile, except

@@ -143,7 +143,7 @@ module pfom_polar
   logic               table_update;
   logic signed [11:0] table_value;
   logic               factor_negative;
-  logic [10:0]        factor_magnitude;
+  logic [10:0]        factor_offset;
 
   always_comb begin
     if (frame_begin) begin
@@ -158,31 +158,27 @@ module pfom_polar
   assign table_update = frame_begin | (generating & ~phase) | sample_load;
   assign table_value  = cos10(table_index);
 
+  // A negative factor C is stored as C + 1024, so the product is never
+  // negative. The floor of (center * 1024 + r * C) / 1024 is then
+  // center - r + (r * (C + 1024) >> 10), and one sum forms either case.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      factor_negative  <= 1'b0;
-      factor_magnitude <= '0;
+      factor_negative <= 1'b0;
+      factor_offset   <= '0;
     end else if (table_update) begin
-      factor_negative  <= table_value[11];
-      factor_magnitude <= 11'(table_value[11] ? -table_value : table_value);
+      factor_negative <= table_value[11];
+      factor_offset   <= table_value[11] ? 11'(table_value[9:0]) : table_value[10:0];
     end
   end
 
-  // A magnitude of 1024 is a shift, so the multiplier stays 10 x 10
-  logic [19:0] product;
-  logic        product_low_zero;
   logic [9:0]  center;
-  logic [11:0] product_term;
+  logic [21:0] position_sum;
   logic [11:0] position;
 
-  assign product          = factor_magnitude[10] ? {radius, 10'd0} : radius * factor_magnitude[9:0];
-  assign product_low_zero = (product[9:0] == 10'd0);
-
-  // Floor of (center * 1024 +- P) / 1024. The floor of -P / 1024 is
-  // ~(P >> 10), plus 1 when the low ten bits of P are zero.
   assign center       = phase ? full_center_y : full_center_x;
-  assign product_term = factor_negative ? ~{2'b00, product[19:10]} : {2'b00, product[19:10]};
-  assign position     = {2'b00, center} + product_term + 12'(factor_negative & product_low_zero);
+  assign position_sum = {2'b00, center, 10'd0} - ({22{factor_negative}} & {2'b00, radius, 10'd0})
+                      + 22'(radius * factor_offset);
+  assign position     = position_sum[21:10];
 
   logic [11:0] column_position;
 
@@ -369,7 +365,7 @@ module pfom_polar
   logic [7:0]         left_pixel;
   logic [7:0]         right_pixel;
   logic [7:0]         held_pixel;
-  logic signed [12:0] row_value;
+  logic [11:0]        row_value;
   logic [11:0]        rows [2];
 
   assign next_offset = return_tag.offset + 3'd1;
@@ -378,9 +374,14 @@ module pfom_polar
   assign left_pixel  = (return_tag.kind == KIND_RIGHT) ? held_pixel : word_byte;
   assign right_pixel = ((return_tag.kind == KIND_SINGLE) && (return_tag.offset == 3'd7)) ? 8'd0 : next_byte;
 
-  assign row_value = 13'(16 * $signed({1'b0, left_pixel}))
-                   + 13'($signed({1'b0, return_tag.fraction_x})
-                         * ($signed({1'b0, right_pixel}) - $signed({1'b0, left_pixel})));
+  // 16 L + fx (R - L) is formed as L plus, for each bit of fx, R or L at
+  // that bit's weight. The five terms add in one tree with no subtraction.
+  always_comb begin
+    row_value = 12'(left_pixel);
+    for (int weight = 0; weight < 4; weight++) begin
+      row_value += 12'(return_tag.fraction_x[weight] ? right_pixel : left_pixel) << weight;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -397,7 +398,7 @@ module pfom_polar
           held_pixel            <= word_byte;
         end
         default: begin
-          rows[return_tag.row]  <= row_value[11:0];
+          rows[return_tag.row]  <= row_value;
         end
       endcase
     end
