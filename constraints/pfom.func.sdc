@@ -26,6 +26,10 @@ set_case_analysis 0 [get_ports scan_mode]
 # that shift paths get hold repair in the same run
 if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # The flow's reading only. scan_en is held low in this mode and has the
+  # 40 ns shift clock in mode shift, so its setup paths here are not real
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ============================================================================

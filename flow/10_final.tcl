@@ -39,8 +39,9 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $build/10_final.spef
 
-read_spef -corner slow $build/10_final.spef
-read_spef -corner fast $build/10_final.spef
+foreach corner $corners {
+  read_spef -corner $corner [write_corner_spef $build/10_final.spef $corner]
+}
 report_stage_timing $build/reports/10_final_timing.txt
 
 utl::redirectFileBegin $build/reports/10_final_checks.txt

@@ -35,6 +35,33 @@ foreach term [$block getBTerms] {
 }
 puts "input antenna cells: $diodes"
 
+# The same holds for a gate that a partition drives: its net is judged only
+# in the flat GDS, so each such gate gets a diode beside it
+set driven 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set gate [$load getInst]
+      if {[$load getIoType] ne "INPUT" || [[$gate getMaster] isBlock]} {
+        continue
+      }
+      set diode [odb::dbInst_create $block $diode_master [$gate getName]_[[$load getMTerm] getName]_diode]
+      [$diode findITerm A] connect $net
+      $diode setLocation {*}[$gate getLocation]
+      $diode setPlacementStatus PLACED
+      incr driven
+    }
+  }
+}
+puts "antenna cells at gates driven by partitions: $driven"
+
 global_connect
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 detailed_placement

@@ -34,6 +34,55 @@ foreach corner $corners {
 # along with the functional ones
 set ::flow_scan_free 1
 
+# Sign-off times slow at maximum RC and fast at minimum RC, whose wire
+# capacitance lies 12% above and below nominal. The estimates of the slow
+# and fast corners are scaled to match, and so is the extracted SPEF.
+set rc_scale {slow 1.12 fast 0.88}
+
+proc set_corner_rc {} {
+  set setting $::env(PLATFORM_DIR)/setRC.tcl
+  source $setting
+  set channel [open $setting]
+  set lines [split [read $channel] \n]
+  close $channel
+
+  foreach {corner scale} $::rc_scale {
+    if {$corner ni $::corners} {
+      continue
+    }
+    set scaled 0
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} {
+        continue
+      }
+      if {[regexp -- {-capacitance\s+(\S+)} $arguments -> capacitance]} {
+        regsub -- {-capacitance\s+\S+} $arguments "-capacitance [expr {$capacitance * $scale}]" arguments
+        incr scaled
+      }
+      $command {*}$arguments -corner $corner
+    }
+    if {$scaled == 0} {
+      error "no wire capacitance found in $setting"
+    }
+  }
+}
+
+# A copy of the extracted SPEF for each corner, its capacitance unit scaled
+proc write_corner_spef {spef corner} {
+  set target [file rootname $spef]_$corner.spef
+  set scale  [expr {[dict exists $::rc_scale $corner] ? [dict get $::rc_scale $corner] : 1.0}]
+  set input  [open $spef]
+  set text   [read $input]
+  close $input
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+    error "no capacitance unit of 1 PF in $spef"
+  }
+  set output [open $target w]
+  puts -nonewline $output $text
+  close $output
+  return $target
+}
+
 # A constraint that matches nothing stops the flow
 proc load_constraints {} {
   utl::teeStringBegin
@@ -45,7 +94,7 @@ proc load_constraints {} {
     }
   }
 
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_corner_rc
   set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
   set_dont_use [lmap cell $::env(DONT_USE_CELLS) {get_lib_cells */$cell}]

@@ -32,7 +32,7 @@ DIE_WIDTH     := 4980
 DIE_HEIGHT    := 1107
 CORE_MARGIN_X := 4.80
 CORE_MARGIN_Y := 3.78
-REGION_WIDTH  := 880
+REGION_WIDTH  := 1140
 CHANNEL_WIDTH := 20
 PARTITION_GAP := 20
 CLOCK_CHANNEL := 20
@@ -70,13 +70,9 @@ TOP_STRAP_OFFSET   := 1.50
 # Placement
 # ============================================================================
 
-# The top region is full, so cells are placed without padding at a
-# density just above its utilization
-PLACE_DENSITY := 0.90
-PLACE_PADDING := 0
-
-# Setup repair at placement works on the worst paths alone
-REPAIR_TNS    := 0
+PLACE_DENSITY := 0.85
+PLACE_PADDING := 1
+REPAIR_TNS    := 100
 
 # ============================================================================
 # Clock tree and repair

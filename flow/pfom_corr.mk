@@ -26,7 +26,7 @@ SDC_SHIFT := constraints/pfom_corr.shift.sdc
 # Floorplan
 # ============================================================================
 
-DIE_WIDTH         := 1000
+DIE_WIDTH         := 935
 CORE_MARGIN_X     := 4.80
 CORE_MARGIN_Y     := 3.78
 UTILIZATION       := 0.52

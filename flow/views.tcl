@@ -15,7 +15,7 @@ set corner $::env(VIEW_CORNER)
 set views  $build/views
 file mkdir $views
 
-read_spef -corner $corner $build/10_final.spef
+read_spef -corner $corner [write_corner_spef $build/10_final.spef $corner]
 
 # The top adds its own source latency
 set_clock_latency -source 0 [all_clocks]
