@@ -18,7 +18,7 @@ LEVEL_SETTINGS := DESIGN RTL_FILES BLACKBOXES MACROS BLOCKS BLOCK_MACROS SDC_FUN
   CLOCK_CHANNEL NARROW_BAND SCAN_CHAINS RAIL_WIDTH STRAP_LAYER STRAP_WIDTH STRAP_PITCH \
   STRAP_OFFSET STRAP_SPACING MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_STRAP_OFFSET \
   TOP_STRAP_LAYER TOP_STRAP_WIDTH TOP_STRAP_PITCH TOP_STRAP_OFFSET PLACE_DENSITY PLACE_PADDING REPAIR_TNS \
-  CTS_BUFFER_DISTANCE HOLD_MARGIN CLOCK_LAYERS ROUTE_SETUP_MARGIN
+  CTS_BUFFER_DISTANCE HOLD_MARGIN CLOCK_LAYERS ROUTE_SETUP_MARGIN OVERFLOW_LIMIT
 $(foreach name,$(LEVEL_SETTINGS),$(eval $(name) :=))
 
 include flow/$(LEVEL).mk
@@ -75,7 +75,7 @@ export RAIL_WIDTH STRAP_LAYER STRAP_WIDTH STRAP_PITCH STRAP_OFFSET STRAP_SPACING
 export TOP_STRAP_LAYER TOP_STRAP_WIDTH TOP_STRAP_PITCH TOP_STRAP_OFFSET
 export MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_STRAP_OFFSET
 export DIE_HEIGHT REGION_WIDTH CHANNEL_WIDTH PARTITION_GAP CLOCK_CHANNEL NARROW_BAND
-export CTS_BUFFER_DISTANCE HOLD_MARGIN CLOCK_LAYERS ROUTE_SETUP_MARGIN
+export CTS_BUFFER_DISTANCE HOLD_MARGIN CLOCK_LAYERS ROUTE_SETUP_MARGIN OVERFLOW_LIMIT
 
 # ============================================================================
 # Content stamps
@@ -104,7 +104,7 @@ SETTINGS    = $(foreach name,$(1),$(name)=$($(name)))
 # Stages
 # ============================================================================
 
-.PHONY: scan-shift script synth floorplan scan pdn global_place place cts global_route detail_route final gds views check-plan show-check-failures ci clean-level block-views FORCE
+.PHONY: signoff flat-timing scan-shift script synth floorplan scan pdn global_place place cts global_route detail_route eco final gds views check-plan show-check-failures ci clean-level block-views FORCE
 
 synth:        $(BUILD_DIR)/1_synth.v
 floorplan:    $(BUILD_DIR)/2_floorplan.odb
@@ -115,6 +115,7 @@ place:        $(BUILD_DIR)/6_detail_place.odb
 cts:          $(BUILD_DIR)/7_cts.odb
 global_route: $(BUILD_DIR)/8_global_route.odb
 detail_route: $(BUILD_DIR)/9_detail_route.odb
+eco:          $(BUILD_DIR)/9_eco.odb
 final:        $(BUILD_DIR)/10_final.odb
 gds:          $(BUILD_DIR)/10_final.gds
 
@@ -172,7 +173,7 @@ $(BUILD_DIR)/7_cts.odb: $(STAMPS)/7_cts
 
 # 8 Global route and antenna repair
 $(STAMPS)/8_global_route: $(BUILD_DIR)/7_cts.odb FORCE
-	$(call stamp,$(BUILD_DIR)/7_cts.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/8_global_route.tcl,$(call SETTINGS,SIGNAL_LAYERS CLOCK_LAYERS PLACE_PADDING ROUTE_SETUP_MARGIN HOLD_MARGIN REPAIR_TNS))
+	$(call stamp,$(BUILD_DIR)/7_cts.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/8_global_route.tcl,$(call SETTINGS,SIGNAL_LAYERS CLOCK_LAYERS PLACE_PADDING ROUTE_SETUP_MARGIN HOLD_MARGIN REPAIR_TNS OVERFLOW_LIMIT))
 
 $(BUILD_DIR)/8_global_route.odb: $(STAMPS)/8_global_route
 	$(call run_openroad,8_global_route)
@@ -184,9 +185,16 @@ $(STAMPS)/9_detail_route: $(BUILD_DIR)/8_global_route.odb FORCE
 $(BUILD_DIR)/9_detail_route.odb: $(STAMPS)/9_detail_route
 	$(call run_openroad,9_detail_route)
 
+# 9 Repair on extracted parasitics
+$(STAMPS)/9_eco: $(BUILD_DIR)/9_detail_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/9_detail_route.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/9_eco.tcl,$(call SETTINGS,SIGNAL_LAYERS CLOCK_LAYERS REPAIR_TNS HOLD_MARGIN))
+
+$(BUILD_DIR)/9_eco.odb: $(STAMPS)/9_eco
+	$(call run_openroad,9_eco)
+
 # 10 Fill, extraction and exports
-$(STAMPS)/10_final: $(BUILD_DIR)/9_detail_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/9_detail_route.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/10_final.tcl,)
+$(STAMPS)/10_final: $(BUILD_DIR)/9_eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/9_eco.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/10_final.tcl,)
 
 $(BUILD_DIR)/10_final.odb: $(STAMPS)/10_final
 	$(call run_openroad,10_final)
@@ -212,6 +220,14 @@ script:
 # partitions
 scan-shift: $(BUILD_DIR)/10_final.odb
 	tb/scan_shift.sh $(BUILD_DIR)/10_final.odb $(foreach block,$(BLOCKS),build/$(block)/10_final.odb)
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+# Both levels' final netlists and SPEFs in one session a mode and corner
+flat-timing:
+	flow/flat_timing.sh
 
 # ============================================================================
 # Plan check
@@ -283,6 +299,11 @@ show-check-failures:
 # Function, flow, plan and early checks of both levels
 ci:
 	flow/ci.sh
+
+# Both levels from the RTL to GDS, the sign-off command on each, and the
+# project's own checks
+signoff:
+	flow/signoff.sh
 
 clean-level:
 	rm -rf $(BUILD_DIR)

@@ -4,23 +4,9 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
-read_db $build/9_detail_route.odb
+read_db $build/9_eco.odb
 set ::clock_tree_built 1
 load_constraints
-
-# ============================================================================
-# Names
-# ============================================================================
-
-# The input antenna cells are named after their ports. Bus brackets in an
-# instance name do not survive the netlist and SPEF, so they become
-# underscores before anything is written.
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[string match *_diode $name] && [regexp {[][]} $name]} {
-    $inst rename [string map {[ _ ] {}} $name]
-  }
-}
 
 # ============================================================================
 # Fill
@@ -30,6 +16,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
+
+# ============================================================================
+# Checkpoint and exports
+# ============================================================================
+
+# Written ahead of extraction, which rebuilds every wire and drops the
+# detailed router's minimum-area patches
+check_supply_pins
+
+write_db      $build/10_final.odb
+write_def     $build/10_final.def
+write_verilog $build/10_final.v
+write_verilog -include_pwr_gnd $build/10_final_power.v
 
 # ============================================================================
 # Extraction and routed timing
@@ -50,16 +49,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew -setup
 report_clock_skew -hold
 utl::redirectFileEnd
-
-# ============================================================================
-# Checkpoint and exports
-# ============================================================================
-
-check_supply_pins
-
-write_db      $build/10_final.odb
-write_def     $build/10_final.def
-write_verilog $build/10_final.v
-write_verilog -include_pwr_gnd $build/10_final_power.v
 
 save_image -resolution 2 $build/reports/10_final.png

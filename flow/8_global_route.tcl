@@ -17,7 +17,7 @@ set dbu   [$block getDefUnits]
 
 # The abstract of a hardened partition has no antenna values, so the top's
 # wire to an input pin is judged only in the flat GDS. Every input net gets
-# a diode beside its pin.
+# a diode near its pin.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach term [$block getBTerms] {
@@ -27,9 +27,20 @@ foreach term [$block getBTerms] {
   set net  [$term getNet]
   set pin  [lindex [$term getBPins] 0]
   set box  [$pin getBBox]
+  set x    [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y    [expr {([$box yMin] + [$box yMax]) / 2}]
+  # The diode goes beside the port's input buffer, since a pin over a
+  # memory has no row near it
+  foreach load [$net getITerms] {
+    set buffer [$load getInst]
+    if {[$load getIoType] eq "INPUT" && [[$buffer getMaster] getType] eq "CORE"} {
+      lassign [$buffer getLocation] x y
+      break
+    }
+  }
   set inst [odb::dbInst_create $block $diode_master [$term getName]_diode]
   [$inst findITerm A] connect $net
-  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   incr diodes
 }
@@ -39,7 +50,7 @@ puts "input antenna cells: $diodes"
 # in the flat GDS, so each such gate gets a diode beside it
 set driven 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ni $::env(BLOCKS)} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -81,9 +92,19 @@ if {[lsearch -exact [split $::env(SIGNAL_LAYERS) -] TopMetal1] >= 0} {
 }
 set_routing_layers -clock $::env(CLOCK_LAYERS)
 
-global_route -congestion_iterations 100 \
-  -congestion_report_file $build/reports/8_global_route_congestion.rpt \
+# A few tiles at the memories' corners stay over capacity, which the
+# detailed router resolves. More than the level's limit stops the flow.
+set congestion $build/reports/8_global_route_congestion.rpt
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $congestion \
   -verbose
+set channel [open $congestion]
+set overflowed [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+puts "overflowed tiles after global route: $overflowed"
+if {$overflowed > $::env(OVERFLOW_LIMIT)} {
+  error "global route left $overflowed overflowed tiles, more than $::env(OVERFLOW_LIMIT)"
+}
 
 # ============================================================================
 # Repair on global route parasitics

@@ -35,13 +35,20 @@ foreach corner $corners {
 set ::flow_scan_free 1
 
 # Sign-off times slow at maximum RC and fast at minimum RC, whose wire
-# capacitance lies 12% above and below nominal. The estimates of the slow
-# and fast corners are scaled to match, and so is the extracted SPEF.
+# capacitance lies 12% above and below nominal. The extracted SPEF is scaled
+# to match for each corner, and so are the estimates of a stage that sets
+# corner_rc_estimates. Placement, the clock tree and global routing estimate
+# at nominal RC: with the higher estimates their repair crowded the corners
+# of the partition's memories until global routing failed.
 set rc_scale {slow 1.12 fast 0.88}
+set corner_rc_estimates 0
 
 proc set_corner_rc {} {
   set setting $::env(PLATFORM_DIR)/setRC.tcl
   source $setting
+  if {!$::corner_rc_estimates} {
+    return
+  }
   set channel [open $setting]
   set lines [split [read $channel] \n]
   close $channel
