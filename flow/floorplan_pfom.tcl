@@ -227,6 +227,49 @@ if {[llength $unplaced] > 0} {
 }
 
 # ============================================================================
+# Tied partition inputs
+# ============================================================================
+
+# P3's return inputs are tied, and a tie cell for each of its 126 pins left
+# 126 nets to climb the east margin from the clock channel. The tied pins of
+# a partition share a buffer for every eight, in pin order, and each buffer
+# gets its own tie cell in the next step.
+set ties {}
+foreach inst $partitions {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set master [[$driver getInst] getMaster]
+      if {[$driver getIoType] eq "OUTPUT" && [$master getName] in {sg13g2_tielo sg13g2_tiehi}} {
+        dict lappend ties [list [$inst getName] [$master getName] [$net getName]] $iterm
+      }
+    }
+  }
+}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+set tie_buffers 0
+dict for {key iterms} $ties {
+  lassign $key name tie net_name
+  set source [$block findNet $net_name]
+  set iterms [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $iterms]
+  for {set first 0} {$first < [llength $iterms]} {incr first 8} {
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_${tie}_$tie_buffers]
+    set output [odb::dbNet_create $block ${name}_${tie}_$tie_buffers]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $output
+    foreach iterm [lrange $iterms $first [expr {$first + 7}]] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr tie_buffers
+  }
+}
+puts "buffers on tied partition inputs: $tie_buffers"
+
+# ============================================================================
 # Report
 # ============================================================================
 
