@@ -304,3 +304,79 @@ two in each partition.
 
 Every SRAM output is captured by a register at its pins, with no logic in between. The
 template memory's read leaves about 1.3 ns of the period for wire, skew and setup.
+
+9 Floorplan
+===========
+
+The block is a strip of 4,980 x 1,107 um. Its height is set by the partition, whose
+template SRAMs stack north and south of its logic band. The following table gives the
+regions from west to east.
+
+==============  ==================  ==========================================
+Region          x (um)              Contents
+==============  ==================  ==========================================
+top region      0 to 1,140          four top SRAMs and the top logic
+channel 0       1,140 to 1,160      routing only
+P0              1,160 to 2,095      `u_corr0`
+P1              2,115 to 3,050      `u_corr1`
+P2              3,070 to 4,005      `u_corr2`
+P3              4,025 to 4,960      `u_corr3`
+east margin     4,960 to 4,980      scan-out routing
+clock channel   y 0 to 20           clock, reset and scan buffers under P0 to P3
+==============  ==================  ==========================================
+
+The channels between the partitions are 20 um wide and hold no cells. The partitions are
+all placed R0, from y = 20.16 um.
+
+The partition is 935 x 1,077.30 um. Its north template SRAM is placed R0 and its south one
+MX, so both pin rows face the logic band between them (y = 350.24 to 727.06 um). The band
+holds the capture registers along both pin rows, the lanes in the middle and the
+feedthroughs across it, and the strips beside the SRAMs hold cells too. The broadcast and return pins sit on the west and east edges in 263 slots at a
+pitch of 1.26 um across the band, each west pin at the height of its east partner, so
+the channel wires run straight. The clock, reset and scan enables enter at the west end
+of the south edge.
+
+The top region stacks, from south to north, frame buffer 1 (MX), a 40 um band for its
+capture registers, spectrum buffer 0 (MX), the main band (y = 299.48 to 804.28 um),
+spectrum buffer 1 (R0), a 40 um band and frame buffer 0 (R0). Every SRAM's pins face a
+band. The main band lines up with the partitions' bands. The stream and result signals
+cross the outer SRAMs on TopMetal1.
+
+Starting utilization is counted as synthesized standard-cell area, every flop at its scan
+twin's area, over the core less the SRAMs and their 10 um halos. The partition's die size
+is derived from 52%: 223,306 um2 of cells over 429,434 um2. The top synthesized to about
+416,300 um2, which fills 53% of the top region's 784,700 um2. The region was first 880 um
+wide with 1,000 um wide partitions, where the top filled 82% and its clock tree could not
+be legalized. The partition was then made narrower at the same 52%, which made it
+1,077 um high, near the 1,065 um first planned.
+
+Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps
+over the logic and across the SRAMs' Metal4 supply pins, and TopMetal1 straps, with the
+supply pins on TopMetal1. The top routes signals up to TopMetal1 and joins the partitions
+from TopMetal2 straps.
+
+10 Budgets
+==========
+
+The period is 9.708 ns with 0.3 ns of setup and 0.05 ns of hold uncertainty and 5% derates
+at every corner. Setup is closed at slow (1.08 V, 125 C) with maximum RC and hold at fast
+and slow. The partition's port budgets hold for all four placements, so they are set by
+P3, which is reached through three feedthroughs. The following table gives them at slow.
+
+=========================================  ===================  ===========================
+Path                                       Budget               Partition constraint
+=========================================  ===================  ===========================
+top capture register to P0's west pins     1.5 ns
+feedthrough, west pin to east pin          1.0 ns               `bc_*_o` output 3.508 ns
+channel between partitions                 0.1 ns
+arrival at P3's `bc_*_i`                   1.5 + 3 x 1.1 ns     `bc_*_i` input 4.9 ns
+P3 pin to its input register, with setup   3.5 ns
+clock skew and derate between the levels   1.0 ns
+own return register to `rt_*_o`            1.0 ns               `rt_*_o` output 8.408 ns
+return feedthrough, east to west           0.9 ns               `rt_*_i` input 0.1 ns
+reset release and scan inputs at the pins  4.9 ns               input 4.9 ns
+=========================================  ===================  ===========================
+
+Minimum input budgets are taken from P0 at the fast corner, where a word can reach its pins
+about 0.2 ns after the edge, so the partition's minimum input delay is 0 and any hold
+repair across the boundary is done at the top.

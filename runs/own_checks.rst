@@ -77,3 +77,22 @@ placed cell has no layout (the standard-cell GDS left out of the merge):
     error: cell sg13g2_antennanp has no layout
 
 Both bad inputs were made by hand in the build folder and are not committed.
+
+The flow's scaled SPEF for a corner is written only from an extraction in units of 1 pF,
+and fails on one already scaled (sign-off's slow SPEF of `corr-route-3`):
+
+::
+
+    Error: spefcheck.tcl, 2 no capacitance unit of 1 PF in build/lead/spefcheck/scaled.spef
+
+The flat timing script fails when a partition SPEF is missing and when the partition's
+netlist holds no `pfom_corr` (`tests/cases/flat_unlinked_partition.v`):
+
+::
+
+    file_block_spef                             0        >=1 FAIL
+    FLAT FAIL
+
+    linked_cells_u_corr0                        0        >=1 FAIL
+    FLAT FAIL
+
