@@ -4,10 +4,6 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
-# ============================================================================
-# Extraction in a session of its own
-# ============================================================================
-
 # The input antenna cells are named after their ports. Bus brackets in an
 # instance name do not survive the netlist and SPEF, so they become
 # underscores before anything is written.
@@ -21,17 +17,19 @@ set rename {
 }
 
 # Extraction rebuilds every wire and drops the detailed router's patches, so
-# it runs on a copy of the routed database that is never written back
-set extraction $build/objects/9_eco_extract.tcl
-file mkdir [file dirname $extraction]
-set channel [open $extraction w]
-puts $channel "read_db $build/9_detail_route.odb"
-puts $channel $rename
-puts $channel "define_process_corner -ext_model_index 0 X"
-puts $channel "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules"
-puts $channel "write_spef $build/objects/9_eco.spef"
-close $channel
-exec openroad -exit -no_splash -threads $::env(THREADS) $extraction >@ stdout 2>@ stderr
+# it runs in a session of its own on a copy that is never written back
+proc extract {odb spef} {
+  set script $::build/objects/9_eco_extract.tcl
+  file mkdir [file dirname $script]
+  set channel [open $script w]
+  puts $channel "read_db $odb"
+  puts $channel $::rename
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules"
+  puts $channel "write_spef $spef"
+  close $channel
+  exec openroad -exit -no_splash -threads $::env(THREADS) $script >@ stdout 2>@ stderr
+}
 
 read_db $build/9_detail_route.odb
 eval $rename
@@ -39,10 +37,10 @@ set ::clock_tree_built 1
 set corner_rc_estimates 1
 load_constraints
 
-# Global routing is rebuilt with the settings of its stage and then follows
-# every change, since the repair builds its buffer trees from it. Nets the
-# repair changes are estimated from their global routes, and every other net
-# keeps its extracted parasitics.
+set block [ord::get_db_block]
+set slow  [sta::find_scene slow]
+set fast  [sta::find_scene fast]
+
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
@@ -51,33 +49,45 @@ if {[lsearch -exact [split $::env(SIGNAL_LAYERS) -] TopMetal1] >= 0} {
   set_global_routing_layer_adjustment TopMetal1 0.15
 }
 set_routing_layers -clock $::env(CLOCK_LAYERS)
-global_route -congestion_iterations 30 -allow_congestion
-global_route -start_incremental
-estimate_parasitics -global_routing
-foreach corner $corners {
-  read_spef -corner $corner [write_corner_spef $build/objects/9_eco.spef $corner]
-}
-report_stage_timing $build/reports/9_eco_before.txt
-
-set block [ord::get_db_block]
-set slow  [sta::find_scene slow]
-set fast  [sta::find_scene fast]
-set setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
-set hold  [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
-puts [format "extracted setup at slow %.3f ns, hold at fast %.3f ns" $setup $hold]
 
 # ============================================================================
-# Repair
+# Rounds
 # ============================================================================
 
-# Cells as they stand, to find what the repair changes
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set source $build/9_detail_route.odb
+  if {$round > 1} {
+    set source $build/objects/9_eco_round.odb
+    write_db $source
+  }
+  extract $source $build/objects/9_eco.spef
 
-set repair [expr {$setup < 0 || $hold < 0}]
-if {$repair} {
+  # Global routing is rebuilt with the settings of its stage and then
+  # follows every change, since the repair builds its buffer trees from it.
+  # Nets the repair changes are estimated from their global routes, and
+  # every other net keeps its extracted parasitics.
+  global_route -congestion_iterations 30 -allow_congestion
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  foreach corner $corners {
+    read_spef -corner $corner [write_corner_spef $build/objects/9_eco.spef $corner]
+  }
+  report_stage_timing $build/reports/9_eco_round${round}.txt
+
+  set setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+  set hold  [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
+  puts [format "round %d: extracted setup at slow %.3f ns, hold at fast %.3f ns" $round $setup $hold]
+  if {$setup >= 0 && $hold >= 0} {
+    global_route -end_incremental -allow_congestion
+    break
+  }
+
+  # Cells as they stand, to find what the repair changes
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
   # Pins keep their nets, and no gate is cloned and no buffer removed, so
   # that the nets to route again are those on new, resized or moved cells
   repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -repair_tns $::env(REPAIR_TNS)
@@ -98,29 +108,22 @@ if {$repair} {
     $inst setPlacementStatus PLACED
   }
   global_connect
-}
 
-# ============================================================================
-# Incremental reroute
-# ============================================================================
-
-# Each net on a new, resized or moved cell loses its wires and is routed
-# again; every other wire stays
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
+  # Each net on a new, resized or moved cell loses its wires and is routed
+  # again, and every other wire stays
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set changed [$net getName] $net
+        }
       }
     }
   }
-}
-puts "nets routed again: [dict size $changed]"
-
-if {$repair} {
+  puts "round $round: nets routed again: [dict size $changed]"
   dict for {name net} $changed {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -131,6 +134,18 @@ if {$repair} {
     -output_drc           $build/reports/9_eco_drc.rpt \
     -droute_end_iter      64 \
     -verbose              1
+
+  # Rerouted nets can break an antenna rule again
+  set violations [check_antennas]
+  if {$violations > 0} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    global_connect
+    detailed_placement
+    detailed_route \
+      -output_drc           $build/reports/9_eco_drc.rpt \
+      -droute_end_iter      64 \
+      -verbose              1
+  }
 }
 
 # ============================================================================

@@ -160,7 +160,9 @@ cut_rows -halo_width_x 0 -halo_width_y 0
 # ============================================================================
 
 # Stream pins on the north edge and result pins on the south edge, both
-# over the top region, on TopMetal1 so that they cross the outer SRAMs
+# over the strip west of the SRAM stack, on TopMetal1. Placed over the SRAMs
+# in the middle, their nets ran west along the edges on Metal5 to the logic
+# in the strip and overflowed there.
 proc place_row {ports layer edge positions} {
   set y [expr {$edge eq "north" ? $::height : 0}]
   set size [expr {$layer eq "TopMetal1" ? {1.64 1.64} : {0.20 0.80}}]
@@ -177,14 +179,14 @@ proc port_names {patterns} {
   return $names
 }
 
-# Every other TopMetal1 track from 100 um into the SRAM stack eastwards,
-# 3 um clear of the grid's strap pairs
+# Every other TopMetal1 track from 10 um inside the core eastwards, 3 um
+# clear of the grid's strap pairs
 proc crossing_tracks {count} {
-  global core dbu memory_x
+  global core dbu
   set pitch [expr {$::env(STRAP_PITCH)}]
   set pair  [expr {2 * $::env(STRAP_WIDTH) + $::env(STRAP_SPACING)}]
   set first [expr {[$core xMin] / double($dbu) + $::env(STRAP_OFFSET)}]
-  set x     [expr {1.64 + 2.28 * ceil(($memory_x + 100) / 2.28)}]
+  set x     [expr {1.64 + 2.28 * ceil(([$core xMin] / double($dbu) + 10) / 2.28)}]
   set positions {}
   while {[llength $positions] < $count} {
     set phase [expr {fmod($x - $first + 100 * $pitch, $pitch)}]

@@ -83,3 +83,9 @@ CLOCK_LAYERS := Metal3-Metal5
 # Setup margin of the repair on global route parasitics
 ROUTE_SETUP_MARGIN := 0.0
 OVERFLOW_LIMIT     := 100
+
+# ============================================================================
+# Repair on extracted parasitics
+# ============================================================================
+
+ECO_ROUNDS := 2
