@@ -75,7 +75,7 @@ The first review gave eleven findings, listed in the following table.
      - The inverse transform needs pairing and reorder buffers that are not in its estimate.
      - Both are counted in `pfom_ift`.
      - First synthesis, cells by module.
-     - 11,488 cells against 5,500 at first, 8,188 after its rework, still too large for the top region (runs `top-place-1`, `top-place-3`)
+     - 11,488 cells against 5,500 at first, 7,297 now; the top fits its region, widened to 1,140 um, at 53% (runs `top-place-1`, `top-place-3`, `top-route-1`)
    * - R9
      - minor
      - Ranking in a slot of its own: the shadow holds one template a partition and is overwritten every 64 cycles.

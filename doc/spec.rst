@@ -14,6 +14,9 @@ pattern is matched every 2,048 cycles. What is seen at the ports is given in the
 Pondweed-OM interface specification. This document gives the arithmetic, the pipeline,
 the bus between the levels, clocking, reset, the floorplan and the budgets.
 
+The RTL is frozen at commit `6fb9471`. A later change to it needs a reason from a report,
+a review finding or a failing test.
+
 1 Pipeline
 ==========
 

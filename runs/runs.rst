@@ -171,3 +171,93 @@ detailed router's count, then sign-off's minimum-area spots.
      - 0
      - 274,705
      - `corr_route_1.rst`
+   * - corr-route-6
+     - GDS, narrower partition
+     - -0.167
+     - -1.739
+     - 0.028
+     - 0
+     - 0
+     - 270,017
+     - `corr_route_2.rst`
+   * - corr-route-7
+     - global route does not converge (GRT-0116), estimates at max RC
+     - -
+     - -
+     - -
+     - 89 left
+     - -
+     - -
+     - `corr_route_2.rst`
+   * - corr-route-8
+     - global route does not converge, side strips limited
+     - -
+     - -
+     - -
+     - 198 left
+     - -
+     - -
+     - `corr_route_2.rst`
+   * - corr-route-9
+     - repair after global route stops (GRT-0232)
+     - -
+     - -
+     - -
+     - 77 tiles
+     - -
+     - -
+     - `corr_route_2.rst`
+   * - corr-route-10
+     - GDS, sign-off, one round of repair on the extracted layout
+     - -0.366 (-0.366)
+     - -1.956
+     - 0.052 (0.044)
+     - 87 tiles, cleared
+     - 0, then 0
+     - 270,674
+     - `corr_route_2.rst`
+   * - corr-route-11
+     - GDS, sign-off, two rounds
+     - -0.004 (-0.004)
+     - -0.007
+     - 0.051 (0.044)
+     - 87 tiles, cleared
+     - 0, then 0
+     - 270,944
+     - `corr_route_2.rst`
+   * - top-place-7
+     - detailed placement, 1,140 um region, density 0.68
+     - -8.342
+     - -588.141
+     - -0.443
+     - -
+     - -
+     - 462,748
+     - `top_place_3.rst`
+   * - top-place-8
+     - detailed placement, density 0.85
+     - -0.225
+     - -0.225
+     - -0.351
+     - -
+     - -
+     - 449,200
+     - `top_place_3.rst`
+   * - top-place-9
+     - detailed placement
+     - -0.171
+     - -0.171
+     - -0.383
+     - -
+     - -
+     - 450,309
+     - `top_place_3.rst`
+   * - top-route-1
+     - clock tree; global route in progress
+     - +0.013 placed, -1.073 after the tree
+     - -18.247
+     - -0.049
+     - -
+     - -
+     - 504,269
+     - `top_place_3.rst`

@@ -1,14 +1,14 @@
 name,figure,value
 pfom_corr,bench_cycles_per_pattern,2048
-pfom_corr,cell_area_um2,271374
-pfom_corr,core_area_um2,988180
-pfom_corr,die_area_um2,1.00548e+06
+pfom_corr,cell_area_um2,270944
+pfom_corr,core_area_um2,989467
+pfom_corr,die_area_um2,1.00728e+06
 pfom_corr,excepted_endpoints,0
 pfom_corr,exceptions,4
-pfom_corr,hold_slack_ns,0.026646
+pfom_corr,hold_slack_ns,0.044165
 pfom_corr,period_ns,9.708
-pfom_corr,power_mw,12.0577
-pfom_corr,setup_slack_ns,-1.41129
+pfom_corr,power_mw,12.0547
+pfom_corr,setup_slack_ns,-0.004251
 pfom_corr,synth_cells,12090
 pfom_corr,timed_endpoints,11792
-pfom_corr,wire_length_um,1.15579e+06
+pfom_corr,wire_length_um,1.08545e+06

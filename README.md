@@ -10,46 +10,50 @@ pattern every 2,048 cycles.
 
 ![Correlation partition, routed](doc/images/pfom_corr_routed.png)
 
-The correlation partition after routing and fill (run `corr-route-3`), 1,000 x 1,005 um:
+The correlation partition after routing and fill (run `corr-route-11`), 935 x 1,077 um:
 the two template SRAMs north and south, the logic band between them, and the broadcast
 and return pins on the west and east edges. The placed top is in
 `doc/images/pfom_placed.png`.
 
 ## Status
 
-The design is not signed off. The partition is routed to GDS and has a whole sign-off
-run, and the top is placed in its outline with its scan chains stitched. The figures
-below come from commit `5cce955`, each from the run named beside it.
+The design is not signed off. The partition is routed to GDS, repaired on its extracted
+layout and has a whole sign-off run. The top is placed in its widened region and meets
+its placed timing target; its clock tree is built, and its routing was in progress when
+these figures were taken. The figures below come from commit `f951ec9` (flow and RTL),
+each from the run named beside it.
 
 Closed:
-- Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table
-  (`doc/design_review.rst`) and integration notes (`doc/integration.rst`).
+- Specification (`doc/spec.rst`, with the floorplan and budgets), interface
+  (`doc/interface.rst`), review table (`doc/design_review.rst`) and integration notes
+  (`doc/integration.rst`).
 - Bit-exact reference model (`model/pfom_model.py`) and the generated cases in
   `tests/cases/` (`model/make_cases.py`).
 - RTL of both levels, one module per file in `rtl/`. Every testbench run passes, and the
-  sign-off command's bench, coverage and gate simulation checks pass.
+  sign-off command's bench, coverage and gate simulation checks pass. RTL freeze is
+  declared at commit `6fb9471`. Later changes need a reason from a report, a review or a
+  failing test.
 - Partition flow to GDS: scan stitching with lockup latches, clock tree, global and
-  detailed routing with antenna cells at the inputs, fill, extraction, GDS and the
-  partition's LEF and Liberty views, one corner a session. Its sign-off run passes
-  placement, structure, equivalence, crossings, grid, IR drop, antennas, parasitics,
-  LVS, clocks and gate simulation.
-- Top level placed in the specified outline (81.8% of its region), with its scan chains
-  stitched. The scan shift simulation of the placed top with four routed partitions
-  passes.
+  detailed routing with antenna cells at the inputs, repair on the extracted layout at
+  sign-off's RC corners (`9_eco`, two rounds), fill, extraction, GDS and the partition's
+  LEF and Liberty views, one corner a session. Its sign-off run (`corr-route-11`) passes
+  every layout check: placement, structure, equivalence, crossings, grid, IR drop,
+  routing, antennas, DRC, LVS, parasitics, clocks, electrical and gate simulation.
+- Top level placed in its region of 1,140 um (53% of the free core), with its scan chains
+  stitched and setup met at placement (+0.013 ns, `top-route-1`).
+- Flat timing script across both levels (`make flat-timing`) and `make signoff`, which
+  builds both levels and runs the sign-off command and the own checks.
 
 Open (each stands in `signoff/pending` with its figure):
-- Partition setup at slow misses by 1.41 ns at sign-off (lane accumulator enables on
-  long routed nets) and the broadcast feedthroughs by 0.25 ns; three pins are over the
-  capacitance limit.
-- Partition minimum-area spots on Metal2 to Metal4, left by the detailed router at
-  stacked vias, fail the routing and DRC checks.
+- Partition setup at slow with maximum RC misses by 0.003 ns at one endpoint, and one
+  broadcast feedthrough by 0.004 ns.
 - Mutants: 25 of 30 at each level against a bar of 26; every survivor is argued in
   `signoff/pending` as unable to change a port value.
-- Top placed setup at slow is -2.49 ns against the -0.49 ns target (inverse transform,
-  peak search, polar row address, the same-cycle `rx_ready`). The top has no clock
-  tree, routing, GDS or whole sign-off run, and the flat timing across both levels
-  (review rows R2, R10, R11) has not been run.
-- RTL freeze is not declared.
+- Top: after the clock tree, setup at slow reads -1.07 ns on the peak search's
+  remainder, a 30-bit borrow chain, where placement met it. Global routing of the top
+  was still running, so the top has no routed database, GDS, whole sign-off run or flat
+  timing figures yet (review rows R2, R10 and R11, hold across the partitions in mode
+  `shift`).
 
 ## Targets and results
 
@@ -61,22 +65,24 @@ the run that gave it.
 | Throughput | 2,048 cycles a pattern | 2,048 | sign-off bench check, `+test=workload` |
 | Result latency behind an empty pipeline | at most 5,120 cycles | met in every run | testbench check |
 | `LANES` | 4 or 2, nearest 16,000 cells | 4 | `corr-lanes-1` |
-| Partition cells at synthesis | about 16,000 | 11,827 | `corr-route-3` |
-| Top cells at synthesis | about 16,000 | 35,074 first, 22,860 now | `top-place-1`, `top-place-5` |
-| Partition starting utilization | 52% | 52%, die 1,000 x 1,005 um | `corr-route-3` |
-| Partition setup at slow, placed | WNS no worse than -0.49 ns | WNS -0.072 ns | `corr-route-3`, detailed placement |
-| Partition setup at slow, extracted | met | WNS -1.41 ns (sign-off, max RC) | `corr-route-3` |
-| Partition hold, every mode and corner | met | +0.027 ns | `corr-route-3` sign-off |
-| Partition port-register skew | 2% of the period or 300 ps | 108 ps at slow | `corr-route-3` sign-off |
-| Top setup at slow, placed | WNS no worse than -0.49 ns | WNS -2.49 ns, TNS -196 ns | `top-place-5` |
-| Top region utilization | fits | 81.8% at global placement | `top-place-5` |
-| Outline | 4.5:1, 4,980 x 1,107 um | 4,980 x 1,107 um, placed | `top-place-5` |
-| Channels between partitions | at most 25 um | 20 um | `top-place-5` |
+| Partition cells at synthesis | about 16,000 | 11,825 | `corr-route-11` sign-off |
+| Top cells at synthesis | about 16,000 | 35,074 first, 23,421 now | `top-place-1`, `top-route-1` |
+| Partition starting utilization | 52% | 52%, die 935 x 1,077.30 um | `corr-route-11` |
+| Partition setup at slow, placed | WNS no worse than -0.49 ns | WNS -0.046 ns, TNS -0.220 ns | `corr-route-11`, detailed placement |
+| Partition setup at slow, extracted | met | WNS -0.004 ns (sign-off, max RC), 2 endpoints | `corr-route-11` |
+| Partition hold, every mode and corner | met | +0.044 ns | `corr-route-11` sign-off |
+| Partition port-register skew | 2% of the period or 300 ps | 195 ps at slow | `corr-route-11` sign-off |
+| Top setup at slow, placed | WNS no worse than -0.49 ns | WNS +0.013 ns, TNS 0 | `top-route-1`, detailed placement |
+| Top setup at slow, after the clock tree | met | WNS -1.07 ns, TNS -18.2 ns | `top-route-1`, clock tree |
+| Top region utilization | fits | 53.1% of the free core, 66.8% at global placement | `top-route-1` |
+| Outline | 4.5:1, 4,980 x 1,107 um | 4,980 x 1,107 um (5.51 mm2), partitions 935 x 1,077.30 um, placed | `top-route-1` |
+| Channels between partitions | at most 25 um | 20 um | `top-route-1` plan check |
 | Line and branch coverage | 90% | top 100% and 99.4%, partition 100% and 97.8% | sign-off coverage check |
 | Mutants caught, all and control | 85% and 70% | top 83.3% and 95%, partition 83.3% and passing (open) | sign-off mutants check |
-| Broadcast latency | at most 5 cycles | 4 by design (specification, section 5.2) | not measured on a layout |
-| Static IR drop | 1.5% a level | partition 0.098% (VDD), top not run | `corr-route-3` sign-off |
-| DRC and LVS | clean | partition LVS clean, DRC open (minimum area) | `corr-route-3` sign-off |
+| Broadcast latency | at most 5 cycles | 4 register edges from the spectrum store to the lanes, traced on a placed top | flat timing script, development run on `top-place-5` |
+| Static IR drop | 1.5% a level | partition 0.064% (VDD), top not run | `corr-route-11` sign-off |
+| Partition power | none given | 12.05 mW | `corr-route-11` sign-off |
+| DRC and LVS | clean | partition clean (routing, DRC and LVS checks), top not run | `corr-route-11` sign-off |
 | Scan chains | 8, through the top and P0 to P3 | 8 chains, 10,873 flops, shift simulation passes | `top-place-5` with `corr-route-3` |
 
 ## Using the repository
@@ -97,11 +103,13 @@ the four-state simulation. It takes about 18 minutes on a clean clone.
 Other targets:
 
     make place LEVEL=pfom_corr       # synth, floorplan, scan, pdn, global_place, place
-    make gds LEVEL=pfom_corr         # cts, global_route, detail_route, final, then the GDS
+    make gds LEVEL=pfom_corr         # cts, global_route, detail_route, eco, final, then the GDS
     make views LEVEL=pfom_corr       # abstract LEF and Liberty of the routed partition
     make place LEVEL=pfom            # the top, with the partition's views
     make scan-shift LEVEL=pfom       # scan shift through every chain of the final netlists
     signoff run signoff/pfom_corr.toml   # the partition's whole sign-off run
+    make flat-timing                 # flat timing of both levels, one mode and corner a session
+    make signoff                     # both levels to GDS, the sign-off command and the own checks
     make check-plan LEVEL=pfom_corr  # floorplan and scan targets on the placed database
     make show-check-failures         # each flow check failing on its bad input
     tb/fourstate.sh +test=flat       # Icarus four-state run
