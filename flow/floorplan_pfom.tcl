@@ -259,7 +259,7 @@ dict for {key iterms} $ties {
   set iterms [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $iterms]
   for {set first 0} {$first < [llength $iterms]} {incr first 8} {
     set buffer [odb::dbInst_create $block $buffer_master ${name}_${tie}_$tie_buffers]
-    set output [odb::dbNet_create $block ${name}_${tie}_$tie_buffers]
+    set output [odb::dbNet_create $block ${name}_${tie}_${tie_buffers}_out]
     [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $output
     foreach iterm [lrange $iterms $first [expr {$first + 7}]] {

@@ -95,4 +95,4 @@ OVERFLOW_LIMIT     := 100
 # Repair on extracted parasitics
 # ============================================================================
 
-ECO_ROUNDS := 1
+ECO_ROUNDS := 0
