@@ -15,7 +15,10 @@ Pondweed-OM interface specification. This document gives the arithmetic, the pip
 the bus between the levels, clocking, reset, the floorplan and the budgets.
 
 The RTL is frozen at commit `6fb9471`. A later change to it needs a reason from a report,
-a review finding or a failing test.
+a review finding or a failing test. One change followed, for a failing test: the
+four-state simulation could not elaborate the polar resampler's row sum, which picked a
+bit of a structure field by a loop index, so the field is copied to a plain signal first.
+The logic is the same.
 
 1 Pipeline
 ==========

@@ -376,10 +376,14 @@ module pfom_polar
 
   // 16 L + fx (R - L) is formed as L plus, for each bit of fx, R or L at
   // that bit's weight. The five terms add in one tree with no subtraction.
+  logic [3:0] row_fraction;
+
+  assign row_fraction = return_tag.fraction_x;
+
   always_comb begin
     row_value = 12'(left_pixel);
     for (int weight = 0; weight < 4; weight++) begin
-      row_value += 12'(return_tag.fraction_x[weight] ? right_pixel : left_pixel) << weight;
+      row_value += 12'(row_fraction[weight] ? right_pixel : left_pixel) << weight;
     end
   end
 

@@ -32,7 +32,8 @@ Closed:
 - RTL of both levels, one module per file in `rtl/`. Every testbench run passes, and the
   sign-off command's bench, coverage and gate simulation checks pass. RTL freeze is
   declared at commit `6fb9471`. Later changes need a reason from a report, a review or a
-  failing test.
+  failing test; the one since then lets the four-state simulation elaborate the polar
+  resampler.
 - Partition flow to GDS: scan stitching with lockup latches, clock tree, global and
   detailed routing with antenna cells at the inputs, repair on the extracted layout at
   sign-off's RC corners (`9_eco`, two rounds), fill, extraction, GDS and the partition's
@@ -40,7 +41,9 @@ Closed:
   every layout check: placement, structure, equivalence, crossings, grid, IR drop,
   routing, antennas, DRC, LVS, parasitics, clocks, electrical and gate simulation.
 - Top level placed in its region of 1,140 um (53% of the free core), with its scan chains
-  stitched and setup met at placement (+0.013 ns, `top-route-1`).
+  stitched and setup met at placement (+0.013 ns, `top-route-1`). The scan shift
+  simulation of the placed top with four routed partitions passes (8 chains, 10,870
+  flops).
 - Flat timing script across both levels (`make flat-timing`) and `make signoff`, which
   builds both levels and runs the sign-off command and the own checks.
 
@@ -83,7 +86,7 @@ the run that gave it.
 | Static IR drop | 1.5% a level | partition 0.064% (VDD), top not run | `corr-route-11` sign-off |
 | Partition power | none given | 12.05 mW | `corr-route-11` sign-off |
 | DRC and LVS | clean | partition clean (routing, DRC and LVS checks), top not run | `corr-route-11` sign-off |
-| Scan chains | 8, through the top and P0 to P3 | 8 chains, 10,873 flops, shift simulation passes | `top-place-5` with `corr-route-3` |
+| Scan chains | 8, through the top and P0 to P3 | 8 chains, 10,870 flops, shift simulation passes | placed `top-route-2` with `corr-route-11` |
 
 ## Using the repository
 
