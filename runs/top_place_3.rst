@@ -113,5 +113,6 @@ that path, and was not kept. The first global route of `top-route-1` was still i
 congestion iterations after 40 minutes (about one a minute at this size). The scan shift
 simulation of its placed netlist then stopped at compilation: each buffer on the tied
 inputs had an instance and a net of the same name, which the netlist cannot hold. The
-nets were renamed and the top was started again from its floorplan (`top-route-2`),
-which had not reached routing when these figures were taken.
+nets were renamed and the top was started again from its floorplan (`top-route-2`). It
+placed at +0.013 ns, read -1.17 ns after the clock tree, and was stopped in its first
+global route, still in its congestion iterations after 40 minutes.

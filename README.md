@@ -19,8 +19,8 @@ and return pins on the west and east edges. The placed top is in
 
 The design is not signed off. The partition is routed to GDS, repaired on its extracted
 layout and has a whole sign-off run. The top is placed in its widened region and meets
-its placed timing target; its clock tree is built, and its routing was in progress when
-these figures were taken. The figures below come from commit `f951ec9` (flow and RTL),
+its placed timing target; its clock tree is built, and its global route did not finish in
+this pass. The figures below come from the flow of commit `216192d` and the RTL of commit `6fb9471`,
 each from the run named beside it.
 
 Closed:
@@ -37,8 +37,9 @@ Closed:
 - Partition flow to GDS: scan stitching with lockup latches, clock tree, global and
   detailed routing with antenna cells at the inputs, repair on the extracted layout at
   sign-off's RC corners (`9_eco`, two rounds), fill, extraction, GDS and the partition's
-  LEF and Liberty views, one corner a session. Its sign-off run (`corr-route-11`) passes
-  every layout check: placement, structure, equivalence, crossings, grid, IR drop,
+  LEF and Liberty views, one corner a session. Its whole sign-off run (`corr-route-11`) ends
+  SIGNOFF OPEN, 27 checks passed and only mutants and slack open, and passes every
+  layout check: placement, structure, equivalence, crossings, grid, IR drop,
   routing, antennas, DRC, LVS, parasitics, clocks, electrical and gate simulation.
 - Top level placed in its region of 1,140 um (53% of the free core), with its scan chains
   stitched and setup met at placement (+0.013 ns, `top-route-1`). The scan shift
@@ -53,9 +54,9 @@ Open (each stands in `signoff/pending` with its figure):
 - Mutants: 25 of 30 at each level against a bar of 26; every survivor is argued in
   `signoff/pending` as unable to change a port value.
 - Top: after the clock tree, setup at slow reads -1.07 ns on the peak search's
-  remainder, a 30-bit borrow chain, where placement met it. Global routing of the top
-  was still running, so the top has no routed database, GDS, whole sign-off run or flat
-  timing figures yet (review rows R2, R10 and R11, hold across the partitions in mode
+  remainder, a 30-bit borrow chain, where placement met it. The top's first global
+  route runs over 40 minutes of congestion iterations and was stopped unfinished, so the
+  top has no routed database, GDS, whole sign-off run or flat timing figures yet (review rows R2, R10 and R11, hold across the partitions in mode
   `shift`).
 
 ## Targets and results
