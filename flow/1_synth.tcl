@@ -82,6 +82,18 @@ foreach line [split [read $channel] \n] {
 close $channel
 set script "+[join $commands {;}]"
 
+# Modules named in ABC_MODULE_TARGETS (module:ps) are mapped first to a
+# tighter delay target. ABC counts no wire load, so at the clock period it
+# traded depth for area until placed paths missed; the rest then keep the
+# period. Modules already mapped are left alone by the second run.
+foreach target $::env(ABC_MODULE_TARGETS) {
+  lassign [split $target :] module delay
+  if {[string trim [tee -q -s result.string select -list ${module}*]] eq ""} {
+    error "ABC_MODULE_TARGETS names $module, which the design does not hold"
+  }
+  abc -script $script -liberty $slow_lib {*}$dont_use \
+    -constr $constraints -D $delay ${module}*
+}
 abc -script $script -liberty $slow_lib {*}$dont_use \
   -constr $constraints -D $::env(CLOCK_PERIOD_PS)
 

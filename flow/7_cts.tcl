@@ -11,6 +11,24 @@ load_constraints
 # Clock tree
 # ============================================================================
 
+# Memories named in CTS_REGISTER_MACROS leave the clock net while the tree
+# is built. Left on it, the tree balanced them with the partitions' clock
+# pins, so they were clocked about 0.4 ns after the registers that feed
+# them, and their hold times then took a thousand hold buffers.
+set block [ord::get_db_block]
+set detached {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(CTS_REGISTER_MACROS)} {
+    continue
+  }
+  set iterm [$inst findITerm A_CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "[$inst getName] has no connected clock pin A_CLK"
+  }
+  lappend detached [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+
 # The kit's fanout limit of 8 holds on clock nets too, so clusters stay at 8
 estimate_parasitics -placement
 clock_tree_synthesis \
@@ -21,6 +39,46 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers     $::env(CTS_BUFFER_DISTANCE) \
   -repair_clock_nets
+
+# Each detached memory clock pin joins the nearest leaf net of its clock's
+# register tree that has room under the fanout limit
+proc leaf_nets_of {root} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match "clknet_leaf_*_${root}_regs" [$net getName]]} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+foreach pair $detached {
+  lassign $pair iterm root
+  lassign [$iterm getAvgXY] ok pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach net [leaf_nets_of [$root getName]] {
+    set sinks [llength [$net getITerms]]
+    if {$sinks > 8} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if {[$sink isOutputSignal]} {
+        continue
+      }
+      lassign [$sink getAvgXY] ok x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf net of [$root getName] for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts "[[$iterm getInst] getName] clock on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from a sink"
+}
 
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 detailed_placement

@@ -159,10 +159,12 @@ cut_rows -halo_width_x 0 -halo_width_y 0
 # Pins
 # ============================================================================
 
-# Stream pins on the north edge and result pins on the south edge, both
-# over the strip west of the SRAM stack, on TopMetal1. Placed over the SRAMs
-# in the middle, their nets ran west along the edges on Metal5 to the logic
-# in the strip and overflowed there.
+# Stream pins on the north edge over the strip west of the SRAM stack, on
+# TopMetal1. Placed over the SRAMs in the middle, their nets ran west along
+# the edges on Metal5 to the logic in the strip and overflowed there.
+# Result pins on the south edge over the strip east of the stack: with both
+# groups in the west strip, the nets crossing spectrum buffer 0 overflowed
+# the west strip while the east strip had room.
 proc place_row {ports layer edge positions} {
   set y [expr {$edge eq "north" ? $::height : 0}]
   set size [expr {$layer eq "TopMetal1" ? {1.64 1.64} : {0.20 0.80}}]
@@ -201,11 +203,21 @@ proc crossing_tracks {count} {
 set north [port_names {rx_valid rx_data* rx_ready scan_en scan_mode scan_in*}]
 place_row $north TopMetal1 north [crossing_tracks [llength $north]]
 
+# Result pins three sites apart from 4 um east of the stack's halo, then
+# clock and reset 10 um further, next to the clock channel
+set memory_east [expr {$memory_x + [width_of [lindex $frames 0]] + $halo}]
 set south [port_names {res_valid res_data* res_ready}]
-place_row $south TopMetal1 south [crossing_tracks [llength $south]]
-
-# Clock and reset enter east of the SRAM stack, next to the clock channel
-set x [expr {round(($memory_x + [width_of [lindex $frames 0]] + $region_width) / 2 / $site_width) * $site_width}]
+set x [expr {ceil(($memory_east + 4) / $site_width) * $site_width}]
+set positions {}
+foreach port $south {
+  lappend positions $x
+  set x [expr {$x + 3 * $site_width}]
+}
+place_row $south $::env(PIN_LAYER) south $positions
+set x [expr {$x + round(10 / $site_width) * $site_width}]
+if {$x + 10 * $site_width > $region_width - 4} {
+  error "the result, clock and reset pins end at [format %.2f $x] um, beyond the region"
+}
 place_row {clk rst_n} $::env(PIN_LAYER) south [list $x [expr {$x + 10 * $site_width}]]
 
 # Scan outputs leave through the east margin

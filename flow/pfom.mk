@@ -17,6 +17,11 @@ BLOCKS     := pfom_corr
 # Macros inside the partitions, read only so that their wrappers elaborate
 BLOCK_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist
 
+# Mapped to 5 ns in place of the period: at the period ABC built the peak
+# search's remainder step and the polar row sums as chains, which missed by
+# up to 1.17 ns once placed, the wires counted
+ABC_MODULE_TARGETS := pfom_peak:5000 pfom_polar:5000
+
 # ============================================================================
 # Constraints
 # ============================================================================
@@ -70,7 +75,10 @@ TOP_STRAP_OFFSET   := 1.50
 # Placement
 # ============================================================================
 
-PLACE_DENSITY := 0.85
+# 0.85 left too little room beside the logic: legalizing the clock tree's
+# buffers and the hold buffers added 16 to 26% to the wire length. At 0.70
+# the units spread over the whole region and setup fell by 4 ns.
+PLACE_DENSITY := 0.80
 PLACE_PADDING := 1
 REPAIR_TNS    := 100
 
@@ -79,6 +87,9 @@ REPAIR_TNS    := 100
 # ============================================================================
 
 CTS_BUFFER_DISTANCE := 100
+
+# The top's SRAMs join the register tree after it is built (see 7_cts.tcl)
+CTS_REGISTER_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 HOLD_MARGIN         := 0.05
 
 # ============================================================================
