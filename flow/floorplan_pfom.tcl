@@ -241,6 +241,117 @@ if {[llength $unplaced] > 0} {
 }
 
 # ============================================================================
+# Tied SRAM inputs
+# ============================================================================
+
+# The SRAMs' tied inputs (BIST, delay and mask pins) got a tie cell each,
+# which global placement put on either side of the SRAM: spectrum buffer 0's
+# ties crossed it from the south band, where global routing overflowed. Each
+# run of eight tied pins of one polarity along a pin edge gets its own tie
+# cell, fixed in the first row outside the halo in front of them. Being
+# dont_touch, these are left alone by the later tie fanout repair.
+proc row_at {y x1 x2} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x1 && [$box xMax] >= $x2} {
+      return $row
+    }
+  }
+  return ""
+}
+
+set sram_ties 0
+foreach inst [concat $frames $spectra] {
+  set box [$inst getBBox]
+  set pins_south [expr {[$inst getOrient] eq "R0"}]
+  set tied {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set master [[$driver getInst] getMaster]
+      if {[$driver getIoType] eq "OUTPUT" && [$master getName] in {sg13g2_tielo sg13g2_tiehi}} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend tied [list $x [$master getName] $iterm]
+      }
+    }
+  }
+  # Row in front of the pins, outside the halo
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core_y [$core yMin]
+  if {$pins_south} {
+    set edge [expr {[$box yMin] - int($halo * $dbu)}]
+    set row_y [expr {$core_y + (($edge - $core_y) / $row_height - 1) * $row_height}]
+  } else {
+    set edge [expr {[$box yMax] + int($halo * $dbu)}]
+    set row_y [expr {$core_y + (($edge - $core_y + $row_height - 1) / $row_height) * $row_height}]
+  }
+  set row [row_at $row_y [$box xMin] [$box xMax]]
+  if {$row eq ""} {
+    error "no row at [expr {$row_y / double($dbu)}] um in front of [$inst getName]"
+  }
+  # Runs of eight pins of one polarity, then placed west to east, each at
+  # least two sites clear of the one before, for a padding of one site each
+  set groups {}
+  foreach master_name {sg13g2_tielo sg13g2_tiehi} {
+    set runs [lsort -real -index 0 [lsearch -all -inline -index 1 $tied $master_name]]
+    for {set first 0} {$first < [llength $runs]} {incr first 8} {
+      set run [lrange $runs $first [expr {$first + 7}]]
+      set mean 0
+      foreach pin $run {
+        set mean [expr {$mean + [lindex $pin 0]}]
+      }
+      lappend groups [list [expr {$mean / [llength $run]}] $master_name $run]
+    }
+  }
+  set site_dbu [[$row getSite] getWidth]
+  set row_x    [[$row getBBox] xMin]
+  set free_x   $row_x
+  foreach group [lsort -real -index 0 $groups] {
+    lassign $group mean master_name run
+    set master [[ord::get_db] findMaster $master_name]
+    set x [expr {$row_x + int(round(double($mean - $row_x) / $site_dbu)) * $site_dbu}]
+    set x [expr {max($x, $free_x)}]
+    set name "[$inst getName]_tie_$sram_ties"
+    set tie [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    [$tie findITerm [expr {$master_name eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]] connect $net
+    foreach pin $run {
+      set iterm [lindex $pin 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $tie setOrient [$row getOrient]
+    $tie setLocation $x $row_y
+    $tie setPlacementStatus FIRM
+    $net setDoNotTouch 1
+    set free_x [expr {$x + [$master getWidth] + 2 * $site_dbu}]
+    incr sram_ties
+  }
+}
+puts "tie cells for tied SRAM inputs: $sram_ties"
+
+# Two ties of one row must not overlap
+set placed {}
+foreach inst [$block getInsts] {
+  if {[string match *_tie_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    lappend placed $inst
+  }
+}
+foreach a $placed {
+  foreach b $placed {
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    if {$a ne $b && [$box_a yMin] == [$box_b yMin] &&
+        [$box_a xMin] < [$box_b xMax] && [$box_b xMin] < [$box_a xMax]} {
+      error "tie cells [$a getName] and [$b getName] overlap"
+    }
+  }
+}
+
+# ============================================================================
 # Tied partition inputs
 # ============================================================================
 

@@ -261,3 +261,48 @@ detailed router's count, then sign-off's minimum-area spots.
      - -
      - 504,269
      - `top_place_3.rst`
+   * - top-route-3
+     - clock tree; result pins east, ABC targets, density 0.85; stopped in repair
+     - -0.405 placed, -7.774 before repair
+     - -
+     - -
+     - 1 (unclocked probe)
+     - -
+     - -
+     - `top_route_3.rst`
+   * - top-route-4
+     - clock tree, density 0.70; stopped
+     - -4.325 placed
+     - -243.979
+     - -0.353
+     - -
+     - -
+     - -
+     - `top_route_3.rst`
+   * - top-route-5
+     - clock tree, density 0.80
+     - +0.004 placed, -1.529 after the tree
+     - -43.858
+     - -0.019
+     - -
+     - -
+     - -
+     - `top_route_3.rst`
+   * - top-route-6
+     - clock tree, density 0.85, no padding
+     - -0.047 placed, -1.170 after the tree
+     - -29.700
+     - -0.005
+     - -
+     - -
+     - -
+     - `top_route_3.rst`
+   * - top-route-7
+     - global route stopped, still iterating; SRAM clocks on the register tree
+     - +0.004 placed, -0.727 after the tree
+     - -9.337
+     - +0.017
+     - 511 (15-iteration probe)
+     - -
+     - -
+     - `top_route_3.rst`

@@ -1,0 +1,100 @@
+.. ============================================================================
+.. top_route_3.rst  Top runs top-route-3 to top-route-7
+.. ============================================================================
+
+===================================================
+top-route-3 to top-route-7: the top to global route
+===================================================
+
+These runs took the top from the placement of `top-route-2` (see `top_place_3.rst`, part
+4) to a global route. Each started from synthesis at flow commit `277ac4a` or its
+parents, with the partition views of `corr-route-11`, eight threads.
+
+1 Overflow across spectrum buffer 0
+===================================
+
+The congestion report of `top-route-2`'s first global route (five congestion iterations
+on its clock-tree database, 986 overflowed tiles) was binned in 20 um squares. Nearly all
+overflow was vertical, in two places: across the 64 um row of spectrum buffer 0 and its
+halos (y 225 to 310 um) over the whole width of the west strip and of the SRAM, and in
+the west strip beside frame buffer 1 (y 120 to 200 um). Over an SRAM only TopMetal1 runs
+north and south (2 tracks a tile after the adjustment); the east strip, beside the same
+rows, had no overflowed tile.
+
+Counting nets with pins on both sides of spectrum buffer 0 gave 455 on the clock-tree
+database. The nets from below were those of the south capture band and of the west
+strip's south end, where the output buffers of the result pins stood: with both the
+stream pins (north) and the result pins (south) over the west strip, the result path was
+drawn to the west strip, and its wires shared it with the capture band's.
+
+The result pins were moved to the south edge under the east strip, three sites apart on
+Metal2 from 4 um east of the stack's halo, with the clock and reset pins 10 um further
+east. They stay in the western third, as the specification asks. The first global route of
+the next placement (`top-route-3`, before its clock tree) ended with 1 overflowed tile
+after 55 s, against 986 after 7 minutes before.
+
+2 The remainder step
+====================
+
+ABC maps each unit to the clock period and counts no wire load. It had estimated the
+peak search at 8.36 ns and built its remainder update as a chain: unplaced, 61 cells deep
+and 6.85 ns to `u_peak.remainder[28]`. After the tree the same path read -1.17 ns. The
+flow setting `ABC_MODULE_TARGETS` now maps `pfom_peak` and `pfom_polar` (whose row sums
+were next, at -0.44 ns) to 5 ns first. Unplaced, the remainder path became 37 cells deep
+and 5.27 ns; the two units grew by 3,700 um2 (0.5% of the top's cells). The other units
+keep the period. No RTL changed.
+
+3 Density and the clock tree's legalization
+============================================
+
+================  ===========================  =====================  ========================
+Run               Setting                      Placed WNS (ns)        After the tree
+================  ===========================  =====================  ========================
+top-route-3       density 0.85, padding 1      -0.405                 legalizing the tree
+                                                                      added 26% wire length;
+                                                                      repair started at
+                                                                      -7.77 ns; stopped
+top-route-4       density 0.70, padding 1      -4.325                 stopped
+top-route-5       density 0.80, padding 1      +0.004                 -1.529 ns, 953 hold
+                                                                      buffers
+top-route-6       density 0.85, padding 0      -0.047                 -1.170 ns, 1,028 hold
+                                                                      buffers
+================  ===========================  =====================  ========================
+
+At 0.70 the units spread over the whole region, strips included: the peak search's
+winner path ran through wires of 0.28 pF and missed by 4.3 ns. In `top-route-5` and
+`top-route-6` the repair after the tree reached -0.05 and -0.37 ns, and then the hold
+repair inserted about a thousand buffers, whose legalization added 16 to 19% wire length
+and undid it.
+
+The hold misses before repair were at the SRAM inputs (-0.495 ns at fast, frame buffer 1's
+data pin): the tree balanced the SRAMs' clock pins with the partitions' clock pins, so
+each SRAM was clocked about 0.4 ns after the registers that feed it, on top of its hold
+time of 0.32 to 0.39 ns. The flow setting `CTS_REGISTER_MACROS` takes the top's SRAM clock
+pins off the clock net while the tree is built, then joins each to the nearest leaf net of
+the register tree with room under the fanout limit of 8 (23 to 86 um from that leaf's
+nearest register).
+
+4 top-route-7
+=============
+
+Density 0.80, padding 1, SRAM clocks on the register tree:
+
+===============================  ===========================================
+Stage                            Figure
+===============================  ===========================================
+detailed placement               WNS +0.004 ns, TNS 0, hold -0.338 ns (ideal clocks)
+clock tree, before repair        WNS -4.074 ns, hold -0.269 ns
+clock tree, after repair         WNS -0.727 ns, TNS -9.337 ns, hold +0.017 ns
+hold buffers                     616 (754 endpoints)
+global route                     stopped after 35 minutes, still iterating
+===============================  ===========================================
+
+A probe of 15 congestion iterations on the same clock-tree database left 511 overflowed
+tiles, none in the strips now: all lay over spectrum buffer 0 (x 180 to 900 um, y 220
+to 300 um), where only TopMetal1 crosses. Of the cells in the south capture band, 77
+were tie cells of spectrum buffer 0's BIST inputs, whose pins face north: global
+placement had put these single-pin ties south of the SRAM, 80 um from their pins, and
+each net crossed it. The ties of the four SRAMs (204 to 207 tied pins each) were then
+grouped by eight pins of one polarity, and each group's tie cell fixed in the first row
+outside the halo in front of its pins (108 cells, `top-route-8`).
