@@ -345,13 +345,18 @@ of the south edge.
 The top region stacks, from south to north, frame buffer 1 (MX), a 40 um band for its
 capture registers, spectrum buffer 0 (MX), the main band (y = 299.48 to 804.28 um),
 spectrum buffer 1 (R0), a 40 um band and frame buffer 0 (R0). Every SRAM's pins face a
-band. The main band lines up with the partitions' bands. The stream and result signals
-cross the outer SRAMs on TopMetal1.
+band. The main band lines up with the partitions' bands. The stream pins sit on the
+north edge over the strip west of the SRAM stack, on TopMetal1, and the result pins on
+the south edge under the strip east of it, on Metal2, with the clock and reset pins 10 um
+further east. Both groups are in the western third. The SRAMs' tied inputs share a tie
+cell for every eight pins, fixed in the first row in front of their pin edge, so that no
+tie net crosses an SRAM.
 
 Starting utilization is counted as synthesized standard-cell area, every flop at its scan
 twin's area, over the core less the SRAMs and their 10 um halos. The partition's die size
 is derived from 52%: 223,306 um2 of cells over 429,434 um2. The top synthesized to about
-416,300 um2, which fills 53% of the top region's 784,700 um2. The region was first 880 um
+416,300 um2, which fills 53% of the top region's 784,700 um2 (420,000 um2 and 53.5% once
+the peak search and the polar sums were mapped to a tighter delay target). The region was first 880 um
 wide with 1,000 um wide partitions, where the top filled 82% and its clock tree could not
 be legalized. The partition was then made narrower at the same 52%, which made it
 1,077 um high, near the 1,065 um first planned.

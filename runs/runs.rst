@@ -286,7 +286,7 @@ detailed router's count, then sign-off's minimum-area spots.
      - -0.019
      - -
      - -
-     - -
+     - 512,385 after the tree
      - `top_route_3.rst`
    * - top-route-6
      - clock tree, density 0.85, no padding
@@ -295,7 +295,7 @@ detailed router's count, then sign-off's minimum-area spots.
      - -0.005
      - -
      - -
-     - -
+     - 510,093 after the tree
      - `top_route_3.rst`
    * - top-route-7
      - global route stopped, still iterating; SRAM clocks on the register tree
@@ -305,4 +305,13 @@ detailed router's count, then sign-off's minimum-area spots.
      - 511 (15-iteration probe)
      - -
      - -
+     - `top_route_3.rst`
+   * - top-route-8
+     - global route, repair on its parasitics in progress; SRAM ties fixed
+     - -0.524 placed, -1.478 after the tree, -6.744 at global route
+     - -573.022
+     - -0.318
+     - 14
+     - -
+     - 501,065 after the tree
      - `top_route_3.rst`

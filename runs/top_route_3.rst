@@ -98,3 +98,69 @@ placement had put these single-pin ties south of the SRAM, 80 um from their pins
 each net crossed it. The ties of the four SRAMs (204 to 207 tied pins each) were then
 grouped by eight pins of one polarity, and each group's tie cell fixed in the first row
 outside the halo in front of its pins (108 cells, `top-route-8`).
+
+5 top-route-8
+=============
+
+The run of `top-route-7` with the SRAM ties fixed (flow commit `df8a922`):
+
+=================================  ==============================================
+Stage                              Figure
+=================================  ==============================================
+detailed placement                 WNS -0.524 ns, TNS -0.790 ns (ideal clocks)
+clock tree, after repair           WNS -1.478 ns, TNS -27.711 ns, hold +0.034 ns;
+                                   683 hold buffers
+global route, probe of 15          137 overflowed tiles (511 before the ties were
+congestion iterations              fixed)
+global route of the flow           14 overflowed tiles after 100 iterations
+                                   (16.6 minutes), under the limit of 100
+setup on global-route parasitics   WNS -6.744 ns, TNS -573.0 ns, 26 endpoints,
+before repair                      hold -0.318 ns at fast
+=================================  ==============================================
+
+The global route now converges, but nets that straddle an SRAM row come out long. The
+worst path, into the ranking unit's slot clock gates, runs through a two-pin net whose
+pins lie 136 um apart north and south (bounding box 8 x 136 um), one cell in the south
+capture band at y = 212 um and one in the main band at y = 348 um, on either side of
+spectrum buffer 0. Its global route reads 0.219 pF, about a millimetre of wire, since
+the tracks over the SRAM (TopMetal1 only) are taken and it goes round through a strip;
+the cell's output slew is then 2.8 ns. Global placement fills the narrow capture bands
+with whatever logic fits, here part of the ranking unit, as it does the strips.
+
+The repair on global-route parasitics was still in its first pass (`repair_design`,
+about 31,000 nets) when this record was written, and the top has no detailed route yet.
+The next step is to keep the capture bands for the logic that talks to their SRAMs (a
+fence for the cells on the SRAMs' nets, or a density limit on the bands), judged at
+global route by the length of the nets that cross an SRAM row.
+
+6 Flat timing on the clock-tree database
+========================================
+
+`make flat-timing` in its development mode (`FLAT_TOP_ODB`) was run on the clock-tree
+database of `top-route-8`, with the four routed partitions' netlists and extracted
+parasitics and the top without parasitics (its wires ideal). It is no sign-off figure.
+The review runs read:
+
+==========================================  ===========  ===========
+Figure                                      func, slow   func, fast
+==========================================  ===========  ===========
+R2 setup, spectrum capture to P0 inputs     +4.854 ns    +7.465 ns
+R2 setup, spectrum capture to P3 inputs     +2.422 ns    +6.630 ns
+R2 hold, to P0 and P3 inputs                +2.112 ns,   +0.908 ns,
+                                            +2.845 ns    +1.194 ns
+R11 hold into P0                            +2.112 ns    +0.908 ns
+R10 edges to every copy's lanes             4            4
+whole-design setup WNS                      -0.007 ns    +2.141 ns
+whole-design hold WNS                       -1.485 ns    -0.713 ns
+skew between the levels                     1.963 ns     0.884 ns
+==========================================  ===========  ===========
+
+In mode `shift`, hold from the top's scan outputs into P0's first scan flops is +22.3 ns
+at slow and +21.0 ns at fast; a figure this large was not traced to its path and stands unexplained. The worst whole-design
+hold path at slow starts at a scan input port (`scan_in[4]`, whose input delay counts
+from a partition SRAM's clock pin while the top's scan flops sit about 5 ns after the
+clock pin); at fast it runs from P0's return register `u_drain.return_data[32]` into the
+inverse transform's `harmonic_imag[8]` (-0.713 ns), where the top's hold repair had met
+the partition's timing view. Neither was traced further. The skew between the top's registers and the partitions' flops (1.963
+ns at slow, against a script bar of 1.0 ns) and the spread at the partitions' clock pins
+(0.443 ns against 0.300 ns) fail the script at slow.

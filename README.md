@@ -18,10 +18,12 @@ and return pins on the west and east edges. The placed top is in
 ## Status
 
 The design is not signed off. The partition is routed to GDS, repaired on its extracted
-layout and has a whole sign-off run. The top is placed in its widened region and meets
-its placed timing target; its clock tree is built, and its global route did not finish in
-this pass. The figures below come from the flow of commit `216192d` and the RTL of commit `6fb9471`,
-each from the run named beside it.
+layout and has a whole sign-off run. The top is placed, its clock tree is built and its
+global route converges (14 overflowed tiles); it has no detailed route yet. The
+partition's figures below come from the flow of commit `216192d`, the top's from the flow
+of commit `df8a922` (whose changes since `216192d` leave the partition's netlist and clock
+tree byte for byte the same), and both from the RTL of commit `6fb9471`, each from the run
+named beside it.
 
 Closed:
 - Specification (`doc/spec.rst`, with the floorplan and budgets), interface
@@ -41,10 +43,10 @@ Closed:
   SIGNOFF OPEN, 27 checks passed and only mutants and slack open, and passes every
   layout check: placement, structure, equivalence, crossings, grid, IR drop,
   routing, antennas, DRC, LVS, parasitics, clocks, electrical and gate simulation.
-- Top level placed in its region of 1,140 um (53% of the free core), with its scan chains
-  stitched and setup met at placement (+0.013 ns, `top-route-1`). The scan shift
-  simulation of the placed top with four routed partitions passes (8 chains, 10,870
-  flops).
+- Top level placed in its region of 1,140 um, with its scan chains stitched, its clock
+  tree built with the SRAMs on the register tree, and a global route that converges (14
+  overflowed tiles, `top-route-8`). The scan shift simulation of the placed top with four
+  routed partitions passes (8 chains, 10,870 flops, `top-route-2`).
 - Flat timing script across both levels (`make flat-timing`) and `make signoff`, which
   builds both levels and runs the sign-off command and the own checks.
 
@@ -53,11 +55,14 @@ Open (each stands in `signoff/pending` with its figure):
   broadcast feedthrough by 0.004 ns.
 - Mutants: 25 of 30 at each level against a bar of 26; every survivor is argued in
   `signoff/pending` as unable to change a port value.
-- Top: after the clock tree, setup at slow reads -1.07 ns on the peak search's
-  remainder, a 30-bit borrow chain, where placement met it. The top's first global
-  route runs over 40 minutes of congestion iterations and was stopped unfinished, so the
-  top has no routed database, GDS, whole sign-off run or flat timing figures yet (review rows R2, R10 and R11, hold across the partitions in mode
-  `shift`).
+- Top: setup after the clock tree reads -1.478 ns (the inverse transform's sums), and
+  -6.744 ns on global-route parasitics before repair, where nets between cells placed on
+  either side of spectrum buffer 0 go round it. The repair on global-route parasitics
+  had not finished at this commit, so the top has no detailed route, GDS, whole sign-off
+  run or flat timing with its parasitics. Flat timing has run in its development mode
+  on the top's clock-tree database (review rows R2, R10, R11 and S3 in
+  `doc/design_review.rst`); it shows hold misses of -0.713 ns at fast and a skew of
+  1.963 ns between the levels at slow, not yet traced.
 
 ## Targets and results
 
@@ -70,20 +75,20 @@ the run that gave it.
 | Result latency behind an empty pipeline | at most 5,120 cycles | met in every run | testbench check |
 | `LANES` | 4 or 2, nearest 16,000 cells | 4 | `corr-lanes-1` |
 | Partition cells at synthesis | about 16,000 | 11,825 | `corr-route-11` sign-off |
-| Top cells at synthesis | about 16,000 | 35,074 first, 23,421 now | `top-place-1`, `top-route-1` |
+| Top cells at synthesis | about 16,000 | 35,074 first, 24,012 now | `top-place-1`, `top-route-8` |
 | Partition starting utilization | 52% | 52%, die 935 x 1,077.30 um | `corr-route-11` |
 | Partition setup at slow, placed | WNS no worse than -0.49 ns | WNS -0.046 ns, TNS -0.220 ns | `corr-route-11`, detailed placement |
 | Partition setup at slow, extracted | met | WNS -0.004 ns (sign-off, max RC), 2 endpoints | `corr-route-11` |
 | Partition hold, every mode and corner | met | +0.044 ns | `corr-route-11` sign-off |
 | Partition port-register skew | 2% of the period or 300 ps | 195 ps at slow | `corr-route-11` sign-off |
-| Top setup at slow, placed | WNS no worse than -0.49 ns | WNS +0.013 ns, TNS 0 | `top-route-1`, detailed placement |
-| Top setup at slow, after the clock tree | met | WNS -1.07 ns, TNS -18.2 ns | `top-route-1`, clock tree |
-| Top region utilization | fits | 53.1% of the free core, 66.8% at global placement | `top-route-1` |
+| Top setup at slow, placed | WNS no worse than -0.49 ns | WNS -0.524 ns, TNS -0.790 ns (+0.004 ns in `top-route-7`) | `top-route-8`, detailed placement |
+| Top setup at slow, after the clock tree | met | WNS -1.478 ns, TNS -27.7 ns (-0.727 ns in `top-route-7`) | `top-route-8`, clock tree |
+| Top region utilization | fits | 53.5% of the free core at synthesis | `top-route-8` floorplan |
 | Outline | 4.5:1, 4,980 x 1,107 um | 4,980 x 1,107 um (5.51 mm2), partitions 935 x 1,077.30 um, placed | `top-route-1` |
 | Channels between partitions | at most 25 um | 20 um | `top-route-1` plan check |
 | Line and branch coverage | 90% | top 100% and 99.4%, partition 100% and 97.8% | sign-off coverage check |
 | Mutants caught, all and control | 85% and 70% | top 83.3% and 95%, partition 83.3% and passing (open) | sign-off mutants check |
-| Broadcast latency | at most 5 cycles | 4 register edges from the spectrum store to the lanes, traced on a placed top | flat timing script, development run on `top-place-5` |
+| Broadcast latency | at most 5 cycles | 4 register edges from the spectrum store to every copy's lanes | flat timing script, development run on the clock tree of `top-route-8` |
 | Static IR drop | 1.5% a level | partition 0.064% (VDD), top not run | `corr-route-11` sign-off |
 | Partition power | none given | 12.05 mW | `corr-route-11` sign-off |
 | DRC and LVS | clean | partition clean (routing, DRC and LVS checks), top not run | `corr-route-11` sign-off |
