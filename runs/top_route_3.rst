@@ -129,9 +129,19 @@ with whatever logic fits, here part of the ranking unit, as it does the strips.
 
 The repair on global-route parasitics was still in its first pass (`repair_design`,
 about 31,000 nets) when this record was written, and the top has no detailed route yet.
-The next step is to keep the capture bands for the logic that talks to their SRAMs (a
-fence for the cells on the SRAMs' nets, or a density limit on the bands), judged at
-global route by the length of the nets that cross an SRAM row.
+Two ways of keeping other logic out of the capture bands were tried on a copy of the
+flow, up to global placement, counting the nets with pins on both sides of each
+spectrum buffer:
+
+- An exclusive fence over each band for the 85 cells on the nets of its frame buffer
+  (those not shared with the other frame buffer): global placement diverged at its
+  first iteration (GPL-0304) in the 20 um high fence.
+- A placement blockage of 30% density over each band: the crossing nets fell from 191 to
+  177 at spectrum buffer 0 and from 214 to 177 at spectrum buffer 1.
+
+Neither went further, and the flow was not changed. About 180 nets a row cross anyway
+(the frame buffers' data and address), against about 220 TopMetal1 tracks over an SRAM
+after the adjustment of 0.15, which leaves 2 of the 3 tracks of a tile.
 
 6 Flat timing on the clock-tree database
 ========================================
