@@ -139,7 +139,11 @@ spectrum buffer:
 - A placement blockage of 30% density over each band: the crossing nets fell from 191 to
   177 at spectrum buffer 0 and from 214 to 177 at spectrum buffer 1.
 
-Neither went further, and the flow was not changed. About 180 nets a row cross anyway
+A global route of the same clock-tree database with TopMetal1's adjustment at 0 (3 tracks
+a tile) in place of 0.15 left 2 overflowed tiles after 30 congestion iterations, and
+setup on its parasitics read -5.296 ns (TNS -424.4 ns) against -6.744 ns: the ranking
+unit's long nets remain (0.234 pF behind an `a22oi_1`). Neither trial went further, and
+the flow was not changed. About 180 nets a row cross anyway
 (the frame buffers' data and address), against about 220 TopMetal1 tracks over an SRAM
 after the adjustment of 0.15, which leaves 2 of the 3 tracks of a tile.
 
