@@ -127,4 +127,4 @@ The second review gave three cases, listed in the following table.
      - Scan from P0's last register to P1's first across a 20 um channel: 0.2 ns of clock-to-out against up to 0.4 ns of skew, with no cells in the channels.
      - A lockup latch, open while `clk` is low, ends each partition chain, so the link is a half-cycle path.
      - Flat hold at fast in mode `shift` across the partition boundaries, and the scan shift simulation.
-     - latches built; the scan shift simulation of the placed top with four routed partitions passes (8 chains, 10,873 flops); flat hold in mode `shift` from the top's last scan flops into P0's first, +21.0 ns at fast (its path not traced), in development mode on the top's clock-tree database (`top-route-8`); not run on a routed top
+     - latches built; the scan shift simulation of the top's clock-tree netlist (`top-route-8`) with four routed partitions passes (8 chains, 10,870 flops); flat hold in mode `shift` from the top's last scan flops into P0's first, +21.0 ns at fast (its path not traced), in development mode on the top's clock-tree database (`top-route-8`); not run on a routed top

@@ -178,3 +178,14 @@ inverse transform's `harmonic_imag[8]` (-0.713 ns), where the top's hold repair 
 the partition's timing view. Neither was traced further. The skew between the top's registers and the partitions' flops (1.963
 ns at slow, against a script bar of 1.0 ns) and the spread at the partitions' clock pins
 (0.443 ns against 0.300 ns) fail the script at slow.
+
+7 Scan shift
+============
+
+`tb/scan_shift.sh` on the clock-tree database of `top-route-8` with the routed partition
+(`corr-route-11`) passes in 3.6 minutes:
+
+::
+
+    chain 7 length 1357
+    SCAN PASS 8 chains, 10870 flops

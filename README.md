@@ -20,10 +20,11 @@ and return pins on the west and east edges. The placed top is in
 The design is not signed off. The partition is routed to GDS, repaired on its extracted
 layout and has a whole sign-off run. The top is placed, its clock tree is built and its
 global route converges (14 overflowed tiles); it has no detailed route yet. The
-partition's figures below come from the flow of commit `216192d`, the top's from the flow
-of commit `df8a922` (whose changes since `216192d` leave the partition's netlist and clock
-tree byte for byte the same), and both from the RTL of commit `6fb9471`, each from the run
-named beside it.
+partition's figures below come from the flow of commit `216192d`; the top's from runs
+`top-route-7` and `top-route-8` come from the flow of commit `df8a922` (whose changes
+since `216192d` leave the partition's netlist and clock tree byte for byte the same), and
+the rest from the flows recorded in `runs/`. All come from the RTL of commit `6fb9471`,
+each from the run named beside it.
 
 Closed:
 - Specification (`doc/spec.rst`, with the floorplan and budgets), interface
@@ -45,8 +46,8 @@ Closed:
   routing, antennas, DRC, LVS, parasitics, clocks, electrical and gate simulation.
 - Top level placed in its region of 1,140 um, with its scan chains stitched, its clock
   tree built with the SRAMs on the register tree, and a global route that converges (14
-  overflowed tiles, `top-route-8`). The scan shift simulation of the placed top with four
-  routed partitions passes (8 chains, 10,870 flops, `top-route-2`).
+  overflowed tiles, `top-route-8`). The scan shift simulation of the top's clock-tree netlist
+  with four routed partitions passes (8 chains, 10,870 flops, `top-route-8`).
 - Flat timing script across both levels (`make flat-timing`) and `make signoff`, which
   builds both levels and runs the sign-off command and the own checks.
 
@@ -92,7 +93,7 @@ the run that gave it.
 | Static IR drop | 1.5% a level | partition 0.064% (VDD), top not run | `corr-route-11` sign-off |
 | Partition power | none given | 12.05 mW | `corr-route-11` sign-off |
 | DRC and LVS | clean | partition clean (routing, DRC and LVS checks), top not run | `corr-route-11` sign-off |
-| Scan chains | 8, through the top and P0 to P3 | 8 chains, 10,870 flops, shift simulation passes | placed `top-route-2` with `corr-route-11` |
+| Scan chains | 8, through the top and P0 to P3 | 8 chains, 10,870 flops, shift simulation passes | clock tree of `top-route-8` with `corr-route-11` |
 
 ## Using the repository
 
