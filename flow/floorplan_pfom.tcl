@@ -244,6 +244,22 @@ if {[llength $unplaced] > 0} {
 # Tied SRAM inputs
 # ============================================================================
 
+# Tie cell master that drives an input pin, or nothing
+proc tie_master_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+    return ""
+  }
+  foreach driver [$net getITerms] {
+    set master [[[$driver getInst] getMaster] getName]
+    if {[$driver getIoType] eq "OUTPUT" && $master in {sg13g2_tielo sg13g2_tiehi}} {
+      return $master
+    }
+  }
+  return ""
+}
+
+
 # The SRAMs' tied inputs (BIST, delay and mask pins) got a tie cell each,
 # which global placement put on either side of the SRAM: spectrum buffer 0's
 # ties crossed it from the south band, where global routing overflowed. Each
@@ -266,16 +282,10 @@ foreach inst [concat $frames $spectra] {
   set pins_south [expr {[$inst getOrient] eq "R0"}]
   set tied {}
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      set master [[$driver getInst] getMaster]
-      if {[$driver getIoType] eq "OUTPUT" && [$master getName] in {sg13g2_tielo sg13g2_tiehi}} {
-        lassign [$iterm getAvgXY] ok x y
-        lappend tied [list $x [$master getName] $iterm]
-      }
+    set master [tie_master_of $iterm]
+    if {$master ne ""} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend tied [list $x $master $iterm]
     }
   }
   # Row in front of the pins, outside the halo
@@ -362,15 +372,9 @@ foreach a $placed {
 set ties {}
 foreach inst $partitions {
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      set master [[$driver getInst] getMaster]
-      if {[$driver getIoType] eq "OUTPUT" && [$master getName] in {sg13g2_tielo sg13g2_tiehi}} {
-        dict lappend ties [list [$inst getName] [$master getName] [$net getName]] $iterm
-      }
+    set master [tie_master_of $iterm]
+    if {$master ne ""} {
+      dict lappend ties [list [$inst getName] $master [[$iterm getNet] getName]] $iterm
     }
   }
 }
