@@ -12,8 +12,8 @@ pattern every 2,048 cycles.
 
 The correlation partition after routing and fill (run `corr-route-11`), 935 x 1,077 um:
 the two template SRAMs north and south, the logic band between them, and the broadcast
-and return pins on the west and east edges. The placed top is in
-`doc/images/pfom_placed.png`.
+and return pins on the west and east edges. The top after its clock tree (run
+`top-route-8`) is in `doc/images/pfom_placed.png`.
 
 ## Status
 
