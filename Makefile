@@ -19,7 +19,7 @@ LEVEL_SETTINGS := DESIGN RTL_FILES BLACKBOXES MACROS BLOCKS BLOCK_MACROS SDC_FUN
   STRAP_OFFSET STRAP_SPACING MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_STRAP_OFFSET \
   TOP_STRAP_LAYER TOP_STRAP_WIDTH TOP_STRAP_PITCH TOP_STRAP_OFFSET PLACE_DENSITY PLACE_PADDING REPAIR_TNS \
   CTS_BUFFER_DISTANCE HOLD_MARGIN CLOCK_LAYERS ROUTE_SETUP_MARGIN OVERFLOW_LIMIT ECO_ROUNDS \
-  ABC_MODULE_TARGETS CTS_REGISTER_MACROS
+  ABC_MODULE_TARGETS CTS_REGISTER_MACROS ROUTE_REPAIR
 $(foreach name,$(LEVEL_SETTINGS),$(eval $(name) :=))
 
 include flow/$(LEVEL).mk
@@ -77,7 +77,7 @@ export TOP_STRAP_LAYER TOP_STRAP_WIDTH TOP_STRAP_PITCH TOP_STRAP_OFFSET
 export MACRO_STRAP_WIDTH MACRO_STRAP_PITCH MACRO_STRAP_OFFSET
 export DIE_HEIGHT REGION_WIDTH CHANNEL_WIDTH PARTITION_GAP CLOCK_CHANNEL NARROW_BAND
 export CTS_BUFFER_DISTANCE HOLD_MARGIN CLOCK_LAYERS ROUTE_SETUP_MARGIN OVERFLOW_LIMIT ECO_ROUNDS
-export CTS_REGISTER_MACROS
+export CTS_REGISTER_MACROS ROUTE_REPAIR
 
 # ============================================================================
 # Content stamps
@@ -175,7 +175,7 @@ $(BUILD_DIR)/7_cts.odb: $(STAMPS)/7_cts
 
 # 8 Global route and antenna repair
 $(STAMPS)/8_global_route: $(BUILD_DIR)/7_cts.odb FORCE
-	$(call stamp,$(BUILD_DIR)/7_cts.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/8_global_route.tcl,$(call SETTINGS,SIGNAL_LAYERS CLOCK_LAYERS PLACE_PADDING ROUTE_SETUP_MARGIN HOLD_MARGIN REPAIR_TNS OVERFLOW_LIMIT))
+	$(call stamp,$(BUILD_DIR)/7_cts.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/8_global_route.tcl $(FLOW_DIR)/checked_route.tcl,$(call SETTINGS,SIGNAL_LAYERS CLOCK_LAYERS PLACE_PADDING ROUTE_SETUP_MARGIN ROUTE_REPAIR HOLD_MARGIN REPAIR_TNS OVERFLOW_LIMIT))
 
 $(BUILD_DIR)/8_global_route.odb: $(STAMPS)/8_global_route
 	$(call run_openroad,8_global_route)
@@ -293,6 +293,7 @@ show-check-failures:
 	if SCAN_CASE=tests/cases/plan_broken_chain.tcl tb/scan_shift.sh build/pfom_corr/6_detail_place.odb; then \
 	  echo "the scan shift passed a broken chain"; exit 1; \
 	fi
+	FLOW_DIR=$(FLOW_DIR) openroad -exit -no_splash tests/cases/route_overflow_cases.tcl
 
 # ============================================================================
 # Continuous integration

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/checked_route.tcl
 
 read_db $build/7_cts.odb
 set ::clock_tree_built 1
@@ -94,17 +95,8 @@ set_routing_layers -clock $::env(CLOCK_LAYERS)
 
 # A few tiles at the memories' corners stay over capacity, which the
 # detailed router resolves. More than the level's limit stops the flow.
-set congestion $build/reports/8_global_route_congestion.rpt
-global_route -congestion_iterations 100 -allow_congestion \
-  -congestion_report_file $congestion \
-  -verbose
-set channel [open $congestion]
-set overflowed [regexp -all -line {^violation type:} [read $channel]]
-close $channel
-puts "overflowed tiles after global route: $overflowed"
-if {$overflowed > $::env(OVERFLOW_LIMIT)} {
-  error "global route left $overflowed overflowed tiles, more than $::env(OVERFLOW_LIMIT)"
-}
+checked_global_route $build/reports/8_global_route_congestion.rpt \
+  -congestion_iterations 100 -allow_congestion -verbose
 
 # ============================================================================
 # Repair on global route parasitics
@@ -116,17 +108,42 @@ if {$overflowed > $::env(OVERFLOW_LIMIT)} {
 estimate_parasitics -global_routing
 report_stage_timing $build/reports/8_global_route_before_repair.txt
 
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-# Buffers cannot be removed while the routing is incremental (the tool
-# crashes in remove_buffers), so this pass only sizes and buffers
-repair_timing -setup -skip_last_gasp -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
-detailed_placement
-global_connect
-# The repair buffers leave a few crowded tiles, which detailed routing
-# clears
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/8_global_route_congestion_repair.rpt
+# With ROUTE_REPAIR incremental, the router follows every change of the
+# repair. With rebuild, the repair reads the global route's parasitics as
+# they stand and the whole global route is built again after it: at the
+# top, the incremental router's updates kept the repair running for more
+# than 80 minutes without an end.
+set repair_tns $::env(REPAIR_TNS)
+set margin     $::env(ROUTE_SETUP_MARGIN)
+switch -- $::env(ROUTE_REPAIR) {
+  incremental {
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    # Buffers cannot be removed while the routing is incremental (the tool
+    # crashes in remove_buffers), so this pass only sizes and buffers
+    repair_timing -setup -skip_last_gasp -setup_margin $margin -repair_tns $repair_tns
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+    detailed_placement
+    global_connect
+    # The repair buffers leave a few crowded tiles, which detailed routing
+    # clears
+    set report $build/reports/8_global_route_congestion_repair.rpt
+    file delete -force $report
+    global_route -end_incremental -allow_congestion -congestion_report_file $report
+  }
+  rebuild {
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -skip_last_gasp -setup_margin $margin -repair_tns $repair_tns
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+    detailed_placement
+    global_connect
+    checked_global_route $build/reports/8_global_route_congestion_repair.rpt \
+      -congestion_iterations 100 -allow_congestion -verbose
+  }
+  default {
+    error "ROUTE_REPAIR is '$::env(ROUTE_REPAIR)', neither incremental nor rebuild"
+  }
+}
 
 # ============================================================================
 # Antenna repair

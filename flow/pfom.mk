@@ -102,6 +102,11 @@ CLOCK_LAYERS := Metal3-TopMetal1
 ROUTE_SETUP_MARGIN := 0.0
 OVERFLOW_LIMIT     := 100
 
+# The repair on global route parasitics reads them as they stand, and the
+# whole global route is built again after it: the incremental router had
+# kept the repair running for more than 80 minutes
+ROUTE_REPAIR := rebuild
+
 # ============================================================================
 # Repair on extracted parasitics
 # ============================================================================

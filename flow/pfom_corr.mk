@@ -84,6 +84,9 @@ CLOCK_LAYERS := Metal3-Metal5
 ROUTE_SETUP_MARGIN := 0.0
 OVERFLOW_LIMIT     := 100
 
+# The repair on global route parasitics runs inside an incremental route
+ROUTE_REPAIR := incremental
+
 # ============================================================================
 # Repair on extracted parasitics
 # ============================================================================
