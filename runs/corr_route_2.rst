@@ -67,8 +67,15 @@ instead. It extracts the routed partition in a session of its own, reads the SPE
 to each corner as sign-off does, repairs setup and hold with the cells left in place
 except those it sizes or adds, and routes again only the nets on those cells, then
 repairs any antenna that they break. The first global route may leave up to
-`OVERFLOW_LIMIT` (100) tiles over capacity for the detailed router, which cleared the
-87 of `corr-route-10` and `corr-route-11`.
+`OVERFLOW_LIMIT` (100) tiles over capacity for the detailed router.
+
+The 87 overflowed tiles first recorded for `corr-route-10` and `corr-route-11` were not
+theirs. The router writes its congestion report only where overflow remains, and the flow
+counted the report that an earlier run had left in the build folder. Rebuilt from an
+empty build folder at flow commit `d7592c9`, the global route of `corr-route-11` ends
+with no overflow (total 0 in the router's own table), and the two rounds of `9_eco`
+start from the same extracted setup as before (-0.405 and -0.334 ns). The flow now
+removes the report before each global route and counts the router's own final table.
 
 Tried on the routed layout of `corr-route-5`, one round took the extracted setup at slow
 with maximum RC from -1.52 ns to -0.53 ns in the repair's own estimate, and the detailed

@@ -212,7 +212,7 @@ detailed router's count, then sign-off's minimum-area spots.
      - -0.366 (-0.366)
      - -1.956
      - 0.052 (0.044)
-     - 87 tiles, cleared
+     - 0 (87 recorded before, see `corr_route_2.rst`)
      - 0, then 0
      - 270,674
      - `corr_route_2.rst`
@@ -221,7 +221,7 @@ detailed router's count, then sign-off's minimum-area spots.
      - -0.004 (-0.004)
      - -0.007
      - 0.051 (0.044)
-     - 87 tiles, cleared
+     - 0 (87 recorded before, see `corr_route_2.rst`)
      - 0, then 0
      - 270,944
      - `corr_route_2.rst`
