@@ -109,10 +109,14 @@ estimate_parasitics -global_routing
 report_stage_timing $build/reports/8_global_route_before_repair.txt
 
 # With ROUTE_REPAIR incremental, the router follows every change of the
-# repair. With rebuild, the repair reads the global route's parasitics as
-# they stand and the whole global route is built again after it: at the
-# top, the incremental router's updates kept the repair running for more
-# than 80 minutes without an end.
+# repair. With rebuild, only slew, capacitance and fanout are repaired, on
+# the global route's parasitics as they stand, and the whole global route
+# is built again after it. At the top every move of a timing repair
+# re-routes its nets in the crowded grid (the estimate's update calls the
+# maze router), whether the route is incremental or not: repair_design
+# inside an incremental route had not ended after 80 minutes, and the
+# setup repair after it made no pass in 15. Setup and hold there stand as
+# the clock tree stage's repair left them.
 set repair_tns $::env(REPAIR_TNS)
 set margin     $::env(ROUTE_SETUP_MARGIN)
 switch -- $::env(ROUTE_REPAIR) {
@@ -133,8 +137,6 @@ switch -- $::env(ROUTE_REPAIR) {
   }
   rebuild {
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -skip_last_gasp -setup_margin $margin -repair_tns $repair_tns
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
     detailed_placement
     global_connect
     checked_global_route $build/reports/8_global_route_congestion_repair.rpt \

@@ -102,9 +102,10 @@ CLOCK_LAYERS := Metal3-TopMetal1
 ROUTE_SETUP_MARGIN := 0.0
 OVERFLOW_LIMIT     := 100
 
-# The repair on global route parasitics reads them as they stand, and the
-# whole global route is built again after it: the incremental router had
-# kept the repair running for more than 80 minutes
+# Slew and capacitance are repaired on the global route's parasitics as
+# they stand, and the whole global route is built again after it: every
+# move of a timing repair re-routes its nets in the crowded grid (see
+# 8_global_route.tcl)
 ROUTE_REPAIR := rebuild
 
 # ============================================================================
