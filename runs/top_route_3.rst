@@ -189,3 +189,72 @@ ns at slow, against a script bar of 1.0 ns) and the spread at the partitions' cl
 
     chain 7 length 1357
     SCAN PASS 8 chains, 10870 flops
+
+8 The development-mode hold miss, traced
+========================================
+
+The top's clock-tree database of `top-route-8` was rebuilt from an empty build folder
+(same figures after the tree: -1.478 ns, TNS -27.711 ns, hold +0.034 ns, 683 hold
+buffers) and the hold path of section 6 into `u_ift.harmonic_imag[8]` was timed again in
+the flow's own session, with the top's wires estimated from placement and the
+partitions' fast view:
+
+=====================================  ===================  ====================
+Point, func, fast                      flat, wires ideal    flow, wires estimated
+=====================================  ===================  ====================
+P0's `clk` pin                         0.407 ns             1.734 ns
+launch, P0's `rt_data_o[32]`           1.235 ns             2.580 ns
+capture clock at `harmonic_imag[8]`    2.054 ns             2.312 ns
+hold slack                             -0.713 ns            +0.607 ns
+=====================================  ===================  ====================
+
+The partitions' clock pins hang on long nets of the top's tree (the last one, from
+`clkbuf_leaf_10_clk`, 0.551 ns at fast), and the tree delays the top's own registers by
+about 1.4 ns with a chain of delay buffers at its root to meet the partitions' pin arrival
+plus their insertion delay (0.62 to 0.78 ns at fast in the partition's view). With the
+top's wires ideal, the development mode drops the wire delay to the partitions' pins, so
+their flops are clocked about 1.3 ns too early against the top's registers. The hold miss
+of -0.713 ns and the skew between the levels of section 6 come from that and are not
+figures of the layout; the flat run with the top's extracted parasitics judges them.
+
+9 top-route-9
+=============
+
+The top from an empty build folder at flow commit `8fc653d`, eight threads, with the
+partition rebuilt the same way (`corr-route-11`: same extracted slack before each round of
+`9_eco`, the same final figures and the same sign-off verdict). Up to the clock tree it
+repeats `top-route-8` to the figure.
+
+On `top-route-8`'s global route, the setup repair on global-route parasitics (after
+`repair_design`) made no pass in 15 minutes. A stack trace showed it in the global
+router's maze search, called from the parasitic update after each move
+(`EstimateParasitics::updateParasitics` into `GlobalRouter::updateDirtyRoutes`): at the
+top each move of the repair re-routes its nets in the crowded grid, whether the route is
+incremental or not. The flow setting `ROUTE_REPAIR` is now `rebuild` at the top: only
+slew, capacitance and fanout are repaired on the global route's parasitics as they stand,
+and the whole global route is built again after it. The partition keeps `incremental`.
+
+=================================  ==============================================
+Stage                              Figure
+=================================  ==============================================
+clock tree, after repair           WNS -1.478 ns, TNS -27.711 ns, hold +0.034 ns;
+                                   683 hold buffers
+global route                       14 overflowed tiles (total overflow 14),
+                                   24.6 minutes
+setup on its parasitics            WNS -6.744 ns, TNS -573.0 ns, hold -0.318 ns
+                                   at fast
+repair_design                      52 slew and 23 capacitance misses; 75 buffers
+                                   on 62 nets, 14 cells resized
+global route again                 7 overflowed tiles (total overflow 8),
+                                   62.7 minutes
+antenna repair, 5 rounds           196 nets before, 423 diodes; 40 nets with 43
+                                   pins left
+setup after the stage              WNS -9.771 ns, TNS -754.3 ns, hold -0.547 ns
+                                   at fast (global-route parasitics)
+stage run time                     118 minutes
+=================================  ==============================================
+
+The worst setup paths end in the polar resampler (`u_polar.sample_y[7]`, -9.77 ns) and
+in the ranking unit (`rank_used`, `order`, `upper_slot`, -8.6 to -9.4 ns). Setup and hold
+at this stage stand as the clock tree stage's repair left them, with the longer routed
+nets counted; no timing repair follows before the extracted layout.
