@@ -39,7 +39,7 @@ The first review gave eleven findings, listed in the following table.
      - 1.5 + 3 x (1.2 + 0.1) + 3.9 = 9.3 ns leaves 0.108 ns of 9.408 ns for about 0.2 ns of unshared clock derate between the levels.
      - Feedthrough 1.0 ns, input budget 4.9 ns, pin to register 3.5 ns, and 1.0 ns kept for skew and clock derate between the levels.
      - Flat timing at slow and fast from the spectrum capture registers to the input registers of P0 and P3.
-     - flat timing in development mode on the top's clock-tree database with the routed partitions, the top's wires ideal (`top-route-8`): setup +4.854 ns to P0 and +2.422 ns to P3 at slow, hold +0.908 ns and +1.194 ns at fast; not run on a routed top
+     - flat timing in development mode on the top's clock-tree database with the routed partitions, the top's wires ideal (`top-route-8`, and `top-route-9` with the same figures): setup +4.854 ns to P0 and +2.422 ns to P3 at slow, hold +0.908 ns and +1.194 ns at fast; with the top's wires ideal the partitions' clock pins arrive about 1.3 ns early (`runs/top_route_3.rst`, section 8), so these are no layout figures; not run on a routed top
    * - R3
      - serious
      - Metal1 rails and TopMetal2 straps are both horizontal, so most rails and the top SRAMs' Metal4 pins are not reached.
@@ -93,7 +93,7 @@ The first review gave eleven findings, listed in the following table.
      - Minimum input budgets from P3 (about 2 ns at fast) hide hold at P0.
      - Minimum input delay of 0, taken from P0 at fast, and hold repair across the boundary on the top's side.
      - Flat hold at fast on `bc_*` into P0.
-     - +0.908 ns at fast, flat timing in development mode on the top's clock-tree database, the top's wires ideal (`top-route-8`); not run on a routed top
+     - +0.908 ns at fast, flat timing in development mode on the top's clock-tree database, the top's wires ideal (`top-route-8`, and `top-route-9` with the same figure), which clocks the partitions about 1.3 ns early; not run on a routed top
 
 2 Second review
 ===============

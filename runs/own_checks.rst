@@ -96,3 +96,14 @@ netlist holds no `pfom_corr` (`tests/cases/flat_unlinked_partition.v`):
     linked_cells_u_corr0                        0        >=1 FAIL
     FLAT FAIL
 
+
+The overflow count of the global route (`flow/checked_route.tcl`) stops on three stand-ins
+for the router (`tests/cases/route_overflow_cases.tcl`, part of `make
+show-check-failures`): a final table with overflow and no report, no table at all, and a
+report with more overflowed tiles than the limit:
+
+::
+
+    case hidden_overflow: stopped (global route left an overflow of 5 but wrote no congestion report)
+    case no_table: stopped (global route printed no final congestion table)
+    case over_limit: stopped (global route left 3 overflowed tiles, more than 2)

@@ -315,3 +315,12 @@ detailed router's count, then sign-off's minimum-area spots.
      - -
      - 501,065 after the tree
      - `top_route_3.rst`
+   * - top-route-9
+     - detailed route not converged at this commit
+     - -1.478 after the tree, -6.744 at global route, -9.771 after the stage
+     - -754.330
+     - -0.547
+     - 14, then 7 after repair
+     - 1,612 after 8 router iterations
+     - 501,065 after the tree
+     - `top_route_3.rst`

@@ -258,3 +258,26 @@ The worst setup paths end in the polar resampler (`u_polar.sample_y[7]`, -9.77 n
 in the ranking unit (`rank_used`, `order`, `upper_slot`, -8.6 to -9.4 ns). Setup and hold
 at this stage stand as the clock tree stage's repair left them, with the longer routed
 nets counted; no timing repair follows before the extracted layout.
+
+The detailed route had run for 64 minutes at this record, with 8 of its up to 64
+iterations done, and had not converged. The router's violations after its iterations:
+
+=========  ==========  ==================================================
+Iteration  Violations  Kinds
+=========  ==========  ==================================================
+0          11,618
+1          5,656
+2          4,930
+4          1,853
+6          1,621       Metal4 shorts 738, TopMetal1 spacing 292 and shorts
+                       95, Metal5 spacing 127 and shorts 114, Via4 cut
+                       spacing 87
+7          1,612       Metal4 shorts 735, TopMetal1 spacing 292 and shorts
+                       95, Metal5 spacing 126 and shorts 111, Via4 cut
+                       spacing 85
+=========  ==========  ==================================================
+
+The router writes its violation report only at its end, so where these lie was not
+seen. TopMetal1 carries the top's straps and the only north-south tracks over the
+SRAMs, and the overflowed tiles of the global route lay over spectrum buffer 0; that
+they are the same place is a guess, not a finding.

@@ -18,12 +18,14 @@ and return pins on the west and east edges. The top after its clock tree (run
 ## Status
 
 The design is not signed off. The partition is routed to GDS, repaired on its extracted
-layout and has a whole sign-off run. The top is placed, its clock tree is built and its
-global route converges (14 overflowed tiles); it has no detailed route yet. The
-partition's figures below come from the flow of commit `216192d`; the top's from runs
-`top-route-7` and `top-route-8` come from the flow of commit `df8a922` (whose changes
-since `216192d` leave the partition's netlist and clock tree byte for byte the same), and
-the rest from the flows recorded in `runs/`. All come from the RTL of commit `6fb9471`,
+layout and has a whole sign-off run. The top is placed, its clock tree is built and it is
+globally routed (7 overflowed tiles, `top-route-9`); it has no finished detailed route,
+GDS or whole sign-off run yet. The partition's figures below come from the flow of commit
+`216192d`, and were made again from an empty build folder at flow commit `8fc653d` with
+the same results. The top's figures from runs `top-route-7` and `top-route-8` come from
+the flow of commit `df8a922`, and those of `top-route-9` from the flow of commit `8fc653d`
+(whose changes since `216192d` leave the partition's results byte for byte the same); the
+rest come from the flows recorded in `runs/`. All come from the RTL of commit `6fb9471`,
 each from the run named beside it.
 
 Closed:
@@ -40,14 +42,15 @@ Closed:
 - Partition flow to GDS: scan stitching with lockup latches, clock tree, global and
   detailed routing with antenna cells at the inputs, repair on the extracted layout at
   sign-off's RC corners (`9_eco`, two rounds), fill, extraction, GDS and the partition's
-  LEF and Liberty views, one corner a session. Its whole sign-off run (`corr-route-11`) ends
-  SIGNOFF OPEN, 27 checks passed and only mutants and slack open, and passes every
-  layout check: placement, structure, equivalence, crossings, grid, IR drop,
-  routing, antennas, DRC, LVS, parasitics, clocks, electrical and gate simulation.
+  LEF and Liberty views, one corner a session. Its whole sign-off run (`corr-route-11`)
+  ends SIGNOFF OPEN, 27 checks passed and only mutants and slack open, and passes every
+  layout check: placement, structure, equivalence, crossings, grid, IR drop, routing,
+  antennas, DRC, LVS, parasitics, clocks, electrical and gate simulation.
 - Top level placed in its region of 1,140 um, with its scan chains stitched, its clock
-  tree built with the SRAMs on the register tree, and a global route that converges (14
-  overflowed tiles, `top-route-8`). The scan shift simulation of the top's clock-tree netlist
-  with four routed partitions passes (8 chains, 10,870 flops, `top-route-8`).
+  tree built with the SRAMs on the register tree, and a global route that converges (7
+  overflowed tiles after the slew and capacitance repair, `top-route-9`). The scan shift
+  simulation of the top's clock-tree netlist with four routed partitions passes (8 chains,
+  10,870 flops, `top-route-8`).
 - Flat timing script across both levels (`make flat-timing`) and `make signoff`, which
   builds both levels and runs the sign-off command and the own checks.
 
@@ -57,13 +60,19 @@ Open (each stands in `signoff/pending` with its figure):
 - Mutants: 25 of 30 at each level against a bar of 26; every survivor is argued in
   `signoff/pending` as unable to change a port value.
 - Top: setup after the clock tree reads -1.478 ns (the inverse transform's sums), and
-  -6.744 ns on global-route parasitics before repair, where nets between cells placed on
-  either side of spectrum buffer 0 go round it. The repair on global-route parasitics
-  had not finished at this commit, so the top has no detailed route, GDS, whole sign-off
-  run or flat timing with its parasitics. Flat timing has run in its development mode
-  on the top's clock-tree database (review rows R2, R10, R11 and S3 in
-  `doc/design_review.rst`); it shows hold misses of -0.713 ns at fast and a skew of
-  1.963 ns between the levels at slow, not yet traced.
+  -9.771 ns on global-route parasitics after the global route stage (`top-route-9`), where
+  nets between cells placed on either side of spectrum buffer 0 go round it; hold reads
+  -0.547 ns at fast there. A timing repair on global-route parasitics re-routes every move
+  in the crowded grid and made no pass in 15 minutes, so the top's global route stage now
+  repairs only slew and capacitance. Its detailed route had not converged when this was
+  written: 1,612 violations after 8 of up to 64 iterations (1,621 after 7), mostly shorts
+  on Metal4 (735) and spacing misses and shorts on TopMetal1 (387), not yet located, so
+  the top has no GDS, whole sign-off run or flat timing with its parasitics. Flat timing
+  has run in its development mode on the top's clock-tree database (review rows R2, R10,
+  R11 and S3 in `doc/design_review.rst`); its hold miss of -0.713 ns at fast and skew of
+  1.963 ns between the levels at slow come from the top's wires left ideal in that mode,
+  which drops about 1.3 ns of wire delay to the partitions' clock pins
+  (`runs/top_route_3.rst`, section 8).
 
 ## Targets and results
 
@@ -84,6 +93,7 @@ the run that gave it.
 | Partition port-register skew | 2% of the period or 300 ps | 195 ps at slow | `corr-route-11` sign-off |
 | Top setup at slow, placed | WNS no worse than -0.49 ns | WNS -0.524 ns, TNS -0.790 ns (+0.004 ns in `top-route-7`) | `top-route-8`, detailed placement |
 | Top setup at slow, after the clock tree | met | WNS -1.478 ns, TNS -27.7 ns (-0.727 ns in `top-route-7`) | `top-route-8`, clock tree |
+| Top setup at slow, global route | met | WNS -9.771 ns, TNS -754.3 ns; hold -0.547 ns at fast | `top-route-9`, global route stage, global-route parasitics |
 | Top region utilization | fits | 53.5% of the free core at synthesis | `top-route-8` floorplan |
 | Outline | 4.5:1, 4,980 x 1,107 um | 4,980 x 1,107 um (5.51 mm2), partitions 935 x 1,077.30 um, placed | `top-route-1` |
 | Channels between partitions | at most 25 um | 20 um | `top-route-1` plan check |
