@@ -14,7 +14,7 @@ load_constraints
 
 detailed_route \
   -output_drc           $build/reports/9_detail_route_drc.rpt \
-  -droute_end_iter      64 \
+  -droute_end_iter      $::env(DRT_END_ITER) \
   -verbose              1
 
 # ============================================================================
@@ -31,7 +31,7 @@ if {$violations > 0} {
   detailed_placement
   detailed_route \
     -output_drc           $build/reports/9_detail_route_drc.rpt \
-    -droute_end_iter      64 \
+    -droute_end_iter      $::env(DRT_END_ITER) \
     -verbose              1
   utl::redirectFileBegin $build/reports/9_detail_route_antenna.txt
   check_antennas -report_violating_nets

@@ -108,6 +108,12 @@ OVERFLOW_LIMIT     := 100
 # 8_global_route.tcl)
 ROUTE_REPAIR := rebuild
 
+# The detailed route over spectrum buffer 0 stalls near 1,600 violations
+# after eight iterations (top-route-9), at 5 to 10 minutes an iteration.
+# It stops after five, so that the layout reaches GDS and sign-off with
+# its violations listed.
+DRT_END_ITER := 5
+
 # ============================================================================
 # Repair on extracted parasitics
 # ============================================================================

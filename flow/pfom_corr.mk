@@ -87,6 +87,9 @@ OVERFLOW_LIMIT     := 100
 # The repair on global route parasitics runs inside an incremental route
 ROUTE_REPAIR := incremental
 
+# Detailed route iterations, enough to end clean
+DRT_END_ITER := 64
+
 # ============================================================================
 # Repair on extracted parasitics
 # ============================================================================
