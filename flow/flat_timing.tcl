@@ -356,10 +356,14 @@ proc port_pins {copy direction} {
   return [get_pins $names]
 }
 
+# A start on a top input port gives every cell on the port's net, which is
+# two once the port has its antenna cell
 proc flop_of {pin} {
-  set cell [get_full_name [get_cells -of_objects $pin]]
-  if {[dict exists $::flops $cell]} {
-    return $cell
+  foreach cell [get_cells -of_objects $pin] {
+    set name [get_full_name $cell]
+    if {[dict exists $::flops $name]} {
+      return $name
+    }
   }
   return ""
 }
@@ -511,8 +515,8 @@ for {set edge 1} {$edge <= 8 && [llength $remaining] > 0 && [llength $frontier] 
     if {[get_property $end lib_pin_name] ne "D"} {
       continue
     }
-    set cell [get_full_name [get_cells -of_objects $end]]
-    if {[dict exists $flops $cell] && ![dict exists $visited $cell]} {
+    set cell [flop_of $end]
+    if {$cell ne "" && ![dict exists $visited $cell]} {
       dict set visited $cell $edge
       lappend next $cell
     }

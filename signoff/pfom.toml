@@ -6,10 +6,14 @@ include = "signoff/pfom.limits.toml"
 design  = "designs/pfom.json"
 patience = 3
 
+# Build folder, which a trial run can point elsewhere (-D build=...)
+[vars]
+build = "build/pfom"
+
 [files]
-synth = "build/pfom/1_synth.v"
-odb   = "build/pfom/10_final.odb"
-gds   = "build/pfom/10_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/10_final.odb"
+gds   = "$build/10_final.gds"
 
 # Hardened partition
 [[macro]]
