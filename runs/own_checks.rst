@@ -83,7 +83,7 @@ and fails on one already scaled (sign-off's slow SPEF of `corr-route-3`):
 
 ::
 
-    Error: spefcheck.tcl, 2 no capacitance unit of 1 PF in build/lead/spefcheck/scaled.spef
+    Error: spefcheck.tcl, 2 no capacitance unit of 1 PF in build/spefcheck/scaled.spef
 
 The flat timing script fails when a partition SPEF is missing and when the partition's
 netlist holds no `pfom_corr` (`tests/cases/flat_unlinked_partition.v`):

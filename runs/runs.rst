@@ -316,7 +316,7 @@ detailed router's count, then sign-off's minimum-area spots.
      - 501,065 after the tree
      - `top_route_3.rst`
    * - top-route-9
-     - detailed route not converged at this commit
+     - global route; its detailed route was stopped after 8 iterations
      - -1.478 after the tree, -6.744 at global route, -9.771 after the stage
      - -754.330
      - -0.547
@@ -324,3 +324,21 @@ detailed router's count, then sign-off's minimum-area spots.
      - 1,612 after 8 router iterations
      - 501,065 after the tree
      - `top_route_3.rst`
+   * - top-route-10
+     - GDS and sign-off (SIGNOFF FAIL); detailed route of five iterations on `top-route-9`'s global route, and five more after antenna repair
+     - -13.655 (sign-off -13.655)
+     - -1,740.9
+     - -0.662 (sign-off -0.797 at slow)
+     - as `top-route-9`
+     - 3,465 router violations; sign-off's deck 386 and 11 LVS shorts
+     - 506,970 (sign-off)
+     - `top_route_10.rst`
+   * - top-route-11
+     - global route, not finished at this record (trial on branch `capture-bands`)
+     - -0.063 placed, -2.448 after the tree
+     - -93.008
+     - -0.051
+     - 188 after 5 congestion iterations (probe)
+     - -
+     - 502,173 after the tree
+     - `top_route_10.rst`

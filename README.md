@@ -18,15 +18,16 @@ and return pins on the west and east edges. The top after its clock tree (run
 ## Status
 
 The design is not signed off. The partition is routed to GDS, repaired on its extracted
-layout and has a whole sign-off run. The top is placed, its clock tree is built and it is
-globally routed (7 overflowed tiles, `top-route-9`); it has no finished detailed route,
-GDS or whole sign-off run yet. The partition's figures below come from the flow of commit
-`216192d`, and were made again from an empty build folder at flow commit `8fc653d` with
-the same results. The top's figures from runs `top-route-7` and `top-route-8` come from
-the flow of commit `df8a922`, and those of `top-route-9` from the flow of commit `8fc653d`
-(whose changes since `216192d` leave the partition's results byte for byte the same); the
-rest come from the flows recorded in `runs/`. All come from the RTL of commit `6fb9471`,
-each from the run named beside it.
+layout and has a whole sign-off run (SIGNOFF OPEN). The top has its first GDS and whole
+sign-off run (`top-route-10`, SIGNOFF FAIL): its detailed route stops after five
+iterations with 3,465 router violations over spectrum buffer 0, and its setup misses by
+13.7 ns. The partition's figures below come from the flow of commit `216192d`, and were
+made again from an empty build folder at flow commit `8fc653d` with the same results. The
+top's figures from runs `top-route-7` and `top-route-8` come from the flow of commit
+`df8a922`, those of `top-route-9` from `8fc653d` and those of `top-route-10` from
+`21b09d2` (whose changes since `216192d` leave the partition's results byte for byte the
+same); the rest come from the flows recorded in `runs/`. All come from the RTL of commit
+`6fb9471`, each from the run named beside it.
 
 Closed:
 - Specification (`doc/spec.rst`, with the floorplan and budgets), interface
@@ -51,6 +52,8 @@ Closed:
   overflowed tiles after the slew and capacitance repair, `top-route-9`). The scan shift
   simulation of the top's clock-tree netlist with four routed partitions passes (8 chains,
   10,870 flops, `top-route-8`).
+- Top flow to GDS (`top-route-10`): detailed route, fill, extraction and GDS, and a whole
+  sign-off run of the top, which fails (see Open).
 - Flat timing script across both levels (`make flat-timing`) and `make signoff`, which
   builds both levels and runs the sign-off command and the own checks.
 
@@ -59,19 +62,29 @@ Open (each stands in `signoff/pending` with its figure):
   broadcast feedthrough by 0.004 ns.
 - Mutants: 25 of 30 at each level against a bar of 26; every survivor is argued in
   `signoff/pending` as unable to change a port value.
-- Top: setup after the clock tree reads -1.478 ns (the inverse transform's sums), and
-  -9.771 ns on global-route parasitics after the global route stage (`top-route-9`), where
-  nets between cells placed on either side of spectrum buffer 0 go round it; hold reads
-  -0.547 ns at fast there. A timing repair on global-route parasitics re-routes every move
-  in the crowded grid and made no pass in 15 minutes, so the top's global route stage now
-  repairs only slew and capacitance. Its detailed route had not converged when this was
-  written: 1,612 violations after 8 of up to 64 iterations (1,621 after 7), mostly shorts
-  on Metal4 (735) and spacing misses and shorts on TopMetal1 (387), not yet located, so
-  the top has no GDS, whole sign-off run or flat timing with its parasitics. Flat timing
-  has run in its development mode on the top's clock-tree database (review rows R2, R10,
-  R11 and S3 in `doc/design_review.rst`); its hold miss of -0.713 ns at fast and skew of
-  1.963 ns between the levels at slow come from the top's wires left ideal in that mode,
-  which drops about 1.3 ns of wire delay to the partitions' clock pins
+- Top (`top-route-10`, each check in `signoff/pending`): its detailed route stops after
+  five iterations, and again after antenna repair, with 3,465 router violations, 3,355 of
+  them over spectrum buffer 0 and the south capture band. There signal wires cross the
+  SRAM on Metal4 between its supply pins, which the SRAM's abstract leaves open. So DRC
+  (386 misses in the sign-off deck), LVS (11 shorts), routing and antenna (2 nets) fail.
+  Setup misses by 13.655 ns at slow (619 endpoints, the ranking unit and the inverse
+  transform's one-cycle sums), hold by 0.797 ns, recovery by 1.063 ns. There are 348 slew
+  and 95 capacitance misses, the VSS drop is 6.887% at the east end of the clock channel,
+  and 21 clock pins exceed the clock slew limit.
+- The partition's Liberty views hold no arc to `scan_out` (a lockup latch) or to the
+  reserved `rt_flag_o`, so at the top the scan paths between partitions are unconstrained
+  and read as asynchronous crossings. The rtl check finds 507 registers differing from
+  the RTL, not traced, while the equiv check proves the final netlist equal to the
+  synthesized one.
+- A trial floorplan (`top-route-11`, branch `capture-bands`) fixes the capture registers
+  in their bands, blocks the rest of the bands, and blocks Metal2 and Metal4 over the top
+  SRAMs. Its setup after the clock tree is -2.448 ns, in the inverse transform's sums,
+  whose logic alone takes 10.7 ns. Its global route had not finished when this was
+  written (188 overflowed tiles after five congestion iterations, in a probe).
+- Flat timing has run in its development mode on the top's clock-tree database (review
+  rows R2, R10, R11 and S3 in `doc/design_review.rst`). Its hold miss of -0.713 ns at fast
+  and skew of 1.963 ns between the levels at slow come from the top's wires left ideal in
+  that mode, which drops about 1.3 ns of wire delay to the partitions' clock pins
   (`runs/top_route_3.rst`, section 8).
 
 ## Targets and results
@@ -94,15 +107,17 @@ the run that gave it.
 | Top setup at slow, placed | WNS no worse than -0.49 ns | WNS -0.524 ns, TNS -0.790 ns (+0.004 ns in `top-route-7`) | `top-route-8`, detailed placement |
 | Top setup at slow, after the clock tree | met | WNS -1.478 ns, TNS -27.7 ns (-0.727 ns in `top-route-7`) | `top-route-8`, clock tree |
 | Top setup at slow, global route | met | WNS -9.771 ns, TNS -754.3 ns; hold -0.547 ns at fast | `top-route-9`, global route stage, global-route parasitics |
+| Top setup at slow, extracted | met | WNS -13.655 ns (sign-off, max RC), 619 of 7,880 endpoints; hold -0.797 ns | `top-route-10` sign-off |
+| Top port-register skew | at most 0.5 ns (the sign-off bar) | 0.451 ns at slow, 102 port registers | `top-route-10` sign-off |
 | Top region utilization | fits | 53.5% of the free core at synthesis | `top-route-8` floorplan |
 | Outline | 4.5:1, 4,980 x 1,107 um | 4,980 x 1,107 um (5.51 mm2), partitions 935 x 1,077.30 um, placed | `top-route-1` |
 | Channels between partitions | at most 25 um | 20 um | `top-route-1` plan check |
 | Line and branch coverage | 90% | top 100% and 99.4%, partition 100% and 97.8% | sign-off coverage check |
 | Mutants caught, all and control | 85% and 70% | top 83.3% and 95%, partition 83.3% and passing (open) | sign-off mutants check |
 | Broadcast latency | at most 5 cycles | 4 register edges from the spectrum store to every copy's lanes | flat timing script, development run on the clock tree of `top-route-8` |
-| Static IR drop | 1.5% a level | partition 0.064% (VDD), top not run | `corr-route-11` sign-off |
-| Partition power | none given | 12.05 mW | `corr-route-11` sign-off |
-| DRC and LVS | clean | partition clean (routing, DRC and LVS checks), top not run | `corr-route-11` sign-off |
+| Static IR drop | 1.5% a level | partition 0.064% (VDD); top 6.887% (VSS, east end of the clock channel) | `corr-route-11` and `top-route-10` sign-off |
+| Power | none given | partition 12.05 mW; top 73.29 mW with its SRAMs, the partitions as views | `corr-route-11` and `top-route-10` sign-off |
+| DRC and LVS | clean | partition clean (routing, DRC and LVS checks); top 386 DRC misses and 11 LVS shorts | `corr-route-11` and `top-route-10` sign-off |
 | Scan chains | 8, through the top and P0 to P3 | 8 chains, 10,870 flops, shift simulation passes | clock tree of `top-route-8` with `corr-route-11` |
 
 ## Using the repository
