@@ -67,9 +67,16 @@ drc              386 misses: TM1.b 125, M5.b 82, M4.b 73, V4.b 58, M4.e 32,
 lvs              11 shorts
 ===============  ================================================================
 
+The VSS drop comes from the grid in the clock channel. Its VSS TopMetal1 stubs end at y
+12 um, so the VSS rail along the top of the channel's last row (y 18.9 um) has no via
+there (read from the grid between x 4,700 and 4,975 um): it is fed along the Metal1 rail
+from the top region, almost 4 mm away. The VDD stubs reach the rail at y 15.1 um.
+
 The check levels stays open while the partition is open, and mutants are open at 25 of
 30, as before. The record check failed because `runs/signoff.csv` had no row for the
-top: the run was made without `--record`.
+top: the run was made without `--record`. A second whole run with `--record` (`--out
+build/signoff/pfom -j 8`) gave the same checks and wrote the top's figures to
+`runs/signoff.csv`.
 
 The partition views explain two of the rows. The partition's Liberty views, written by
 OpenROAD's `write_timing_model`, hold no timing arc to `scan_out`, which a lockup latch

@@ -13,7 +13,8 @@ pattern every 2,048 cycles.
 The correlation partition after routing and fill (run `corr-route-11`), 935 x 1,077 um:
 the two template SRAMs north and south, the logic band between them, and the broadcast
 and return pins on the west and east edges. The top after its clock tree (run
-`top-route-8`) is in `doc/images/pfom_placed.png`.
+`top-route-8`) is in `doc/images/pfom_placed.png`, and after its unfinished detailed route
+and fill (run `top-route-10`) in `doc/images/pfom_routed.png`.
 
 ## Status
 
@@ -69,8 +70,9 @@ Open (each stands in `signoff/pending` with its figure):
   (386 misses in the sign-off deck), LVS (11 shorts), routing and antenna (2 nets) fail.
   Setup misses by 13.655 ns at slow (619 endpoints, the ranking unit and the inverse
   transform's one-cycle sums), hold by 0.797 ns, recovery by 1.063 ns. There are 348 slew
-  and 95 capacitance misses, the VSS drop is 6.887% at the east end of the clock channel,
-  and 21 clock pins exceed the clock slew limit.
+  and 95 capacitance misses, and 21 clock pins exceed the clock slew limit. The VSS drop
+  is 6.887% at the east end of the clock channel, whose top VSS rail has no via to the
+  grid there.
 - The partition's Liberty views hold no arc to `scan_out` (a lockup latch) or to the
   reserved `rt_flag_o`, so at the top the scan paths between partitions are unconstrained
   and read as asynchronous crossings. The rtl check finds 507 registers differing from
@@ -81,11 +83,13 @@ Open (each stands in `signoff/pending` with its figure):
   SRAMs. Its setup after the clock tree is -2.448 ns, in the inverse transform's sums,
   whose logic alone takes 10.7 ns. Its global route had not finished when this was
   written (188 overflowed tiles after five congestion iterations, in a probe).
-- Flat timing has run in its development mode on the top's clock-tree database (review
-  rows R2, R10, R11 and S3 in `doc/design_review.rst`). Its hold miss of -0.713 ns at fast
-  and skew of 1.963 ns between the levels at slow come from the top's wires left ideal in
-  that mode, which drops about 1.3 ns of wire delay to the partitions' clock pins
-  (`runs/top_route_3.rst`, section 8).
+- Flat timing with both levels' extracted parasitics (`top-route-10` with `corr-route-11`)
+  repeats the top's misses (setup -13.655 ns, hold -0.797 ns at slow and -0.662 ns at
+  fast). It also finds the top's flops clocked 1.036 ns after the partitions' port
+  registers at slow (limit 1.0 ns), and the partitions' clock pins spread by 0.535 ns. The
+  review runs pass: R2 (+4.610 ns to P0 and +0.380 ns to P3 at slow, hold +0.704 ns into
+  P0 at fast), R10 (4 edges) and R11 (+0.704 ns), with S3's shift hold into P0 at
+  +20.797 ns (`doc/design_review.rst`).
 
 ## Targets and results
 
@@ -114,11 +118,11 @@ the run that gave it.
 | Channels between partitions | at most 25 um | 20 um | `top-route-1` plan check |
 | Line and branch coverage | 90% | top 100% and 99.4%, partition 100% and 97.8% | sign-off coverage check |
 | Mutants caught, all and control | 85% and 70% | top 83.3% and 95%, partition 83.3% and passing (open) | sign-off mutants check |
-| Broadcast latency | at most 5 cycles | 4 register edges from the spectrum store to every copy's lanes | flat timing script, development run on the clock tree of `top-route-8` |
+| Broadcast latency | at most 5 cycles | 4 register edges from the spectrum store to every copy's lanes | flat timing script on `top-route-10` with `corr-route-11` |
 | Static IR drop | 1.5% a level | partition 0.064% (VDD); top 6.887% (VSS, east end of the clock channel) | `corr-route-11` and `top-route-10` sign-off |
 | Power | none given | partition 12.05 mW; top 73.29 mW with its SRAMs, the partitions as views | `corr-route-11` and `top-route-10` sign-off |
 | DRC and LVS | clean | partition clean (routing, DRC and LVS checks); top 386 DRC misses and 11 LVS shorts | `corr-route-11` and `top-route-10` sign-off |
-| Scan chains | 8, through the top and P0 to P3 | 8 chains, 10,870 flops, shift simulation passes | clock tree of `top-route-8` with `corr-route-11` |
+| Scan chains | 8, through the top and P0 to P3 | 8 chains, 10,870 flops, shift simulation passes | final netlists of `top-route-10` and `corr-route-11` |
 
 ## Using the repository
 
