@@ -136,6 +136,17 @@ clock tree, WNS and TNS         -1.478 ns, -27.7 ns    -2.448 ns, -93.0 ns
 clock tree, hold at fast        +0.034 ns              -0.051 ns
 ==============================  =====================  ==========================
 
+Its global route had not finished after two hours, with no report before the router's
+end (the overflow check collects the router's output until it returns). A probe of the
+same clock-tree database with five congestion iterations, in 6 minutes, ended with 188
+overflowed tiles (total overflow 188, against none in the soft-blockage form) and a wire
+length of 3.33 m, against 3.02 m. Its congestion lay over spectrum buffer 0 (x 150 to 700
+um, y 225 to 300 um), on nets between the result path and the ranking unit
+(`record_slot_score`, `u_tx.store_score`) and on the capture registers' outputs. The
+result pins stand on the south edge, so the result path sits south of spectrum buffer 0
+while the ranking unit is in the main band; with Metal2 and Metal4 blocked over the SRAM,
+only TopMetal1 crosses it.
+
 After the clock tree the worst paths end in the inverse transform's sums
 (`u_ift.cosine_alternate`, `cosine_side_sum`, `odd_real`), whose data path alone takes
 10.7 ns, more than the period: about 45 cells from `u_ift.harmonic_real` through the

@@ -21,6 +21,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# Partition pins around each reset release, and traffic after it
+[[extra_bench]]
+top      = "pfom_corr_reset_tb"
+files    = ["tb/pfom_corr_reset_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 # Modes
 [[mode]]
 name = "func"

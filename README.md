@@ -61,8 +61,11 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 - Partition setup at slow with maximum RC misses by 0.003 ns at one endpoint, and one
   broadcast feedthrough by 0.004 ns.
-- Mutants: 25 of 30 at each level against a bar of 26; every survivor is argued in
-  `signoff/pending` as unable to change a port value.
+- Mutants at the top: 25 of 30 against a bar of 26; every survivor is argued in
+  `signoff/pending` as unable to change a port value. The partition catches 27 of 30
+  with its reset bench (`tb/pfom_corr_reset_tb.sv`, which drives the partition's own pins
+  around each reset release). That bench is an extra bench, which does not count at a
+  release, and the design's own bench alone catches 25 there.
 - Top (`top-route-10`, each check in `signoff/pending`): its detailed route stops after
   five iterations, and again after antenna repair, with 3,465 router violations, 3,355 of
   them over spectrum buffer 0 and the south capture band. There signal wires cross the
@@ -117,7 +120,7 @@ the run that gave it.
 | Outline | 4.5:1, 4,980 x 1,107 um | 4,980 x 1,107 um (5.51 mm2), partitions 935 x 1,077.30 um, placed | `top-route-1` |
 | Channels between partitions | at most 25 um | 20 um | `top-route-1` plan check |
 | Line and branch coverage | 90% | top 100% and 99.4%, partition 100% and 97.8% | sign-off coverage check |
-| Mutants caught, all and control | 85% and 70% | top 83.3% and 95%, partition 83.3% and passing (open) | sign-off mutants check |
+| Mutants caught, all and control | 85% and 70% | top 83.3% and 95%; partition 90% and 95% with its reset bench, 83.3% by the design's own bench alone | sign-off mutants check |
 | Broadcast latency | at most 5 cycles | 4 register edges from the spectrum store to every copy's lanes | flat timing script on `top-route-10` with `corr-route-11` |
 | Static IR drop | 1.5% a level | partition 0.064% (VDD); top 6.887% (VSS, east end of the clock channel) | `corr-route-11` and `top-route-10` sign-off |
 | Power | none given | partition 12.05 mW; top 73.29 mW with its SRAMs, the partitions as views | `corr-route-11` and `top-route-10` sign-off |
