@@ -236,6 +236,12 @@ with `w[0]` = 1 and `w[k]` = 2 for `k` = 1 to 15. `c[n]` fits 29 bits in two's c
 Any order of evaluation gives the same exact result. The hardware evaluates the sum as a
 32-point real inverse transform that pairs harmonic `k` with `16 - k`.
 
+A template's 16 harmonics reach the inverse transform on consecutive cycles, one partition's
+drain. The transform relies on this: the sum and difference of harmonic `k` (9 to 15) and
+its stored partner `16 - k` are formed from the return bus on the edge that takes harmonic
+`k`, so that a fold of two pairs is one adder after a register. An assertion in the RTL
+stops a simulation at a gap between harmonics 8 and 15.
+
 6.2 Peak search
 ---------------
 
@@ -391,3 +397,21 @@ reset release and scan inputs at the pins  4.9 ns               input 4.9 ns
 Minimum input budgets are taken from P0 at the fast corner, where a word can reach its pins
 about 0.2 ns after the edge, so the partition's minimum input delay is 0 and any hold
 repair across the boundary is done at the top.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit `6fb9471`. A later change needs a reason from a report, a
+review finding or a failing test. The following table lists the changes since the freeze.
+
+=====================  ==========================================================  ==========================================
+Unit                   Change                                                      Reason
+=====================  ==========================================================  ==========================================
+`pfom_polar`           row fraction copied to a plain signal                       the four-state simulation (Icarus) did not
+                                                                                   elaborate the resampler
+`pfom_ift`             pair sums of harmonics 9 to 15 formed from the return bus   the top's clock tree stage missed setup by
+                       ahead of their register, in place of a partner register     2.026 ns on the fold registers, whose paths
+                       (section 6.1)                                               held the pair adder and the fold adder in
+                                                                                   one cycle (run `top-route-12`)
+=====================  ==========================================================  ==========================================
+

@@ -49,6 +49,21 @@ foreach module $::env(BLACKBOXES) {
 # ============================================================================
 
 synth -top $design -run :fine
+
+# With PREFIX_ADDERS set (a parallel prefix form that Yosys ships, such as
+# han-carlson), every adder and comparator carry chain of the level is built
+# as that prefix tree in place of a ripple chain. ABC keeps the depth of the
+# chain that it is given: at the top the inverse transform's pair and fold
+# sums, two ripple adders in one cycle, took 10.7 ns of the 9.708 ns period
+# after the clock tree (top-route-11), and a tighter ABC target did not
+# shorten them.
+if {$::env(PREFIX_ADDERS) ne ""} {
+  set choice [file join [file dirname [exec yosys-config --datdir/choices/x]] $::env(PREFIX_ADDERS).v]
+  if {![file exists $choice]} {
+    error "PREFIX_ADDERS names $::env(PREFIX_ADDERS), which Yosys does not ship ($choice)"
+  }
+  techmap -map +/techmap.v -map $choice
+}
 synth -top $design -run fine:check -noabc
 
 # Flops keep their RTL register names

@@ -136,6 +136,159 @@ foreach inst [concat $frames $spectra] {
 }
 
 # ============================================================================
+# Capture bands and routing over the SRAMs
+# ============================================================================
+
+# Each frame buffer's capture registers stand in its narrow band, fixed
+# beside the output pins they capture, two rows deep behind the row of the
+# SRAM's tie cells, with their clock gate behind them. Blockages take the
+# rest of the band (see the end of this file). Left open, the band took
+# cells of the main band, and 472 nets ran between the south band and the
+# main band over spectrum buffer 0 (top-route-9). A soft blockage is not
+# enough, since legalization still fills the band, and a fence makes the
+# placer diverge: it counts every keep-out near the fence into its fixed
+# area.
+proc capture_registers {memory} {
+  set registers {}
+  foreach iterm [$memory getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load getIoType] eq "INPUT" && [[$inst getMaster] isSequential]} {
+        lappend registers [list $x $inst]
+      }
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "no capture registers at [$memory getName]"
+  }
+  return [lmap pair [lsort -integer -index 0 $registers] {lindex $pair 1}]
+}
+
+proc clock_driver {inst} {
+  foreach driver [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$driver getIoType] eq "OUTPUT"} {
+      return [$driver getInst]
+    }
+  }
+  error "no clock driver at [$inst getName]"
+}
+
+# Band rows, nearest the pin edge first
+proc band_rows {memory bottom top from_top} {
+  set span [$memory getBBox]
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $bottom && [$box yMax] <= $top &&
+        [$box xMin] <= [$span xMin] && [$box xMax] >= [$span xMax]} {
+      lappend rows [list [$box yMin] $row]
+    }
+  }
+  set rows [lsort -integer -index 0 {*}[expr {$from_top ? "-decreasing" : ""}] $rows]
+  if {[llength $rows] < 4} {
+    error "the capture band holds [llength $rows] rows, fewer than four"
+  }
+  return [lmap pair $rows {lindex $pair 1}]
+}
+
+proc widest_scan_flop {} {
+  set widths [lmap name {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} {
+    [[ord::get_db] findMaster $name] getWidth
+  }]
+  return [tcl::mathfunc::max {*}$widths]
+}
+
+proc fix_at {inst row x} {
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+}
+
+proc capture_band {memory bottom top from_top} {
+  global block dbu halo
+  set registers [capture_registers $memory]
+  set rows      [band_rows $memory $bottom $top $from_top]
+  set site      [[lindex $rows 0] getSpacing]
+
+  # A slot as wide as the widest scan flop that can replace the register
+  set slot [expr {max([widest_scan_flop], [[[lindex $registers 0] getMaster] getWidth])}]
+
+  set index 0
+  set free  {0 0}
+  foreach inst $registers {
+    set lane [expr {$index % 2}]
+    set row  [lindex $rows [expr {$lane + 1}]]
+    set x    [[$memory getBBox] xMin]
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+      if {[$iterm getInst] eq $memory} {
+        set box [$iterm getBBox]
+        set x   [expr {([$box xMin] + [$box xMax]) / 2 - $slot / 2}]
+      }
+    }
+    set row_x [[$row getBBox] xMin]
+    set x [expr {$row_x + int(ceil(double(max($x, [lindex $free $lane]) - $row_x) / $site)) * $site}]
+    if {$x + $slot > [[$row getBBox] xMax]} {
+      error "capture register [$inst getName] runs past its band row"
+    }
+    fix_at $inst $row $x
+    lset free $lane [expr {$x + $slot}]
+    incr index
+  }
+
+  set gate [lsort -unique [lmap inst $registers {clock_driver $inst}]]
+  if {[llength $gate] != 1} {
+    error "the capture registers of [$memory getName] have [llength $gate] clock drivers"
+  }
+  set row   [lindex $rows 3]
+  set box   [$memory getBBox]
+  set row_x [[$row getBBox] xMin]
+  set x     [expr {([$box xMin] + [$box xMax]) / 2}]
+  fix_at $gate $row [expr {$row_x + (($x - $row_x) / $site) * $site}]
+
+  lappend ::capture_bands [list [expr {[$box xMin] - int($halo * $dbu)}] $bottom \
+    [expr {[$box xMax] + int($halo * $dbu)}] $top]
+  puts "[$memory getName]: [llength $registers] capture registers fixed in its band"
+}
+
+set capture_bands {}
+capture_band [lindex $frames 1] \
+  [[[lindex $frames 1] getBBox] yMax] [[[lindex $spectra 0] getBBox] yMin] 0
+capture_band [lindex $frames 0] \
+  [[[lindex $spectra 1] getBBox] yMax] [[[lindex $frames 0] getBBox] yMin] 1
+
+# The SRAM abstracts leave Metal2 and Metal4 open over the array, between
+# the upright supply pins. Nets crossing there shorted those pins and the
+# macro straps' vias, and the detailed route stalled (top-route-9), so both
+# layers are blocked over each SRAM but for a strip along its pin edge.
+# SPECTRUM_BLOCKED_LAYERS names the layers blocked over the spectrum
+# buffers, whose 64 um are crossed by every net between a capture band and
+# the main band; the frame buffers, which no net needs to cross, have both.
+set pin_strip [expr {int(2.0 * $dbu)}]
+foreach inst [concat $frames $spectra] {
+  set layers {Metal2 Metal4}
+  if {$inst in $spectra} {
+    set layers $::env(SPECTRUM_BLOCKED_LAYERS)
+  }
+  set box [$inst getBBox]
+  set y1  [$box yMin]
+  set y2  [$box yMax]
+  if {[$inst getOrient] eq "MX"} {
+    set y2 [expr {$y2 - $pin_strip}]
+  } else {
+    set y1 [expr {$y1 + $pin_strip}]
+  }
+  foreach layer $layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $y1 [$box xMax] $y2
+  }
+}
+
+# ============================================================================
 # Channels
 # ============================================================================
 
@@ -399,6 +552,58 @@ dict for {key iterms} $ties {
 puts "buffers on tied partition inputs: $tie_buffers"
 
 # ============================================================================
+# Capture band blockages
+# ============================================================================
+
+# Every free stretch of a capture band's rows gets a placement blockage of
+# its own, so that no legalization moves logic into the band. Fill cells do
+# not serve, since legalization places over them, and one blockage over the
+# whole band fails the placement check on the fixed cells inside it.
+set scan_width [widest_scan_flop]
+set band_blockages 0
+set band_area 0.0
+foreach band $capture_bands {
+  lassign $band x1 y1 x2 y2
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y1 || [$box yMax] > $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+      continue
+    }
+    set site  [$row getSpacing]
+    set row_x [$box xMin]
+    set start [expr {$row_x + int(ceil(double(max($x1, $row_x) - $row_x) / $site)) * $site}]
+    set end   [expr {$row_x + (min($x2, [$box xMax]) - $row_x) / $site * $site}]
+    set band_area [expr {$band_area + ($end - $start) * ([$box yMax] - [$box yMin]) / double($dbu * $dbu)}]
+
+    # Taken stretches of the row, in order, a register with the width of
+    # the widest scan flop that can replace it
+    set taken {}
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {[$cell yMin] == [$box yMin] && [$cell xMax] > $start && [$cell xMin] < $end} {
+        set cell_end [$cell xMax]
+        if {[[$inst getMaster] isSequential]} {
+          set cell_end [expr {max($cell_end, [$cell xMin] + $scan_width)}]
+        }
+        lappend taken [list [$cell xMin] $cell_end]
+      }
+    }
+    lappend taken [list $end $end]
+    set x $start
+    foreach stretch [lsort -integer -index 0 $taken] {
+      lassign $stretch taken_start taken_end
+      if {$x < $taken_start} {
+        odb::dbBlockage_create $block $x [$box yMin] $taken_start [$box yMax]
+        incr band_blockages
+      }
+      set x [expr {max($x, $taken_end)}]
+    }
+  }
+}
+puts "blockages in the capture bands: $band_blockages"
+set keepout [expr {$keepout + $band_area}]
+
+# ============================================================================
 # Report
 # ============================================================================
 
@@ -411,7 +616,7 @@ puts $channel ""
 puts $channel [format "%-36s %12.1f um2" "cell area, flops as scan flops" $cell_area]
 puts $channel [format "%-36s %12d"       "flops counted at scan area" $flop_count]
 puts $channel [format "%-36s %12.1f um2" "top region core area" $region_area]
-puts $channel [format "%-36s %12.1f um2" "SRAMs with halos of $halo um" $keepout]
+puts $channel [format "%-36s %12.1f um2" "SRAMs with halos of $halo um, bands" $keepout]
 puts $channel [format "%-36s %12.1f um2" "free area" $region_free]
 puts $channel [format "%-36s %12.3f"     "utilization of the top region" [expr {$cell_area / $region_free}]]
 puts $channel [format "%-36s %7.2f x %.2f um" "die" $width $height]

@@ -25,6 +25,56 @@ add_pdn_stripe -grid core -layer $::env(STRAP_LAYER) -width $::env(STRAP_WIDTH) 
   -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET) -spacing $::env(STRAP_SPACING)
 add_pdn_stripe -grid core -layer $::env(TOP_STRAP_LAYER) -width $::env(TOP_STRAP_WIDTH) \
   -pitch $::env(TOP_STRAP_PITCH) -offset $::env(TOP_STRAP_OFFSET) -spacing $::env(STRAP_SPACING)
+
+# The partitions cut the TopMetal1 straps, so rows in a strip between two
+# partitions, or east of the last one, that no strap of the pitch crosses
+# are fed along their Metal1 rails alone: the tie cells east of P3 read a
+# VSS drop of 6.9% (top-route-10). One strap pair stands in each such strip.
+set dbu      [$block getDefUnits]
+set core_x   [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_x2  [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+set pair     [expr {2 * $::env(STRAP_WIDTH) + $::env(STRAP_SPACING)}]
+set edges    {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(BLOCKS)} {
+    set box [$inst getBBox]
+    lappend edges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
+set edges  [lsort -real -index 0 $edges]
+set strips {}
+for {set index 0} {$index < [llength $edges]} {incr index} {
+  set start [lindex $edges $index 1]
+  set end   [expr {$index + 1 < [llength $edges] ? [lindex $edges [expr {$index + 1}] 0] : $core_x2}]
+  lappend strips [list $start $end]
+}
+set strip_straps 0
+foreach strip $strips {
+  lassign $strip start end
+  # A strap pair of the pitch inside the strip already feeds it
+  set first [expr {$core_x + $::env(STRAP_OFFSET)}]
+  set k     [expr {int(ceil(($start - $first) / $::env(STRAP_PITCH)))}]
+  if {$first + $k * $::env(STRAP_PITCH) + $pair <= $end} {
+    continue
+  }
+  if {$end - $start < $pair + 2 * $::env(STRAP_SPACING)} {
+    error "the strip from $start to $end um is too narrow for a strap pair"
+  }
+  set offset [expr {($start + $end - $pair) / 2.0 - $core_x}]
+  set left   [expr {$core_x + $offset - $::env(STRAP_SPACING)}]
+  set right  [expr {$core_x + $offset + $pair + $::env(STRAP_SPACING)}]
+  foreach j [list [expr {$k - 1}] $k] {
+    set other [expr {$first + $j * $::env(STRAP_PITCH)}]
+    if {$other < $right && $other + $pair > $left} {
+      error "a strap pair of the pitch at $other um crosses the strip from $start to $end um"
+    }
+  }
+  add_pdn_stripe -grid core -layer $::env(STRAP_LAYER) -width $::env(STRAP_WIDTH) \
+    -spacing $::env(STRAP_SPACING) -pitch $::env(STRAP_PITCH) -offset $offset -number_of_straps 1
+  incr strip_straps
+}
+puts "strap pairs in strips beside the partitions: $strip_straps"
+
 add_pdn_connect -grid core -layers [list Metal1 $::env(STRAP_LAYER)]
 add_pdn_connect -grid core -layers [list $::env(STRAP_LAYER) $::env(TOP_STRAP_LAYER)]
 

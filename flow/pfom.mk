@@ -22,6 +22,11 @@ BLOCK_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist
 # up to 1.17 ns once placed, the wires counted
 ABC_MODULE_TARGETS := pfom_peak:5000 pfom_polar:5000
 
+# Carry chains as Han-Carlson prefix trees (see 1_synth.tcl): the inverse
+# transform's two ripple adders a cycle missed by 2.4 ns after the clock
+# tree, and ranking, polar and angular paths ended in ripple chains too
+PREFIX_ADDERS := han-carlson
+
 # ============================================================================
 # Constraints
 # ============================================================================
@@ -44,6 +49,9 @@ CLOCK_CHANNEL := 20
 MACRO_HALO    := 10
 NARROW_BAND   := 40
 SIGNAL_LAYERS := Metal2-TopMetal1
+
+# Layers blocked over the spectrum buffers (see floorplan_pfom.tcl)
+SPECTRUM_BLOCKED_LAYERS := Metal2 Metal4
 PIN_LAYER     := Metal2
 UTILIZATION_LIMIT := 0.02
 
@@ -76,10 +84,18 @@ TOP_STRAP_OFFSET   := 1.50
 # ============================================================================
 
 # 0.85 left too little room beside the logic: legalizing the clock tree's
-# buffers and the hold buffers added 16 to 26% to the wire length. At 0.70
-# the units spread over the whole region and setup fell by 4 ns.
-PLACE_DENSITY := 0.80
+# buffers and the hold buffers added 16 to 26% to the wire length. At 0.70,
+# without timing-driven placement, the units spread over the whole region
+# and setup fell by 4 ns. Timing-driven placement raises the target by its
+# own repair (0.80 became 0.845), and the clock tree stage adds 11.5% of
+# cell area: at 0.80 its legalization moved 3,048 cells by more than 30 um,
+# and the inverse transform's sums lost 2 ns to the longer wires
+# (top-route-12). 0.72 ends the clock tree stage near 0.85.
+PLACE_DENSITY := 0.72
 PLACE_PADDING := 1
+
+# The placer weights the nets of failing paths (see 5_global_place.tcl)
+PLACE_TIMING_DRIVEN := 1
 REPAIR_TNS    := 100
 
 # ============================================================================

@@ -178,15 +178,18 @@ module pfom_ift
 
   // Harmonic 16 - p meets harmonic p. Odd angles take u- = re[p] - re[16 - p]
   // and t+ = im[p] + im[16 - p], even angles u+ and t-.
-  half_t partner_real;
-  half_t partner_imag;
   pair_t plus_real;
   pair_t minus_real;
   pair_t plus_imag;
   pair_t minus_imag;
 
-  // The partner of harmonic p is loaded on the edge that takes harmonic
-  // p - 1, from slots that no longer move after harmonic 7
+  // The partner of harmonic p is picked on the edge that takes harmonic
+  // p - 1, from slots that no longer move after harmonic 7. A template's
+  // harmonics arrive on consecutive cycles, so harmonic p is on the return
+  // bus at that edge, and the pair sums are formed ahead of the register.
+  // Formed after it, as the sum of a partner register and the harmonic, the
+  // pair sum and a fold took two adders in one cycle, which missed setup by
+  // 2.0 ns after the clock tree at the top (top-route-12).
   half_t next_partner_real;
   half_t next_partner_imag;
 
@@ -203,18 +206,22 @@ module pfom_ift
 
   always_ff @(posedge gate_clock[GATE_PARTNER] or negedge rst_n) begin
     if (!rst_n) begin
-      partner_real <= '0;
-      partner_imag <= '0;
+      plus_real  <= '0;
+      minus_real <= '0;
+      plus_imag  <= '0;
+      minus_imag <= '0;
     end else begin
-      partner_real <= next_partner_real;
-      partner_imag <= next_partner_imag;
+      plus_real  <= pair_t'(next_partner_real) + pair_t'(bus_real);
+      minus_real <= pair_t'(next_partner_real) - pair_t'(bus_real);
+      plus_imag  <= pair_t'(next_partner_imag) + pair_t'(bus_imag);
+      minus_imag <= pair_t'(next_partner_imag) - pair_t'(bus_imag);
     end
   end
 
-  assign plus_real  = pair_t'(partner_real) + pair_t'(harmonic_real);
-  assign minus_real = pair_t'(partner_real) - pair_t'(harmonic_real);
-  assign plus_imag  = pair_t'(partner_imag) + pair_t'(harmonic_imag);
-  assign minus_imag = pair_t'(partner_imag) - pair_t'(harmonic_imag);
+  always_ff @(posedge clk) begin
+    assert (!rst_n || !(|harmonic_write[14:8]) || |rt_valid)
+      else $error("pfom_ift: a gap in a template's harmonics");
+  end
 
   // ==========================================================================
   // Stored pair values
