@@ -296,6 +296,7 @@ foreach inst [concat $frames $spectra] {
 # the east margin and the strip above the partitions are kept out
 set channel_bottom [expr {int(round($partition_y * $dbu))}]
 set west [expr {int(round($region_width * $dbu))}]
+set west_of_channel $west
 foreach inst $partitions {
   set box [$inst getBBox]
   keep_out $west $channel_bottom [$box xMin] [$core yMax]
@@ -304,6 +305,15 @@ foreach inst $partitions {
 keep_out $west $channel_bottom [$core xMax] [$core yMax]
 keep_out [[[lindex $partitions 0] getBBox] xMin] [[[lindex $partitions 0] getBBox] yMax] \
   [[[lindex $partitions end] getBBox] xMax] [$core yMax]
+
+# The clock channel east of the top region is for the clock trunk and the
+# buffers of the clock tree and of repair, which a soft blockage admits.
+# Left open, global placement at a density of 0.72 spread the top's logic
+# into it, under P0 to P3, and the nets from there crossed the partitions,
+# where the top has no track below TopMetal1 (10,716 overflowed tiles,
+# top-route-14)
+set channel_blockage [odb::dbBlockage_create $block $west_of_channel [$core yMin] [$core xMax] $channel_bottom]
+$channel_blockage setSoft
 
 # Partitions abut the clock channel, so their rows are cut without a halo
 cut_rows -halo_width_x 0 -halo_width_y 0

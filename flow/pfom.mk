@@ -124,14 +124,22 @@ OVERFLOW_LIMIT     := 100
 # 8_global_route.tcl)
 ROUTE_REPAIR := rebuild
 
-# The detailed route over spectrum buffer 0 stalls near 1,600 violations
-# after eight iterations (top-route-9), at 5 to 10 minutes an iteration.
-# It stops after five, so that the layout reaches GDS and sign-off with
-# its violations listed.
-DRT_END_ITER := 5
+# The detailed route over spectrum buffer 0 stalled near 1,600 violations
+# after eight iterations (top-route-9), and the limit was five. With the
+# capture bands kept to their registers and Metal2 and Metal4 blocked over
+# the SRAMs, the route reached no violations after six iterations and again
+# five after its antenna round (top-route-12, 30 minutes). The limit stays,
+# so that a route that stalls ends, well above that.
+DRT_END_ITER := 20
 
 # ============================================================================
 # Repair on extracted parasitics
 # ============================================================================
 
-ECO_ROUNDS := 0
+# One round of setup and hold repair on the extracted layout. The top had
+# none while its detailed route stalled; with a clean route the global
+# route's estimate (-6.153 ns, top-route-15) is repaired on the extracted
+# figures rather than on that estimate. The first round took setup from
+# -5.689 to -1.273 ns; a second round stopped in its setup repair with
+# RSZ-0074 (a net whose global route reached two of its four pins).
+ECO_ROUNDS := 1

@@ -334,7 +334,7 @@ detailed router's count, then sign-off's minimum-area spots.
      - 506,970 (sign-off)
      - `top_route_10.rst`
    * - top-route-11
-     - global route, not finished at this record (trial on branch `capture-bands`)
+     - global route, not finished at its record (trial floorplan, now on the main line; see `top_route_12.rst`)
      - -0.063 placed, -2.448 after the tree
      - -93.008
      - -0.051
@@ -342,3 +342,49 @@ detailed router's count, then sign-off's minimum-area spots.
      - -
      - 502,173 after the tree
      - `top_route_10.rst`
+   * - top-route-12
+     - GDS (RTL of `6fb9471`); detailed route clean; layout checks of sign-off only
+     - -0.929 placed, -2.026 after the tree, -4.277 at global route, -8.614 final
+     - -897.1
+     - -0.396
+     - 0 (62 tiles full)
+     - 0 router violations; sign-off's deck 2 (NW.b), LVS clean
+     - 506,800 after the tree
+     - `top_route_12.rst`
+   * - top-route-13
+     - global route; Metal4 open over the spectrum buffers
+     - as `top-route-12`
+     - as `top-route-12`
+     - as `top-route-12`
+     - as `top-route-12`
+     - -
+     - as `top-route-12`
+     - `top_route_12.rst`
+   * - top-route-14
+     - global route stopped (10,716 overflowed tiles); density 0.72, pair sums ahead of their register
+     - -0.490 after the tree (functional -0.03)
+     - -0.800
+     - -0.020
+     - 10,716 tiles (logic in the clock channel)
+     - -
+     - -
+     - `top_route_12.rst`
+   * - top-route-15
+     - GDS and sign-off (SIGNOFF FAIL); one repair round on the extracted layout
+     - +0.182 placed, -2.598 after the tree, -6.153 at global route, -1.273 final (sign-off -1.273)
+     - -21.163
+     - -0.033 (sign-off -0.033)
+     - 0 (18 tiles full)
+     - 0 router violations; sign-off's deck 2 (NW.b), LVS clean
+     - 515,582 (sign-off)
+     - `top_route_12.rst`
+   * - top-route-16
+     - clock tree stage stopped; as `top-route-15` at a density of 0.80
+     - -0.219 placed, -3.822 before the tree's repair
+     - -124.3
+     - -0.238
+     - -
+     - -
+     - -
+     - `top_route_12.rst`
+

@@ -1,18 +1,18 @@
 name,figure,value
 pfom,bench_cycles_per_pattern,2048
-pfom,cell_area_um2,506974
+pfom,cell_area_um2,515582
 pfom,core_area_um2,5.44855e+06
 pfom,die_area_um2,5.51286e+06
-pfom,excepted_endpoints,7260
+pfom,excepted_endpoints,7304
 pfom,exceptions,8
-pfom,hold_slack_ns,-0.797169
+pfom,hold_slack_ns,-0.032743
 pfom,max_delays_ns,9.708
 pfom,period_ns,9.708
-pfom,power_mw,73.2865
-pfom,setup_slack_ns,-13.6547
-pfom,synth_cells,24006
-pfom,timed_endpoints,23044
-pfom,wire_length_um,2.83536e+06
+pfom,power_mw,72.9394
+pfom,setup_slack_ns,-1.27346
+pfom,synth_cells,24207
+pfom,timed_endpoints,23246
+pfom,wire_length_um,2.23192e+06
 pfom_corr,bench_cycles_per_pattern,2048
 pfom_corr,cell_area_um2,270944
 pfom_corr,core_area_um2,989467
