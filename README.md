@@ -13,22 +13,21 @@ pattern every 2,048 cycles.
 The correlation partition after routing and fill (run `corr-route-11`), 935 x 1,077 um:
 the two template SRAMs north and south, the logic band between them, and the broadcast
 and return pins on the west and east edges. The top after its clock tree (run
-`top-route-8`) is in `doc/images/pfom_placed.png`, and after its unfinished detailed route
-and fill (run `top-route-10`) in `doc/images/pfom_routed.png`.
+`top-route-8`) is in `doc/images/pfom_placed.png`, and after its detailed route and fill (run
+`top-route-15`) in `doc/images/pfom_routed.png`.
 
 ## Status
 
 The design is not signed off. The partition is routed to GDS, repaired on its extracted
-layout and has a whole sign-off run (SIGNOFF OPEN). The top has its first GDS and whole
-sign-off run (`top-route-10`, SIGNOFF FAIL): its detailed route stops after five
-iterations with 3,465 router violations over spectrum buffer 0, and its setup misses by
-13.7 ns. The partition's figures below come from the flow of commit `216192d`, and were
-made again from an empty build folder at flow commit `8fc653d` with the same results. The
-top's figures from runs `top-route-7` and `top-route-8` come from the flow of commit
-`df8a922`, those of `top-route-9` from `8fc653d` and those of `top-route-10` from
-`21b09d2` (whose changes since `216192d` leave the partition's results byte for byte the
-same); the rest come from the flows recorded in `runs/`. All come from the RTL of commit
-`6fb9471`, each from the run named beside it.
+layout and has a whole sign-off run (SIGNOFF OPEN). The top is routed without a router
+violation and has a GDS and a whole sign-off run (`top-route-15`, SIGNOFF FAIL): setup
+misses by 1.273 ns at slow, hold by 0.033 ns at fast, and the deck finds 2 NW.b misses;
+routing, LVS, IR drop and antennas pass. The partition's figures come from the flow of
+commit `216192d` (made again at `8fc653d` with the same results); the top's figures of
+`top-route-15` from the flow and RTL of commit `314cfa6` with the changes of the commit that
+records it (the clock channel's soft blockage, the route limit and one repair round),
+whose changes leave the partition's results byte for byte the same. Older top runs name
+their flows in `runs/`. Each figure names the run that gave it.
 
 Closed:
 - Specification (`doc/spec.rst`, with the floorplan and budgets), interface
@@ -53,8 +52,10 @@ Closed:
   overflowed tiles after the slew and capacitance repair, `top-route-9`). The scan shift
   simulation of the top's clock-tree netlist with four routed partitions passes (8 chains,
   10,870 flops, `top-route-8`).
-- Top flow to GDS (`top-route-10`): detailed route, fill, extraction and GDS, and a whole
-  sign-off run of the top, which fails (see Open).
+- Top flow to GDS with capture bands fixed to their registers, Metal2 and Metal4 blocked
+  over the SRAMs, timing-driven placement, one repair round on the extracted layout, and
+  a detailed route without violations (`top-route-15`, `runs/top_route_12.rst`). Its whole
+  sign-off run passes routing, LVS, IR drop (1.153%), antennas and clock slew.
 - Flat timing script across both levels (`make flat-timing`) and `make signoff`, which
   builds both levels and runs the sign-off command and the own checks.
 
@@ -66,33 +67,21 @@ Open (each stands in `signoff/pending` with its figure):
   with its reset bench (`tb/pfom_corr_reset_tb.sv`, which drives the partition's own pins
   around each reset release). That bench is an extra bench, which does not count at a
   release, and the design's own bench alone catches 25 there.
-- Top (`top-route-10`, each check in `signoff/pending`): its detailed route stops after
-  five iterations, and again after antenna repair, with 3,465 router violations, 3,355 of
-  them over spectrum buffer 0 and the south capture band. There signal wires cross the
-  SRAM on Metal4 between its supply pins, which the SRAM's abstract leaves open. So DRC
-  (386 misses in the sign-off deck), LVS (11 shorts), routing and antenna (2 nets) fail.
-  Setup misses by 13.655 ns at slow (619 endpoints, the ranking unit and the inverse
-  transform's one-cycle sums), hold by 0.797 ns, recovery by 1.063 ns. There are 348 slew
-  and 95 capacitance misses, and 21 clock pins exceed the clock slew limit. The VSS drop
-  is 6.887% at the east end of the clock channel, whose top VSS rail has no via to the
-  grid there.
+- Top (`top-route-15`, each check in `signoff/pending`): setup -1.273 ns at slow (40
+  endpoints, the return valid through the inverse transform's bus select and pair adder),
+  hold -0.033 ns at fast (2 endpoints); 2 NW.b misses at the east ends of the capture
+  bands; 63 slew misses (the scan_mode net and the frame buffers' data inputs) and 3
+  capacitance misses; mutants 24 of 30 against a bar of 26. The levels check fails, since
+  the partition's sign-off report predates the inverse transform's RTL change.
 - The partition's Liberty views hold no arc to `scan_out` (a lockup latch) or to the
   reserved `rt_flag_o`, so at the top the scan paths between partitions are unconstrained
-  and read as asynchronous crossings. The rtl check finds 507 registers differing from
+  and read as asynchronous crossings. The rtl check finds 741 registers differing from
   the RTL, not traced, while the equiv check proves the final netlist equal to the
   synthesized one.
-- A trial floorplan (`top-route-11`, branch `capture-bands`) fixes the capture registers
-  in their bands, blocks the rest of the bands, and blocks Metal2 and Metal4 over the top
-  SRAMs. Its setup after the clock tree is -2.448 ns, in the inverse transform's sums,
-  whose logic alone takes 10.7 ns. Its global route had not finished when this was
-  written (188 overflowed tiles after five congestion iterations, in a probe).
-- Flat timing with both levels' extracted parasitics (`top-route-10` with `corr-route-11`)
-  repeats the top's misses (setup -13.655 ns, hold -0.797 ns at slow and -0.662 ns at
-  fast). It also finds the top's flops clocked 1.036 ns after the partitions' port
-  registers at slow (limit 1.0 ns), and the partitions' clock pins spread by 0.535 ns. The
-  review runs pass: R2 (+4.610 ns to P0 and +0.380 ns to P3 at slow, hold +0.704 ns into
-  P0 at fast), R10 (4 edges) and R11 (+0.704 ns), with S3's shift hold into P0 at
-  +20.797 ns (`doc/design_review.rst`).
+- Flat timing on the final netlists (`top-route-15` with `corr-route-11`): setup -1.491 ns
+  at slow, hold -0.211 ns at fast; the top's flops are clocked 1.337 ns after the
+  partitions' port registers at slow (limit 1.0 ns), and the partitions' clock pins spread
+  by 0.541 ns (limit 0.3 ns). R2, R10 and R11 and the shift hold into P0 (S3) pass.
 
 ## Targets and results
 
@@ -111,21 +100,21 @@ the run that gave it.
 | Partition setup at slow, extracted | met | WNS -0.004 ns (sign-off, max RC), 2 endpoints | `corr-route-11` |
 | Partition hold, every mode and corner | met | +0.044 ns | `corr-route-11` sign-off |
 | Partition port-register skew | 2% of the period or 300 ps | 195 ps at slow | `corr-route-11` sign-off |
-| Top setup at slow, placed | WNS no worse than -0.49 ns | WNS -0.524 ns, TNS -0.790 ns (+0.004 ns in `top-route-7`) | `top-route-8`, detailed placement |
-| Top setup at slow, after the clock tree | met | WNS -1.478 ns, TNS -27.7 ns (-0.727 ns in `top-route-7`) | `top-route-8`, clock tree |
-| Top setup at slow, global route | met | WNS -9.771 ns, TNS -754.3 ns; hold -0.547 ns at fast | `top-route-9`, global route stage, global-route parasitics |
-| Top setup at slow, extracted | met | WNS -13.655 ns (sign-off, max RC), 619 of 7,880 endpoints; hold -0.797 ns | `top-route-10` sign-off |
-| Top port-register skew | at most 0.5 ns (the sign-off bar) | 0.451 ns at slow, 102 port registers | `top-route-10` sign-off |
+| Top setup at slow, placed | WNS no worse than -0.49 ns | WNS +0.182 ns | `top-route-15`, detailed placement |
+| Top setup at slow, after the clock tree | met | WNS -2.598 ns, TNS -21.2 ns | `top-route-15`, clock tree |
+| Top setup at slow, global route | met | WNS -6.153 ns, TNS -174.0 ns; no overflow | `top-route-15`, global route stage, global-route parasitics |
+| Top setup at slow, extracted | met | WNS -1.273 ns (sign-off, max RC), 40 of 7,952 endpoints; hold -0.033 ns at fast | `top-route-15` sign-off |
+| Top port-register skew | at most 0.5 ns (the sign-off bar) | 0.194 ns at slow | `top-route-15` sign-off |
 | Top region utilization | fits | 53.5% of the free core at synthesis | `top-route-8` floorplan |
 | Outline | 4.5:1, 4,980 x 1,107 um | 4,980 x 1,107 um (5.51 mm2), partitions 935 x 1,077.30 um, placed | `top-route-1` |
 | Channels between partitions | at most 25 um | 20 um | `top-route-1` plan check |
 | Line and branch coverage | 90% | top 100% and 99.4%, partition 100% and 97.8% | sign-off coverage check |
-| Mutants caught, all and control | 85% and 70% | top 83.3% and 95%; partition 90% and 95% with its reset bench, 83.3% by the design's own bench alone | sign-off mutants check |
-| Broadcast latency | at most 5 cycles | 4 register edges from the spectrum store to every copy's lanes | flat timing script on `top-route-10` with `corr-route-11` |
-| Static IR drop | 1.5% a level | partition 0.064% (VDD); top 6.887% (VSS, east end of the clock channel) | `corr-route-11` and `top-route-10` sign-off |
-| Power | none given | partition 12.05 mW; top 73.29 mW with its SRAMs, the partitions as views | `corr-route-11` and `top-route-10` sign-off |
-| DRC and LVS | clean | partition clean (routing, DRC and LVS checks); top 386 DRC misses and 11 LVS shorts | `corr-route-11` and `top-route-10` sign-off |
-| Scan chains | 8, through the top and P0 to P3 | 8 chains, 10,870 flops, shift simulation passes | final netlists of `top-route-10` and `corr-route-11` |
+| Mutants caught, all and control | 85% and 70% | top 80% and 95%; partition 90% and 95% with its reset bench, 83.3% by the design's own bench alone | sign-off mutants check |
+| Broadcast latency | at most 5 cycles | 4 register edges from the spectrum store to every copy's lanes | flat timing script on `top-route-15` with `corr-route-11` |
+| Static IR drop | 1.5% a level | partition 0.064% (VDD); top 1.153% | `corr-route-11` and `top-route-15` sign-off |
+| Power | none given | partition 12.05 mW; top 72.94 mW with its SRAMs, the partitions as views | `corr-route-11` and `top-route-15` sign-off |
+| DRC and LVS | clean | partition clean (routing, DRC and LVS checks); top LVS clean, 2 DRC misses (NW.b) | `corr-route-11` and `top-route-15` sign-off |
+| Scan chains | 8, through the top and P0 to P3 | 8 chains, 10,906 flops, shift simulation passes | final netlists of `top-route-15` and `corr-route-11` |
 
 ## Using the repository
 
