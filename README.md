@@ -24,8 +24,7 @@ violation and has a GDS and a whole sign-off run (`top-route-15`, SIGNOFF FAIL):
 misses by 1.273 ns at slow, hold by 0.033 ns at fast, and the deck finds 2 NW.b misses;
 routing, LVS, IR drop and antennas pass. The partition's figures come from the flow of
 commit `216192d` (made again at `8fc653d` with the same results); the top's figures of
-`top-route-15` from the flow and RTL of commit `314cfa6` with the changes of the commit that
-records it (the clock channel's soft blockage, the route limit and one repair round),
+`top-route-15` from the flow and RTL of commit `fadac91` (RTL of `314cfa6`),
 whose changes leave the partition's results byte for byte the same. Older top runs name
 their flows in `runs/`. Each figure names the run that gave it.
 
