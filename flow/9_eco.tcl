@@ -51,8 +51,79 @@ if {[lsearch -exact [split $::env(SIGNAL_LAYERS) -] TopMetal1] >= 0} {
 set_routing_layers -clock $::env(CLOCK_LAYERS)
 
 # ============================================================================
+# Repairs
+# ============================================================================
+
+# Slew and capacitance. Under the functional constraints scan_mode is a
+# constant, and repair leaves a constant net alone: at the top its net
+# reached 7.3 ns of slew at the clock gates' test inputs and the antenna
+# cells beside the partitions' pins (top-route-15). Its case analysis is
+# lifted for this step alone. The margins cover the memories' pin limits at
+# typical, which no loaded corner carries (0.476 ns, against 0.595 ns at
+# slow and 0.38 ns at fast). It runs in the first round alone: on the
+# partition a second round's repair stopped with RSZ-0074, a global route
+# that missed a pin (corr-route-12).
+proc eco_repair_design {} {
+  set mode_ports [get_ports -quiet scan_mode]
+  if {[llength $mode_ports] > 0} {
+    unset_case_analysis $mode_ports
+  }
+  repair_design -slew_margin 20 -cap_margin 10
+  if {[llength $mode_ports] > 0} {
+    set_case_analysis 0 $mode_ports
+  }
+}
+
+# The hold repair can leave endpoints below its margin (RSZ-0064): at the
+# top, two scan inputs behind the spectrum capture registers, -0.033 ns at
+# sign-off (top-route-15). Each pin left under half the margin gets a delay
+# cell of its own where its setup slack at slow is above 1 ns.
+proc eco_hold_leftovers {slow fast round} {
+  set margin [expr {$::env(HOLD_MARGIN) * 1e-9}]
+
+  # Pins and slacks first, since an insertion ends the paths found
+  set pins {}
+  set ends [find_timing_paths -path_delay min -scenes $fast -slack_max $::env(HOLD_MARGIN) \
+    -group_path_count 100 -endpoint_path_count 1]
+  foreach end $ends {
+    set pin [$end pin]
+    if {[$end slack] < $margin / 2 && [get_ports -quiet [get_full_name $pin]] eq ""} {
+      lappend pins [list [get_full_name $pin] [expr {[$end slack] * 1e9}]]
+    }
+  }
+  set fixes {}
+  foreach entry $pins {
+    lassign $entry name slack
+    set setup_ends [find_timing_paths -path_delay max -scenes $slow -to [get_pins $name] -group_path_count 1]
+    if {[llength $setup_ends] > 0 && [[lindex $setup_ends 0] slack] < 1e-9} {
+      puts "hold leftover: $name kept, its setup slack is under 1 ns"
+    } else {
+      lappend fixes $entry
+    }
+  }
+
+  set count 0
+  foreach entry $fixes {
+    lassign $entry name slack
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $name] \
+      -buffer_name eco_hold_${round}_$count -net_name eco_hold_net_${round}_$count
+    puts [format "hold leftover: %s %.3f ns, delay cell eco_hold_%d_%d" $name $slack $round $count]
+    incr count
+  }
+  return $count
+}
+
+# ============================================================================
 # Rounds
 # ============================================================================
+
+# A setup margin (ECO_SETUP_MARGIN, ns) covers the gap between this
+# extraction and sign-off's: the partition's second round left -0.003 ns at
+# sign-off (corr-route-11)
+set setup_margin 0.0
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
 
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set source $build/9_detail_route.odb
@@ -77,7 +148,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
   set hold  [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
   puts [format "round %d: extracted setup at slow %.3f ns, hold at fast %.3f ns" $round $setup $hold]
-  if {$setup >= 0 && $hold >= 0} {
+  if {$setup >= $setup_margin && $hold >= 0} {
     global_route -end_incremental -allow_congestion
     break
   }
@@ -90,8 +161,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # Pins keep their nets, and no gate is cloned and no buffer removed, so
   # that the nets to route again are those on new, resized or moved cells
-  repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -repair_tns $::env(REPAIR_TNS)
+  if {$round == 1} {
+    eco_repair_design
+  }
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -repair_tns $::env(REPAIR_TNS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+  puts "round $round: delay cells at hold leftovers: [eco_hold_leftovers $slow $fast $round]"
 
   # Unchanged cells stay where they are, so only new and resized cells move
   set locked {}

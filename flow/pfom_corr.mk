@@ -94,4 +94,7 @@ DRT_END_ITER := 64
 # Repair on extracted parasitics
 # ============================================================================
 
-ECO_ROUNDS := 2
+# Two rounds left -0.003 ns of setup and -0.004 ns on a broadcast
+# feedthrough at sign-off (corr-route-11): a third, with a margin
+ECO_ROUNDS       := 3
+ECO_SETUP_MARGIN := 0.03
