@@ -32,6 +32,21 @@ if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
+# The partitions' range flags are reserved: each partition ties its own
+# flag low and passes the flags of those behind it, so every rt_flag_o bit
+# is a constant. Their timing views carry no arc for the tied bit, which
+# otherwise reads as an unclocked source
+set_case_analysis 0 [get_pins {u_corr0/rt_flag_o[*] u_corr1/rt_flag_o[*] u_corr2/rt_flag_o[*] u_corr3/rt_flag_o[*]}]
+
+# Inside each partition scan_mode holds scan_out low, which its timing view
+# cannot show: the view carries the lockup latch's arc for scan shift
+set_case_analysis 0 [get_pins {u_corr0/scan_out[*] u_corr1/scan_out[*] u_corr2/scan_out[*] u_corr3/scan_out[*]}]
+
+# With scan_en low no partition reads scan_in, as the partition's RTL
+# comparison at sign-off proves. The paths from the top's lockup latches
+# into P0, which open on the falling edge, are scan shift paths alone
+set_false_path -to [get_pins {u_corr0/scan_in[*]}]
+
 # ============================================================================
 # Drivers and loads
 # ============================================================================

@@ -24,6 +24,12 @@ set_case_analysis 1 [get_ports scan_mode]
 # Shift: every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 
+# The partitions' range flags are reserved: each partition ties its own
+# flag low and passes the flags of those behind it, so every rt_flag_o bit
+# is a constant. Their timing views carry no arc for the tied bit, which
+# otherwise reads as an unclocked source
+set_case_analysis 0 [get_pins {u_corr0/rt_flag_o[*] u_corr1/rt_flag_o[*] u_corr2/rt_flag_o[*] u_corr3/rt_flag_o[*]}]
+
 # ============================================================================
 # Drivers and loads
 # ============================================================================

@@ -12,6 +12,23 @@ load_constraints
 # Fill
 # ============================================================================
 
+# Placement blockages one row high are the top's capture band stretches
+# (floorplan_pfom.tcl), which keep logic out of the bands while cells move.
+# Left in place, they kept fill out of the gaps beside fixed cells at the
+# bands' ends, where the wells then broke NW.b (top-route-15). No cell moves
+# after this point, so they go ahead of fill.
+set block      [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set band_blockages 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box yMax] - [$box yMin] == $row_height} {
+    odb::dbBlockage_destroy $blockage
+    incr band_blockages
+  }
+}
+puts "band blockages taken out ahead of fill: $band_blockages"
+
 # Plain fill only: the kit's decap cells are left out
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

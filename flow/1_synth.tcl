@@ -64,6 +64,15 @@ if {$::env(PREFIX_ADDERS) ne ""} {
   }
   techmap -map +/techmap.v -map $choice
 }
+
+# With SYNTH_KEEP_REGISTERS set, no register is merged into another with
+# the same next state. At the top such merges (a position copy in the
+# inverse transform, a peak search angle bit, the polar frame release)
+# left the sign-off's RTL comparison without partners for five registers,
+# and 741 registers behind them failed that comparison (top-route-15).
+if {$::env(SYNTH_KEEP_REGISTERS) ne ""} {
+  setattr -set keep 1 {t:$*dff*} {t:$_*DFF*}
+}
 synth -top $design -run fine:check -noabc
 
 # Flops keep their RTL register names
@@ -96,6 +105,28 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 set script "+[join $commands {;}]"
+
+# Modules named in ABC_KEEP_STRUCTURE are mapped first, on the structure
+# that synthesis gives them: without ABC's rewriting (dc2, dch), which takes
+# the module's longest path as its target and rebuilds shorter carry chains
+# as ripple chains. ABC sees no input arrive late, so in the inverse
+# transform the pair sums behind the return bus, which arrives late, became
+# ripple chains too, and missed setup by 1.273 ns (top-route-15). Mapped on
+# the prefix trees, that path took 1.89 ns in place of 3.64 ns unplaced.
+set keep_commands {}
+foreach command $commands {
+  if {![regexp {^(dc2|dch)\M} $command]} {
+    lappend keep_commands $command
+  }
+}
+set keep_script "+[join $keep_commands {;}]"
+foreach module $::env(ABC_KEEP_STRUCTURE) {
+  if {[string trim [tee -q -s result.string select -list ${module}*]] eq ""} {
+    error "ABC_KEEP_STRUCTURE names $module, which the design does not hold"
+  }
+  abc -script $keep_script -liberty $slow_lib {*}$dont_use \
+    -constr $constraints -D $::env(CLOCK_PERIOD_PS) ${module}*
+}
 
 # Modules named in ABC_MODULE_TARGETS (module:ps) are mapped first to a
 # tighter delay target. ABC counts no wire load, so at the clock period it

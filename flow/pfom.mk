@@ -19,8 +19,17 @@ BLOCK_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist
 
 # Mapped to 5 ns in place of the period: at the period ABC built the peak
 # search's remainder step and the polar row sums as chains, which missed by
-# up to 1.17 ns once placed, the wires counted
-ABC_MODULE_TARGETS := pfom_peak:5000 pfom_polar:5000
+# up to 1.17 ns once placed, the wires counted. The angular transform's
+# output sums then missed by 0.77 ns at global route (top-route-17 trial);
+# at 5 ns its longest unplaced path is 1.3 ns shorter, for 5% more area.
+ABC_MODULE_TARGETS := pfom_peak:5000 pfom_polar:5000 pfom_angft:5000
+
+# Mapped on its own structure, the prefix trees kept (see 1_synth.tcl): the
+# pair sums behind the late return bus missed by 1.273 ns (top-route-15)
+ABC_KEEP_STRUCTURE := pfom_ift
+
+# Registers with the same next state stay apart (see 1_synth.tcl)
+SYNTH_KEEP_REGISTERS := 1
 
 # Carry chains as Han-Carlson prefix trees (see 1_synth.tcl): the inverse
 # transform's two ripple adders a cycle missed by 2.4 ns after the clock

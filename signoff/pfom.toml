@@ -52,10 +52,10 @@ reason = "each chain leaves the top's flops through a lockup latch, so that the 
 
 # Scan added by the flow
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_corr0/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are inserted after synthesis; the RTL chains the partitions' tied-low scan_out"
+reason = "scan flops and chains are inserted after synthesis; the RTL chains the partitions' tied-low scan_out and ties P0's scan_in low, which the layout drives from the top's lockup latches and which no partition reads with scan_en low"
 
 # ============================================================================
 # Ports the specification times in mode func alone
