@@ -39,7 +39,7 @@ The first review gave eleven findings, listed in the following table.
      - 1.5 + 3 x (1.2 + 0.1) + 3.9 = 9.3 ns leaves 0.108 ns of 9.408 ns for about 0.2 ns of unshared clock derate between the levels.
      - Feedthrough 1.0 ns, input budget 4.9 ns, pin to register 3.5 ns, and 1.0 ns kept for skew and clock derate between the levels.
      - Flat timing at slow and fast from the spectrum capture registers to the input registers of P0 and P3.
-     - flat timing with both levels' extracted parasitics on the routed top (`top-route-10`): setup +4.610 ns to P0 and +0.380 ns to P3 at slow, hold +0.704 ns into P0 and +1.568 ns into P3 at fast; passes, on a top whose detailed route is unfinished
+     - flat timing with both levels' extracted parasitics on the routed top (`top-route-17` with `corr-route-12`): setup +4.654 ns to P0 and +0.346 ns to P3 at slow, hold +0.869 ns into P0 and +1.656 ns into P3 at fast; passes
    * - R3
      - serious
      - Metal1 rails and TopMetal2 straps are both horizontal, so most rails and the top SRAMs' Metal4 pins are not reached.
@@ -87,13 +87,13 @@ The first review gave eleven findings, listed in the following table.
      - A broadcast station in an identical partition is repeated in P0 to P2 and reaches P3 at edge 6.
      - No station. The broadcast reaches P3's input register at edge 3 and the lanes at edge 4 (specification, section 5.2).
      - A count of edges from the spectrum store's clock to every lane operand register.
-     - 4 edges to the lanes of every copy, flat timing with extracted parasitics on the routed top (`top-route-10`)
+     - 4 edges to the lanes of every copy, flat timing with extracted parasitics on the routed top (`top-route-17` with `corr-route-12`)
    * - R11
      - minor
      - Minimum input budgets from P3 (about 2 ns at fast) hide hold at P0.
      - Minimum input delay of 0, taken from P0 at fast, and hold repair across the boundary on the top's side.
      - Flat hold at fast on `bc_*` into P0.
-     - +0.704 ns at fast, flat timing with extracted parasitics on the routed top (`top-route-10`); passes
+     - +0.869 ns at fast, flat timing with extracted parasitics on the routed top (`top-route-17` with `corr-route-12`); passes
 
 2 Second review
 ===============
@@ -127,4 +127,4 @@ The second review gave three cases, listed in the following table.
      - Scan from P0's last register to P1's first across a 20 um channel: 0.2 ns of clock-to-out against up to 0.4 ns of skew, with no cells in the channels.
      - A lockup latch, open while `clk` is low, ends each partition chain, so the link is a half-cycle path.
      - Flat hold at fast in mode `shift` across the partition boundaries, and the scan shift simulation.
-     - latches built; the scan shift simulation of the final netlists of both levels (`top-route-10` with `corr-route-11`) passes (8 chains, 10,870 flops); flat hold in mode `shift` from the top's last scan flops into P0's first, +20.797 ns at fast, with extracted parasitics (`top-route-10`), a half-cycle path through the lockup latch; the hops between partitions are timed only in flat timing, since the partition views have no arc to `scan_out`
+     - latches built; the scan shift simulation of the final netlists of both levels (`top-route-17` with `corr-route-12`) passes (8 chains, 10,911 flops); flat hold in mode `shift` from the top's last scan flops into P0's first, +20.873 ns at fast, with extracted parasitics (`top-route-17`), a half-cycle path through the lockup latch; the partition views now carry the latch's arc to `scan_out`, so the top's sign-off times the hops between partitions in mode `shift` too

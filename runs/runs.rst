@@ -225,6 +225,15 @@ detailed router's count, then sign-off's minimum-area spots.
      - 0, then 0
      - 270,944
      - `corr_route_2.rst`
+   * - corr-route-12
+     - GDS, sign-off (SIGNOFF PASS), three rounds with a 0.03 ns margin
+     - +0.012 before the third round (+0.032)
+     - 0
+     - 0.051 (0.044)
+     - 0 (87 recorded before, see `corr_route_2.rst`)
+     - 0, then 0
+     - 271,097
+     - `top_route_17.rst`
    * - top-place-7
      - detailed placement, 1,140 um region, density 0.68
      - -8.342
@@ -387,4 +396,21 @@ detailed router's count, then sign-off's minimum-area spots.
      - -
      - -
      - `top_route_12.rst`
-
+   * - top-route-17t
+     - detailed route and repair round (trial, partition views of `corr-route-11`); pair sums mapped without ABC's rewriting
+     - +0.407 placed, +0.211 after the tree, -0.765 at global route, -1.627 extracted before the round
+     - -3.469 at global route
+     - -0.219 before the round
+     - 0 (2 tiles full)
+     - 0 after the round
+     - -
+     - `top_route_17.rst`
+   * - top-route-17
+     - GDS and sign-off (SIGNOFF OPEN); one repair round on the extracted layout
+     - +0.629 placed, +0.545 after the tree, -0.335 at global route, -1.276 extracted before the round, -0.057 final (sign-off -0.057)
+     - -0.098
+     - -0.006 (sign-off -0.006)
+     - 0 (3 tiles full)
+     - 0 router violations; sign-off's deck 0, LVS clean
+     - 516,623 (sign-off)
+     - `top_route_17.rst`

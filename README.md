@@ -10,23 +10,23 @@ pattern every 2,048 cycles.
 
 ![Correlation partition, routed](doc/images/pfom_corr_routed.png)
 
-The correlation partition after routing and fill (run `corr-route-11`), 935 x 1,077 um:
+The correlation partition after routing and fill (run `corr-route-11`; `corr-route-12`
+adds a third repair round), 935 x 1,077 um:
 the two template SRAMs north and south, the logic band between them, and the broadcast
 and return pins on the west and east edges. The top after its clock tree (run
 `top-route-8`) is in `doc/images/pfom_placed.png`, and after its detailed route and fill (run
-`top-route-15`) in `doc/images/pfom_routed.png`.
+`top-route-17`) in `doc/images/pfom_routed.png`.
 
 ## Status
 
-The design is not signed off. The partition is routed to GDS, repaired on its extracted
-layout and has a whole sign-off run (SIGNOFF OPEN). The top is routed without a router
-violation and has a GDS and a whole sign-off run (`top-route-15`, SIGNOFF FAIL): setup
-misses by 1.273 ns at slow, hold by 0.033 ns at fast, and the deck finds 2 NW.b misses;
-routing, LVS, IR drop and antennas pass. The partition's figures come from the flow of
-commit `216192d` (made again at `8fc653d` with the same results); the top's figures of
-`top-route-15` from the flow and RTL of commit `fadac91` (RTL of `314cfa6`),
-whose changes leave the partition's results byte for byte the same. Older top runs name
-their flows in `runs/`. Each figure names the run that gave it.
+The design is not signed off. The partition passes its whole sign-off run (`corr-route-12`,
+SIGNOFF PASS). The top is routed to GDS and its whole sign-off run (`top-route-17`,
+SIGNOFF OPEN) passes routing, DRC, LVS, IR drop, antennas, equivalence, the RTL comparison, crossings,
+constraints and the levels check, and misses setup by 0.057 ns at slow, hold by 0.006 ns
+at fast, five slew limits, the buffers at the scan_out ports and the clock slew limit at
+typical on four pins; mutants are 24 of 30. Every figure of both levels comes from the
+flow and RTL of commit `7152476` (RTL of `314cfa6`). Older runs name their flows
+in `runs/`. Each figure names the run that gave it.
 
 Closed:
 - Specification (`doc/spec.rst`, with the floorplan and budgets), interface
@@ -37,50 +37,47 @@ Closed:
 - RTL of both levels, one module per file in `rtl/`. Every testbench run passes, and the
   sign-off command's bench, coverage and gate simulation checks pass. RTL freeze is
   declared at commit `6fb9471`. Later changes need a reason from a report, a review or a
-  failing test; the one since then lets the four-state simulation elaborate the polar
-  resampler.
+  failing test. The two since then, each with its reason in the specification's table of
+  changes, let the four-state simulation elaborate the polar resampler and form the
+  inverse transform's pair sums ahead of their register. The sign-off command's RTL
+  comparison passes on the top's final netlist.
 - Partition flow to GDS: scan stitching with lockup latches, clock tree, global and
   detailed routing with antenna cells at the inputs, repair on the extracted layout at
-  sign-off's RC corners (`9_eco`, two rounds), fill, extraction, GDS and the partition's
-  LEF and Liberty views, one corner a session. Its whole sign-off run (`corr-route-11`)
-  ends SIGNOFF OPEN, 27 checks passed and only mutants and slack open, and passes every
-  layout check: placement, structure, equivalence, crossings, grid, IR drop, routing,
-  antennas, DRC, LVS, parasitics, clocks, electrical and gate simulation.
+  sign-off's RC corners (`9_eco`, three rounds), fill, extraction, GDS and the partition's
+  LEF and Liberty views, one corner a session. Its whole sign-off run (`corr-route-12`)
+  ends SIGNOFF PASS, 28 checks passed: setup +0.032 ns at slow, hold +0.044 ns at fast,
+  mutants 90% and 95%.
 - Top level placed in its region of 1,140 um, with its scan chains stitched, its clock
   tree built with the SRAMs on the register tree, and a global route that converges (7
   overflowed tiles after the slew and capacitance repair, `top-route-9`). The scan shift
   simulation of the top's clock-tree netlist with four routed partitions passes (8 chains,
   10,870 flops, `top-route-8`).
 - Top flow to GDS with capture bands fixed to their registers, Metal2 and Metal4 blocked
-  over the SRAMs, timing-driven placement, one repair round on the extracted layout, and
-  a detailed route without violations (`top-route-15`, `runs/top_route_12.rst`). Its whole
-  sign-off run passes routing, LVS, IR drop (1.153%), antennas and clock slew.
+  over the SRAMs, timing-driven placement, the inverse transform mapped without ABC's
+  rewriting, one repair round on the extracted layout that also mends slew and the hold
+  endpoints that the hold repair leaves, and a detailed route without violations
+  (`top-route-17`, `runs/top_route_17.rst`). Its whole sign-off run passes routing, DRC,
+  LVS, IR drop (1.032%), antennas, equivalence, the RTL comparison, crossings,
+  constraints and the levels check.
 - Flat timing script across both levels (`make flat-timing`) and `make signoff`, which
   builds both levels and runs the sign-off command and the own checks.
 
 Open (each stands in `signoff/pending` with its figure):
-- Partition setup at slow with maximum RC misses by 0.003 ns at one endpoint, and one
-  broadcast feedthrough by 0.004 ns.
-- Mutants at the top: 25 of 30 against a bar of 26; every survivor is argued in
-  `signoff/pending` as unable to change a port value. The partition catches 27 of 30
-  with its reset bench (`tb/pfom_corr_reset_tb.sv`, which drives the partition's own pins
-  around each reset release). That bench is an extra bench, which does not count at a
-  release, and the design's own bench alone catches 25 there.
-- Top (`top-route-15`, each check in `signoff/pending`): setup -1.273 ns at slow (40
-  endpoints, the return valid through the inverse transform's bus select and pair adder),
-  hold -0.033 ns at fast (2 endpoints); 2 NW.b misses at the east ends of the capture
-  bands; 63 slew misses (the scan_mode net and the frame buffers' data inputs) and 3
-  capacitance misses; mutants 24 of 30 against a bar of 26. The levels check fails, since
-  the partition's sign-off report predates the inverse transform's RTL change.
-- The partition's Liberty views hold no arc to `scan_out` (a lockup latch) or to the
-  reserved `rt_flag_o`, so at the top the scan paths between partitions are unconstrained
-  and read as asynchronous crossings. The rtl check finds 741 registers differing from
-  the RTL, not traced, while the equiv check proves the final netlist equal to the
-  synthesized one.
-- Flat timing on the final netlists (`top-route-15` with `corr-route-11`): setup -1.491 ns
-  at slow, hold -0.211 ns at fast; the top's flops are clocked 1.337 ns after the
-  partitions' port registers at slow (limit 1.0 ns), and the partitions' clock pins spread
-  by 0.541 ns (limit 0.3 ns). R2, R10 and R11 and the shift hold into P0 (S3) pass.
+- Top slack (`top-route-17`): setup -0.057 ns at slow (4 endpoints in the polar
+  resampler), hold -0.006 ns at fast (1 endpoint, P0's return valid), after one repair
+  round on the extracted layout. A second round was not run.
+- Top electrical and clocks: 5 slew misses at the frame buffers' data inputs (0.647 ns
+  against 0.595 ns); the eight scan_out ports meet P3's pins with no buffer between; clock
+  pin slew 162.4 ps at typical against 150 ps at four frame capture registers.
+- Mutants at the top: 24 of 30 against a bar of 26. Every survivor is argued in
+  `signoff/pending` as unable to change a port value, and a probe at the ports found no
+  traffic within the specification that reaches any of them.
+- Flat timing on the final netlists (`top-route-17` with `corr-route-12`): setup -0.057 ns
+  at slow in mode func and -1.248 ns in mode shift (the reset bypass against the bound on
+  `rst_n`), hold -0.278 ns at slow, mostly at input ports that the script times against the
+  ideal clock; the top's flops are clocked 1.354 ns after the partitions' port registers at
+  slow (limit 1.0 ns), and the partitions' clock pins spread by 0.631 ns (limit 0.3 ns).
+  R2, R10, R11 and the shift hold into P0 (S3) pass.
 
 ## Targets and results
 
@@ -92,28 +89,28 @@ the run that gave it.
 | Throughput | 2,048 cycles a pattern | 2,048 | sign-off bench check, `+test=workload` |
 | Result latency behind an empty pipeline | at most 5,120 cycles | met in every run | testbench check |
 | `LANES` | 4 or 2, nearest 16,000 cells | 4 | `corr-lanes-1` |
-| Partition cells at synthesis | about 16,000 | 11,825 | `corr-route-11` sign-off |
-| Top cells at synthesis | about 16,000 | 35,074 first, 24,012 now | `top-place-1`, `top-route-8` |
+| Partition cells at synthesis | about 16,000 | 11,825 | `corr-route-12` sign-off |
+| Top cells at synthesis | about 16,000 | 35,074 first, 25,549 now | `top-place-1`, `top-route-17` sign-off |
 | Partition starting utilization | 52% | 52%, die 935 x 1,077.30 um | `corr-route-11` |
 | Partition setup at slow, placed | WNS no worse than -0.49 ns | WNS -0.046 ns, TNS -0.220 ns | `corr-route-11`, detailed placement |
-| Partition setup at slow, extracted | met | WNS -0.004 ns (sign-off, max RC), 2 endpoints | `corr-route-11` |
-| Partition hold, every mode and corner | met | +0.044 ns | `corr-route-11` sign-off |
-| Partition port-register skew | 2% of the period or 300 ps | 195 ps at slow | `corr-route-11` sign-off |
-| Top setup at slow, placed | WNS no worse than -0.49 ns | WNS +0.182 ns | `top-route-15`, detailed placement |
-| Top setup at slow, after the clock tree | met | WNS -2.598 ns, TNS -21.2 ns | `top-route-15`, clock tree |
-| Top setup at slow, global route | met | WNS -6.153 ns, TNS -174.0 ns; no overflow | `top-route-15`, global route stage, global-route parasitics |
-| Top setup at slow, extracted | met | WNS -1.273 ns (sign-off, max RC), 40 of 7,952 endpoints; hold -0.033 ns at fast | `top-route-15` sign-off |
-| Top port-register skew | at most 0.5 ns (the sign-off bar) | 0.194 ns at slow | `top-route-15` sign-off |
+| Partition setup at slow, extracted | met | WNS +0.032 ns (sign-off, max RC) | `corr-route-12` sign-off |
+| Partition hold, every mode and corner | met | +0.044 ns | `corr-route-12` sign-off |
+| Partition port-register skew | 2% of the period or 300 ps | 196 ps at slow | `corr-route-12` sign-off |
+| Top setup at slow, placed | WNS no worse than -0.49 ns | WNS +0.629 ns | `top-route-17`, detailed placement |
+| Top setup at slow, after the clock tree | met | WNS +0.545 ns | `top-route-17`, clock tree |
+| Top setup at slow, global route | met | WNS -0.335 ns, TNS -2.618 ns; no overflow | `top-route-17`, global route stage, global-route parasitics |
+| Top setup at slow, extracted | met | WNS -0.057 ns (sign-off, max RC), 4 of 7,953 endpoints; hold -0.006 ns at fast | `top-route-17` sign-off |
+| Top port-register skew | at most 0.5 ns (the sign-off bar) | 0.089 ns | `top-route-17` sign-off |
 | Top region utilization | fits | 53.5% of the free core at synthesis | `top-route-8` floorplan |
 | Outline | 4.5:1, 4,980 x 1,107 um | 4,980 x 1,107 um (5.51 mm2), partitions 935 x 1,077.30 um, placed | `top-route-1` |
 | Channels between partitions | at most 25 um | 20 um | `top-route-1` plan check |
 | Line and branch coverage | 90% | top 100% and 99.4%, partition 100% and 97.8% | sign-off coverage check |
 | Mutants caught, all and control | 85% and 70% | top 80% and 95%; partition 90% and 95% with its reset bench, 83.3% by the design's own bench alone | sign-off mutants check |
-| Broadcast latency | at most 5 cycles | 4 register edges from the spectrum store to every copy's lanes | flat timing script on `top-route-15` with `corr-route-11` |
-| Static IR drop | 1.5% a level | partition 0.064% (VDD); top 1.153% | `corr-route-11` and `top-route-15` sign-off |
-| Power | none given | partition 12.05 mW; top 72.94 mW with its SRAMs, the partitions as views | `corr-route-11` and `top-route-15` sign-off |
-| DRC and LVS | clean | partition clean (routing, DRC and LVS checks); top LVS clean, 2 DRC misses (NW.b) | `corr-route-11` and `top-route-15` sign-off |
-| Scan chains | 8, through the top and P0 to P3 | 8 chains, 10,906 flops, shift simulation passes | final netlists of `top-route-15` and `corr-route-11` |
+| Broadcast latency | at most 5 cycles | 4 register edges from the spectrum store to every copy's lanes | flat timing script on `top-route-17` with `corr-route-12` |
+| Static IR drop | 1.5% a level | partition 0.064% (VDD); top 1.032% | `corr-route-12` and `top-route-17` sign-off |
+| Power | none given | partition 12.07 mW; top 72.77 mW with its SRAMs, the partitions as views | `corr-route-12` and `top-route-17` sign-off |
+| DRC and LVS | clean | clean at both levels (routing, DRC and LVS checks) | `corr-route-12` and `top-route-17` sign-off |
+| Scan chains | 8, through the top and P0 to P3 | 8 chains, 10,911 flops, shift simulation passes | final netlists of `top-route-17` and `corr-route-12` |
 
 ## Using the repository
 
