@@ -313,6 +313,7 @@ show-check-failures:
 	  echo "flat timing passed port delays off the top's registers"; exit 1; \
 	fi
 	grep -q "^port_delays_off_top .* FAIL" build/flat_cases/func_fast/flat_timing.log
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) LEVEL=pfom_corr eco-check-failures
 
 # ============================================================================
 # Continuous integration

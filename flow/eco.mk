@@ -13,9 +13,16 @@ ECO_START  := build/pfom_corr
 ECO_STAMPS := $(ECO_BUILD)/stamps
 
 # Threads of every ECO session, whatever the caller gives THREADS
-ECO_THREADS := 4
+ECO_THREADS := 8
 
-.PHONY: eco-synth eco-route eco-views
+# Overflowed tiles that the patch's global route may leave. The global
+# router gives the memories no horizontal capacity, and the nets between
+# the lanes' registers in the columns beside the south memory and the band
+# leave about a thousand tiles over it (985 of 1,038 in corr-eco-3), which
+# the detailed router routes on Metal5.
+ECO_OVERFLOW_LIMIT := 1200
+
+.PHONY: eco-synth eco-route eco-views eco-check-failures
 
 ifeq ($(LEVEL),pfom_corr)
 
@@ -29,7 +36,7 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 define eco_openroad
 @mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 @start=$$(date +%s); \
-BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) THREADS=$(ECO_THREADS) QT_QPA_PLATFORM=offscreen \
+BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) THREADS=$(ECO_THREADS) OVERFLOW_LIMIT=$(ECO_OVERFLOW_LIMIT) QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_splash -threads $(ECO_THREADS) $(FLOW_DIR)/$(1).tcl 2>&1 | tee $(ECO_BUILD)/logs/$(1).log; \
 echo "runtime_s $$(( $$(date +%s) - start ))" | tee -a $(ECO_BUILD)/logs/$(1).log
 endef
@@ -63,7 +70,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/1_synth
 $(ECO_STAMPS)/eco_patch: $(ECO_BUILD)/1_synth.v FORCE
 	@test -f $(ECO_START)/10_final.odb -a -f $(ECO_START)/1_synth.v || \
 	  { echo "eco-route: $(ECO_START)/10_final.odb and 1_synth.v are missing; make LEVEL=pfom_corr final builds them"; exit 1; }
-	$(call stamp,$(ECO_BUILD)/1_synth.v $(ECO_START)/1_synth.v $(ECO_START)/10_final.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/eco_patch.tcl $(FLOW_DIR)/eco_cones.tcl $(FLOW_DIR)/eco_netlist.tcl $(SLOW_LIBS),$(call SETTINGS,SIGNAL_LAYERS CLOCK_LAYERS PLACE_PADDING DRT_END_ITER SCAN_CHAINS REPAIR_TNS HOLD_MARGIN ECO_SETUP_MARGIN))
+	$(call stamp,$(ECO_BUILD)/1_synth.v $(ECO_START)/1_synth.v $(ECO_START)/10_final.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/eco_patch.tcl $(FLOW_DIR)/eco_cones.tcl $(FLOW_DIR)/eco_netlist.tcl $(FLOW_DIR)/checked_route.tcl $(SLOW_LIBS),$(call SETTINGS,SIGNAL_LAYERS CLOCK_LAYERS PLACE_PADDING DRT_END_ITER SCAN_CHAINS REPAIR_TNS HOLD_MARGIN ECO_SETUP_MARGIN ECO_OVERFLOW_LIMIT))
 
 $(ECO_BUILD)/9_eco.odb: $(ECO_STAMPS)/eco_patch
 	$(call eco_openroad,eco_patch)
@@ -94,11 +101,28 @@ $(ECO_BUILD)/views/pfom_corr.lef: $(ECO_STAMPS)/views
 	  echo "runtime_s $$(( $$(date +%s) - start ))" | tee -a $(ECO_BUILD)/logs/views_$$corner.log; \
 	done
 
+# Each case edits the patched layout ahead of the checks, which must stop
+# the stage with the fault that the case makes
+ECO_CASES := eco_open_chain:scan_flop_.*_is_on_no_chain eco_rewired_gate:does_not_read_the_patched_cone
+
+eco-check-failures: $(ECO_BUILD)/1_synth.v
+	@for entry in $(ECO_CASES); do \
+	  case=$${entry%%:*}; fault=$$(echo $${entry#*:} | tr _ ' '); \
+	  mkdir -p $(ECO_BUILD)/$$case; cp $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/$$case/; \
+	  if BUILD_DIR=$(ECO_BUILD)/$$case ECO_START=$(ECO_START) ECO_CASE=tests/cases/$$case.tcl THREADS=$(ECO_THREADS) \
+	    openroad -exit -no_splash -threads $(ECO_THREADS) $(FLOW_DIR)/eco_patch.tcl > $(ECO_BUILD)/$$case/eco_patch.log 2>&1; then \
+	    echo "the ECO stage passed tests/cases/$$case.tcl"; exit 1; \
+	  fi; \
+	  grep -q "^eco fault: .*$$fault" $(ECO_BUILD)/$$case/eco_patch.log || \
+	    { echo "the ECO stage stopped on tests/cases/$$case.tcl without its fault"; tail -5 $(ECO_BUILD)/$$case/eco_patch.log; exit 1; }; \
+	  echo "tests/cases/$$case.tcl: $$(grep -m1 '^eco fault' $(ECO_BUILD)/$$case/eco_patch.log)"; \
+	done
+
 else
 
 # The partition's ECO is built with its own settings, whatever this make
 # was given
-eco-synth eco-route eco-views:
+eco-synth eco-route eco-views eco-check-failures:
 	env -u MAKEFLAGS -u MFLAGS $(MAKE) LEVEL=pfom_corr $@
 
 endif

@@ -240,10 +240,16 @@ proc cone_of {label net} {
 # Cones as Verilog
 # ============================================================================
 
-# The cone behind a net as a module whose inputs are the given boundary
-# names in order, so that two cones over one boundary can be proved equal
-proc write_cone_module {channel label module net boundary} {
-  lassign [cone_of $label $net] gates
+# The cones behind a list of nets as a module whose inputs are the given
+# boundary names in order and whose outputs follow the nets, so that two
+# sets of cones over one boundary can be proved equal
+proc write_cone_module {channel label module nets boundary} {
+  set gates {}
+  foreach net $nets {
+    foreach gate [lindex [cone_of $label $net] 0] {
+      dict set gates $gate 1
+    }
+  }
   set ports {}
   foreach leaf $boundary {
     dict set ports $leaf in_[dict size $ports]
@@ -265,7 +271,7 @@ proc write_cone_module {channel label module net boundary} {
     }
   }
   set body {}
-  foreach gate $gates {
+  foreach gate [dict keys $gates] {
     set master $::cone::cell_master($label,$gate)
     set connections {}
     foreach {pin pin_net} $::cone::cell_pins($label,$gate) {
@@ -273,16 +279,239 @@ proc write_cone_module {channel label module net boundary} {
     }
     lappend body "  $master g_[llength $body] ([join $connections {, }]);"
   }
-  set output [cone_wire_name $label $net $ports wires]
-  puts $channel "module $module ([join [concat [dict values $ports] out] {, }]);"
+  set outputs {}
+  foreach net $nets {
+    lappend outputs "  assign out_[llength $outputs] = [cone_wire_name $label $net $ports wires];"
+  }
+  set names [dict values $ports]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    lappend names out_$index
+  }
+  puts $channel "module $module ([join $names {, }]);"
   foreach port [dict values $ports] {
     puts $channel "  input $port;"
   }
-  puts $channel "  output out;"
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    puts $channel "  output out_$index;"
+  }
   foreach wire [dict values $wires] {
     puts $channel "  wire $wire;"
   }
   puts $channel [join $body \n]
-  puts $channel "  assign out = $output;"
+  puts $channel [join $outputs \n]
   puts $channel "endmodule"
+}
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+# Nets are simulated 256 patterns at a time, as one integer of 256 bits.
+# Each boundary name (register output, input port) draws its own random
+# word, the same in every netlist, so that nets of two netlists can be
+# matched by their words and then proved equal.
+set ::cone::mask [expr {2**256 - 1}]
+expr {srand(1)}
+
+# Cell functions from Liberty, each as a lambda over its input pins
+proc read_cell_functions {liberty} {
+  set channel [open $liberty]
+  set cell ""
+  set pin  ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> pin]} {
+    } elseif {$cell ne "" && $pin ne "" && [regexp {^\s*function\s*:\s*"([^"]*)"} $line -> function]} {
+      set ::cone::function($cell,$pin) $function
+    }
+  }
+  close $channel
+}
+
+proc cone_lambda {master pin} {
+  if {![info exists ::cone::lambda($master,$pin)]} {
+    if {![info exists ::cone::function($master,$pin)]} {
+      error "Liberty gives no function of $master/$pin"
+    }
+    set body [string map {! ~ * & + |} [regsub -all {[A-Za-z_]\w*} $::cone::function($master,$pin) {$\0}]]
+    set ::cone::lambda($master,$pin) [list $::cone::master_inputs($master) "expr {($body) & \$::cone::mask}"]
+  }
+  return $::cone::lambda($master,$pin)
+}
+
+proc leaf_word {name} {
+  if {![info exists ::cone::word($name)]} {
+    set word 0
+    for {set part 0} {$part < 8} {incr part} {
+      set word [expr {($word << 32) | int(rand() * 4294967296.0)}]
+    }
+    set ::cone::word($name) $word
+  }
+  return $::cone::word($name)
+}
+
+# The word of a net. In mode "restricted" the registers that the layout
+# lacks read 0, which is their reset value; in mode "substituted" a layout
+# net named in ::cone::substitute reads the patched net given there, or
+# its complement where the entry says inverted.
+proc net_value {label net mode} {
+  set key $label,$mode,$net
+  if {[info exists ::cone::value($key)]} {
+    return $::cone::value($key)
+  }
+  if {$mode eq "substituted" && [info exists ::cone::substitute($net)]} {
+    lassign $::cone::substitute($net) patched_net inverted
+    set result [net_value patched $patched_net full]
+    if {$inverted} {
+      set result [expr {$result ^ $::cone::mask}]
+    }
+  } elseif {$net eq "" || ![info exists ::cone::net_driver($label,$net)]} {
+    set result 0
+  } else {
+    lassign $::cone::net_driver($label,$net) kind name pin
+    if {$kind eq "port"} {
+      set result [leaf_word P:$name]
+    } else {
+      set master $::cone::cell_master($label,$name)
+      switch -- $::cone::master_class($master) {
+        tie {
+          set result [expr {$pin eq "L_HI" ? $::cone::mask : 0}]
+        }
+        register {
+          if {$mode eq "restricted" && ![cell_exists layout $name]} {
+            set result 0
+          } else {
+            set result [leaf_word R:$name/$pin]
+          }
+        }
+        default {
+          set inputs {}
+          foreach input $::cone::master_inputs($master) {
+            lappend inputs [net_value $label [cell_pin_net $label $name $input] $mode]
+          }
+          set result [apply [cone_lambda $master $pin] {*}$inputs]
+        }
+      }
+    }
+  }
+  set ::cone::value($key) $result
+  return $result
+}
+
+# Endpoints that a layout net reaches forward through gates
+proc fanout_endpoints {label net} {
+  set found {}
+  set stack [list $net]
+  set seen  {}
+  while {[llength $stack] > 0} {
+    set net   [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen $net] || ![info exists ::cone::net_loads($label,$net)]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach load $::cone::net_loads($label,$net) {
+      lassign $load kind name pin
+      if {$kind eq "port"} {
+        dict set found O:$name 1
+        continue
+      }
+      set master $::cone::cell_master($label,$name)
+      switch -- $::cone::master_class($master) {
+        register {
+          dict set found $name/$pin 1
+        }
+        logic {
+          foreach output $::cone::master_outputs($master) {
+            set output_net [cell_pin_net $label $name $output]
+            if {$output_net ne ""} {
+              lappend stack $output_net
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# ============================================================================
+# Proofs
+# ============================================================================
+
+# Each pair {label nets label nets} of cone sets is proved equal or
+# unequal by ABC, over the union of their boundaries: the cones go to a
+# file each, become miters in one Yosys session, and ABC gives each its
+# verdict. An answer other than the two that ABC gives stops the flow.
+proc prove_cones {directory pairs liberty} {
+  file mkdir $directory
+  file delete -force {*}[glob -nocomplain $directory/*]
+  set index 0
+  foreach pair $pairs {
+    lassign $pair first_label first_nets second_label second_nets
+    set boundary {}
+    foreach net $first_nets {
+      lappend boundary {*}[lindex [cone_of $first_label $net] 1]
+    }
+    foreach net $second_nets {
+      lappend boundary {*}[lindex [cone_of $second_label $net] 1]
+    }
+    set boundary [lsearch -all -inline -not -regexp [lsort -unique $boundary] {^C[01]$}]
+    set channel  [open $directory/cones_$index.v w]
+    write_cone_module $channel $first_label  cone_first  $first_nets  $boundary
+    write_cone_module $channel $second_label cone_second $second_nets $boundary
+    close $channel
+    incr index
+  }
+  if {$index == 0} {
+    return {}
+  }
+
+  set channel [open $directory/miters.tcl w]
+  puts $channel "yosys -import"
+  puts $channel "read_liberty -ignore_miss_func $liberty"
+  puts $channel "design -save cells"
+  puts $channel "for {set index 0} {\$index < $index} {incr index} {"
+  puts $channel "  design -load cells"
+  puts $channel "  read_verilog $directory/cones_\$index.v"
+  puts $channel "  miter -equiv -flatten cone_first cone_second miter"
+  puts $channel "  hierarchy -top miter"
+  puts $channel "  techmap"
+  puts $channel "  opt -fast"
+  puts $channel "  aigmap"
+  puts $channel "  write_aiger -zinit $directory/miter_\$index.aig"
+  puts $channel "}"
+  close $channel
+  exec yosys -q -c $directory/miters.tcl > $directory/miters.log 2>@1
+
+  set verdicts {}
+  for {set pair 0} {$pair < $index} {incr pair} {
+    set answer [exec yosys-abc -c "&r $directory/miter_$pair.aig; &cec -m" 2>@1]
+    if {[string match "*Networks are equivalent*" $answer]} {
+      lappend verdicts equal
+    } elseif {[string match "*NOT EQUIVALENT*" $answer]} {
+      lappend verdicts unequal
+    } else {
+      error "ABC gave no verdict on the cones of [lindex $pairs $pair]: $answer"
+    }
+  }
+  return $verdicts
+}
+
+# Per-cone verdicts, keyed like the lists given: all in one miter first,
+# each on its own where that one fails
+proc prove_each {directory keys first_label first_nets second_label second_nets liberty} {
+  if {[llength $keys] == 0} {
+    return {}
+  }
+  set verdict [prove_cones $directory [list [list $first_label $first_nets $second_label $second_nets]] $liberty]
+  if {$verdict eq "equal"} {
+    return [lrepeat [llength $keys] equal]
+  }
+  set pairs {}
+  foreach first $first_nets second $second_nets {
+    lappend pairs [list $first_label [list $first] $second_label [list $second]]
+  }
+  return [prove_cones $directory $pairs $liberty]
 }

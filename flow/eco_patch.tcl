@@ -4,10 +4,11 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_cones.tcl
+source $::env(FLOW_DIR)/checked_route.tcl
 
 set start   $::env(ECO_START)
 set objects $build/objects
-file mkdir $objects $objects/eco_proof
+file mkdir $objects
 
 # ============================================================================
 # Netlists as data
@@ -95,56 +96,17 @@ dict for {key net} $patched_endpoints {
   lappend pairs $key
 }
 
-# Each pair of cones, over the union of their boundaries, goes to a file
-# of its own, and becomes a miter in one Yosys session that holds the
-# cell models alone between pairs
-file delete -force {*}[glob -nocomplain $objects/eco_proof/*]
-set index 0
-foreach key $pairs {
-  set frozen_net  [dict get $frozen_endpoints $key]
-  set patched_net [dict get $patched_endpoints $key]
-  set boundary [lsort -unique [concat [lindex [cone_of frozen $frozen_net] 1] [lindex [cone_of patched $patched_net] 1]]]
-  set boundary [lsearch -all -inline -not -regexp $boundary {^C[01]$}]
-  set channel  [open $objects/eco_proof/cones_$index.v w]
-  write_cone_module $channel frozen  cone_frozen  $frozen_net  $boundary
-  write_cone_module $channel patched cone_patched $patched_net $boundary
-  close $channel
-  incr index
-}
-
-set channel [open $objects/eco_proof/miters.tcl w]
-puts $channel "yosys -import"
-puts $channel "read_liberty -ignore_miss_func $::env(SLOW_STDCELL_LIB)"
-puts $channel "design -save cells"
-puts $channel "for {set index 0} {\$index < [llength $pairs]} {incr index} {"
-puts $channel "  design -load cells"
-puts $channel "  read_verilog $objects/eco_proof/cones_\$index.v"
-puts $channel "  miter -equiv -flatten cone_frozen cone_patched miter"
-puts $channel "  hierarchy -top miter"
-puts $channel "  techmap"
-puts $channel "  opt -fast"
-puts $channel "  aigmap"
-puts $channel "  write_aiger -zinit $objects/eco_proof/miter_\$index.aig"
-puts $channel "}"
-close $channel
-if {[llength $pairs] > 0} {
-  exec yosys -q -c $objects/eco_proof/miters.tcl > $objects/eco_proof/miters.log 2>@1
-}
-
-# An answer other than the two that ABC gives stops the stage, since a
-# missing proof would copy the cone without saying why
+# Cones of another structure over the frozen boundary, proved by ABC
+set verdicts [prove_each $objects/eco_proof $pairs \
+  frozen  [lmap key $pairs {dict get $frozen_endpoints $key}] \
+  patched [lmap key $pairs {dict get $patched_endpoints $key}] $::env(SLOW_STDCELL_LIB)]
 set equal 0
-set index 0
-foreach key $pairs {
-  set answer [exec yosys-abc -c "&r $objects/eco_proof/miter_$index.aig; &cec -m" 2>@1]
-  incr index
-  if {[string match "*Networks are equivalent*" $answer]} {
+foreach key $pairs verdict $verdicts {
+  if {$verdict eq "equal"} {
     dict set proved $key 1
     incr equal
-  } elseif {[string match "*NOT EQUIVALENT*" $answer]} {
-    dict set changed $key "not equal to the frozen cone"
   } else {
-    error "ABC gave no verdict on the cone of $key: $answer"
+    dict set changed $key "not equal to the frozen cone"
   }
 }
 puts "endpoints: [dict size $patched_endpoints], of other structure [llength $pairs] ($equal proved equal), changed [dict size $changed]"
@@ -237,6 +199,16 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
+# A memory's pin counts from its own shape, not from the memory's centre
+proc iterm_point {iterm} {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    return [inst_centre $inst]
+  }
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
 proc net_driver_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -256,34 +228,322 @@ proc net_fanout {net} {
   return $loads
 }
 
-
 write_netlist_data $objects/eco_layout_start.tcl
 read_netlist_data layout $objects/eco_layout_start.tcl
+read_cell_functions $::env(SLOW_STDCELL_LIB)
 
-# Layout nets by normalized signature, for logic that the patch can reuse
+# Layout nets that the patch can reuse, by normalized signature (the same
+# gates, through any buffers that repair added) and by simulated word (the
+# same function of the same registers and ports). Delay cells' nets are
+# left to their hold paths, and constant words to the ties.
 set layout_nets {}
 foreach key [array names ::cone::net_driver layout,*] {
   set net [string range $key 7 end]
   dict lappend layout_nets [net_signature layout $net 1] $net
+  set word [net_value layout $net full]
+  if {$word != 0 && $word != $::cone::mask} {
+    dict lappend layout_nets F:$word $net
+  }
 }
+
+# ============================================================================
+# Rectification
+# ============================================================================
+
+# Resynthesis maps a changed module afresh, so the patched cone of a
+# changed register shares little structure with its layout cone even where
+# the change is small (the accumulators' adders are the same, and only
+# their base changes). A patched net that is new, but equals a layout net
+# while the new registers read 0 (their reset value), is that layout net's
+# counterpart. The lowest such nets replace their counterparts in the
+# layout cones, and every endpoint that the replaced nets reach must then
+# simulate as its patched cone, or the replacements in its cone are
+# dropped. Endpoints that pass keep their layout cones; the others are
+# copied whole.
+proc reusable {net} {
+  global layout_nets
+  return [expr {[dict exists $layout_nets [net_signature patched $net 1]]
+    || [dict exists $layout_nets F:[net_value patched $net full]]}]
+}
+
+# Patched nets below the changed endpoints that the layout lacks
+set missing {}
+set stack {}
+dict for {key reason} $changed {
+  if {$reason ne "new register"} {
+    lappend stack [dict get $patched_endpoints $key]
+  }
+}
+while {[llength $stack] > 0} {
+  set net   [lindex $stack end]
+  set stack [lrange $stack 0 end-1]
+  if {[dict exists $missing $net] || ![info exists ::cone::net_driver(patched,$net)]} {
+    continue
+  }
+  lassign $::cone::net_driver(patched,$net) kind name pin
+  if {$kind eq "port" || [cell_class patched $name] ne "logic" || [reusable $net]} {
+    continue
+  }
+  dict set missing $net 1
+  foreach {input input_net} $::cone::cell_pins(patched,$name) {
+    if {$input ni $::cone::master_outputs($::cone::cell_master(patched,$name))} {
+      lappend stack $input_net
+    }
+  }
+}
+
+# Layout nets in the old cones of the changed endpoints
+set old_cone_nets {}
+dict for {key reason} $changed {
+  if {$reason eq "new register"} {
+    continue
+  }
+  if {[regexp {^O:(.*)$} $key -> port]} {
+    set net $::cone::port_net(layout,$port)
+  } else {
+    regexp {^(.*)/([^/]+)$} $key -> name pin
+    set net [cell_pin_net layout $name $pin]
+  }
+  dict set old_cone_nets $net 1
+  foreach gate [lindex [cone_of layout $net] 0] {
+    foreach output $::cone::master_outputs($::cone::cell_master(layout,$gate)) {
+      dict set old_cone_nets [cell_pin_net layout $gate $output] 1
+    }
+  }
+}
+
+# Counterparts, of either polarity, driven by a gate other than a buffer,
+# and with no port
+set counterparts {}
+dict for {net flag} $missing {
+  set word [net_value patched $net restricted]
+  if {$word == 0 || $word == $::cone::mask} {
+    continue
+  }
+  set candidates {}
+  foreach {key inverted} [list F:$word 0 F:[expr {$word ^ $::cone::mask}] 1] {
+    if {[dict exists $layout_nets $key]} {
+      foreach candidate [dict get $layout_nets $key] {
+        lappend candidates [list $candidate $inverted]
+      }
+    }
+  }
+  foreach entry $candidates {
+    lassign $entry candidate inverted
+    lassign $::cone::net_driver(layout,$candidate) kind name pin
+    if {[dict exists $old_cone_nets $candidate] && $kind eq "cell" && [cell_class layout $name] eq "logic"
+        && ![cone_is_buffer $::cone::cell_master(layout,$name)]
+        && [llength [lsearch -all -index 0 -exact $::cone::net_loads(layout,$candidate) port]] == 0} {
+      dict lappend counterparts $net [list $candidate $inverted]
+    }
+  }
+}
+
+# Layout nets with a counterpart are affected by the patch. The lowest
+# affected ones, whose own cones hold no other, are replaced, each by its
+# lowest counterpart (one with no counterpart in its own patched cone), so
+# that every affected net lies behind a replacement.
+proc cone_holds {label net set} {
+  set stack {}
+  lassign $::cone::net_driver($label,$net) kind name pin
+  foreach input $::cone::master_inputs($::cone::cell_master($label,$name)) {
+    lappend stack [cell_pin_net $label $name $input]
+  }
+  set seen {}
+  while {[llength $stack] > 0} {
+    set net   [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {$net eq "" || [dict exists $seen $net] || ![info exists ::cone::net_driver($label,$net)]} {
+      continue
+    }
+    dict set seen $net 1
+    if {[dict exists $set $net]} {
+      return 1
+    }
+    lassign $::cone::net_driver($label,$net) kind name pin
+    if {$kind ne "cell" || [cell_class $label $name] ne "logic"} {
+      continue
+    }
+    foreach input $::cone::master_inputs($::cone::cell_master($label,$name)) {
+      lappend stack [cell_pin_net $label $name $input]
+    }
+  }
+  return 0
+}
+
+set affected {}
+dict for {net candidates} $counterparts {
+  foreach entry $candidates {
+    lassign $entry candidate inverted
+    dict lappend affected $candidate [list $net $inverted]
+  }
+}
+set replacements {}
+dict for {candidate entries} $affected {
+  if {[cone_holds layout $candidate $affected]} {
+    continue
+  }
+  set choice [lindex $entries 0]
+  foreach entry $entries {
+    if {![cone_holds patched [lindex $entry 0] $counterparts]} {
+      set choice $entry
+      break
+    }
+  }
+  dict set replacements $candidate $choice
+}
+
+# Replacements stand while every endpoint that they reach is a changed
+# one. Of those endpoints, each that simulates as its patched cone keeps
+# its layout cone; the others are copied whole, and their old cones are
+# left to the sweep.
+set reached {}
+dict for {candidate entry} $replacements {
+  dict set reached $candidate [fanout_endpoints layout $candidate]
+}
+while {1} {
+  set dropped 0
+  foreach candidate [dict keys $replacements] {
+    foreach key [dict get $reached $candidate] {
+      if {![dict exists $changed $key] || ![dict exists $patched_endpoints $key]} {
+        dict unset replacements $candidate
+        incr dropped
+        break
+      }
+    }
+  }
+  if {$dropped == 0} {
+    break
+  }
+}
+array unset ::cone::substitute
+dict for {candidate entry} $replacements {
+  set ::cone::substitute($candidate) $entry
+}
+set rectified {}
+dict for {candidate entry} $replacements {
+  foreach key [dict get $reached $candidate] {
+    if {[dict exists $rectified $key]} {
+      continue
+    }
+    if {[regexp {^O:(.*)$} $key -> port]} {
+      set layout_endpoint $::cone::port_net(layout,$port)
+    } else {
+      regexp {^(.*)/([^/]+)$} $key -> name pin
+      set layout_endpoint [cell_pin_net layout $name $pin]
+    }
+    if {[net_value layout $layout_endpoint substituted] == [net_value patched [dict get $patched_endpoints $key] full]} {
+      dict set rectified $key 1
+    }
+  }
+}
+# A replacement that reaches an endpoint that fails is dropped for every
+# endpoint that it reaches, and so on through the replacements that those
+# reach, so that an adder is either kept whole or copied whole. Kept in
+# part, its copy stands beside it and neither can be swept.
+set failed [dict keys $replacements]
+while {[llength $failed] > 0} {
+  set next {}
+  foreach candidate $failed {
+    set broken 0
+    foreach key [dict get $reached $candidate] {
+      if {![dict exists $rectified $key]} {
+        set broken 1
+      }
+    }
+    if {!$broken} {
+      continue
+    }
+    foreach key [dict get $reached $candidate] {
+      if {[dict exists $rectified $key]} {
+        dict unset rectified $key
+        lappend next $key
+      }
+    }
+  }
+  set failed {}
+  if {[llength $next] > 0} {
+    dict for {candidate keys} $reached {
+      foreach key $next {
+        if {$key in $keys} {
+          lappend failed $candidate
+          break
+        }
+      }
+    }
+  }
+}
+foreach candidate [dict keys $replacements] {
+  set used 0
+  foreach key [dict get $reached $candidate] {
+    if {[dict exists $rectified $key]} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    dict unset replacements $candidate
+  }
+}
+puts "rectification: [dict size $replacements] layout nets replaced, [dict size $rectified] changed endpoints keep their layout cones"
+
+# Behind the replacements, layout nets take their patched functions: the
+# nets whose simulated word changes leave the reuse tables under their old
+# signature and word, and enter them under the new word, so that copied
+# cones can reuse them (an adder's low bits, below a copied top)
+array unset ::cone::substitute
+dict for {candidate entry} $replacements {
+  set ::cone::substitute($candidate) $entry
+}
+array unset ::cone::value layout,substituted,*
+set moved {}
+foreach net [dict keys $old_cone_nets] {
+  set before [net_value layout $net full]
+  set after  [net_value layout $net substituted]
+  if {$before != $after} {
+    dict set moved $net $after
+  }
+}
+set kept {}
+dict for {key names} $layout_nets {
+  foreach name $names {
+    if {![dict exists $moved $name]} {
+      dict lappend kept $key $name
+    }
+  }
+}
+set layout_nets $kept
+dict for {net word} $moved {
+  if {$word != 0 && $word != $::cone::mask} {
+    dict lappend layout_nets F:$word $net
+  }
+}
+puts "rectification: [dict size $moved] layout nets change function behind the replacements"
 
 # ============================================================================
 # Copy plan
 # ============================================================================
 
 # Each net that a changed endpoint reads is reused where the layout holds
-# the same logic (a register's output, a port, or a gate of the same
-# structure, through any buffers that repair added), and copied otherwise.
-# A changed output port gets a driver of its own.
+# the same logic, and copied otherwise. A replacement's net is copied and
+# drives its counterpart's net, never reused, since behind the replacement
+# its counterpart computes it. A changed output port gets a driver of its
+# own.
 set port_nets {}
 foreach port $changed_ports {
-  dict set port_nets $::cone::port_net(patched,$port) $port
+  if {![dict exists $rectified O:$port]} {
+    dict set port_nets $::cone::port_net(patched,$port) $port
+  }
 }
 
-set plan   {}
-set copies {}
+set plan      {}
+set copies    {}
+set reuse_key {}
+set replacing {}
+foreach entry [dict values $replacements] {
+  dict set replacing [lindex $entry 0] 1
+}
 proc plan_net {net} {
-  global plan copies layout_nets port_nets
+  global plan copies layout_nets port_nets reuse_key replacing
   if {[dict exists $plan $net]} {
     return
   }
@@ -292,11 +552,13 @@ proc plan_net {net} {
   }
   lassign $::cone::net_driver(patched,$net) kind name pin
   set signature [net_signature patched $net 1]
+  set word      F:[net_value patched $net full]
   if {$kind eq "port" || [cell_class patched $name] eq "register"} {
     if {$kind eq "cell" && ![cell_exists layout $name]} {
       dict set plan $net new
     } elseif {[dict exists $layout_nets $signature]} {
       dict set plan $net reuse
+      dict set reuse_key $net $signature
     } else {
       dict set plan $net new
     }
@@ -306,9 +568,14 @@ proc plan_net {net} {
     dict set plan $net [expr {$pin eq "L_HI" ? "tie1" : "tie0"}]
     return
   }
-  if {![dict exists $port_nets $net] && [dict exists $layout_nets $signature]} {
-    dict set plan $net reuse
-    return
+  if {![dict exists $port_nets $net] && ![dict exists $replacing $net]} {
+    foreach key [list $signature $word] {
+      if {[dict exists $layout_nets $key]} {
+        dict set plan $net reuse
+        dict set reuse_key $net $key
+        return
+      }
+    }
   }
   dict set plan $net copy
   dict set copies $name 1
@@ -320,7 +587,12 @@ proc plan_net {net} {
 }
 
 dict for {key reason} $changed {
-  plan_net [dict get $patched_endpoints $key]
+  if {![dict exists $rectified $key]} {
+    plan_net [dict get $patched_endpoints $key]
+  }
+}
+foreach entry [dict values $replacements] {
+  plan_net [lindex $entry 0]
 }
 foreach name $new_registers {
   foreach {pin net} $::cone::cell_pins(patched,$name) {
@@ -339,17 +611,28 @@ puts "copy plan: [dict size $copies] gates copied, nets $counts"
 # Global route, incremental from here
 # ============================================================================
 
-# The frozen database keeps its global routes as guides, and only the nets
-# that the patch touches get new ones. A global route from scratch gave
-# every net new guides, and the detailed router then moved wires all over
-# the partition (setup at slow from +0.032 to +0.024 ns on a lane's
-# accumulator, for a patch of 19 nets in the drain).
+# Global routing settings of the frozen flow
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# Metal4 over the memories is closed to routes. Their supply pins run
+# upright on it across the whole macro, and the router counts the space
+# between them as free: the patch's added wiring in the band sent frozen
+# nets across the south memory on Metal4, where 1,941 shorts with the
+# supply pins stood after the detailed router's second pass.
+set gcell [expr {7.2 * $dbu}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list \
+      [expr {([$box xMin] + $gcell) / $dbu}] [expr {([$box yMin] + $gcell) / $dbu}] \
+      [expr {([$box xMax] - $gcell) / $dbu}] [expr {([$box yMax] - $gcell) / $dbu}]] \
+      -layer Metal4 -adjustment 1.0
+  }
+}
 set_routing_layers -clock $::env(CLOCK_LAYERS)
-global_route -start_incremental
 
 # Connections as they stand, to find the nets to route again
 proc net_connections {} {
@@ -364,9 +647,11 @@ proc net_connections {} {
   return $connections
 }
 set connections_before [net_connections]
-set cells_before {}
+set cells_before  {}
+set places_before {}
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+  dict set cells_before  [$inst getName] [[$inst getMaster] getName]
+  dict set places_before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
 }
 
 # ============================================================================
@@ -390,16 +675,42 @@ foreach name [lsort -dictionary [dict keys $copies]] {
   incr index
 }
 
-# A copied or new net becomes a net of its own, or the port's net for a
-# changed output port, whose old driver is cut off
+# A copied or new net becomes a net of its own, or the net of the layout
+# that it replaces in the same polarity, or the port's net for a changed
+# output port. The old drivers of those nets are cut off, and where one
+# patched net replaces several layout nets, their loads join the first.
+set replaced {}
+dict for {candidate entry} $replacements {
+  lassign $entry net inverted
+  dict lappend replaced $net,$inverted $candidate
+}
+set cut {}
+proc take_over {names} {
+  global block cut
+  set targets [lmap name $names {$block findNet $name}]
+  foreach target $targets {
+    foreach iterm [$target getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        lappend cut [$iterm getInst]
+      } elseif {$target ne [lindex $targets 0]} {
+        $iterm disconnect
+        $iterm connect [lindex $targets 0]
+      }
+    }
+  }
+  return [lindex $targets 0]
+}
+
 set layout_net {}
 set index 0
-set cut {}
 dict for {net how} $plan {
   if {$how ni {copy new}} {
     continue
   }
-  if {[dict exists $port_nets $net]} {
+  if {[dict exists $replaced $net,0]} {
+    dict set layout_net $net [take_over [dict get $replaced $net,0]]
+  } elseif {[dict exists $port_nets $net]} {
     set layout_port [[$block findBTerm [dict get $port_nets $net]] getNet]
     foreach iterm [$layout_port getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -429,6 +740,20 @@ dict for {name inst} $new_cells {
   }
 }
 
+# Layout nets replaced in the other polarity take an inverter each
+set inverters {}
+dict for {key names} $replaced {
+  regexp {^(.*),([01])$} $key -> net inverted
+  if {!$inverted} {
+    continue
+  }
+  set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] eco_inverter_[llength $inverters]]
+  [$inverter findITerm A] connect [dict get $layout_net $net]
+  [$inverter findITerm Y] connect [take_over $names]
+  lassign $::cone::net_driver(patched,$net) kind name pin
+  lappend inverters [list $inverter [dict get $new_cells $name]]
+}
+
 # ============================================================================
 # Loads
 # ============================================================================
@@ -439,7 +764,7 @@ set pending  {}
 set ties     {}
 set old_nets {}
 proc connect_load {inst pin net} {
-  global plan layout_net pending ties block db
+  global plan layout_net pending ties block db reuse_key
   set how [dict get $plan $net]
   set iterm [$inst findITerm $pin]
   switch -- $how {
@@ -448,7 +773,7 @@ proc connect_load {inst pin net} {
       $iterm connect [dict get $layout_net $net]
     }
     reuse {
-      lappend pending [list $inst $pin [net_signature patched $net 1]]
+      lappend pending [list $inst $pin [dict get $reuse_key $net]]
     }
     tie0 -
     tie1 {
@@ -472,9 +797,11 @@ dict for {name inst} $new_cells {
   }
 }
 
-# Changed pins of the layout's registers and memories leave their old nets
+# Changed pins of the layout's registers and memories leave their old nets,
+# unless their layout cones were rectified
 dict for {key reason} $changed {
-  if {[string match O:* $key] || ![regexp {^(.*)/([^/]+)$} $key -> name pin] || [dict exists $new_cells $name]} {
+  if {[string match O:* $key] || ![regexp {^(.*)/([^/]+)$} $key -> name pin] || [dict exists $new_cells $name]
+      || [dict exists $rectified $key]} {
     continue
   }
   set inst [$block findInst $name]
@@ -558,7 +885,7 @@ proc sweep_nets {work reserved} {
 set reserved {}
 dict for {net how} $plan {
   if {$how eq "reuse"} {
-    foreach name [dict get $layout_nets [net_signature patched $net 1]] {
+    foreach name [dict get $layout_nets [dict get $reuse_key $net]] {
       dict set reserved $name 1
     }
   }
@@ -601,7 +928,7 @@ dict for {net how} $plan {
       if {[dict exists $new_insts $inst]} {
         lappend member_cells $inst
       } else {
-        lappend points [inst_centre $inst]
+        lappend points [iterm_point $iterm]
       }
     }
     foreach bterm [$layout getBTerms] {
@@ -609,13 +936,13 @@ dict for {net how} $plan {
       lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
     }
   } elseif {$how eq "reuse"} {
-    set candidates [dict get $layout_nets [net_signature patched $net 1]]
+    set candidates [dict get $layout_nets [dict get $reuse_key $net]]
     if {[llength $candidates] != 1 || ![info exists ::cone::net_loads(patched,$net)]} {
       continue
     }
     set driver [net_driver_iterm [$block findNet [lindex $candidates 0]]]
     if {$driver ne "NULL"} {
-      lappend points [inst_centre [$driver getInst]]
+      lappend points [iterm_point $driver]
     }
     foreach load $::cone::net_loads(patched,$net) {
       lassign $load kind name pin
@@ -720,8 +1047,8 @@ foreach inst [dict keys $new_insts] {
   dict set positions $inst [list $position_x($inst) $position_y($inst)]
 }
 
-# Ties stand beside their loads
-foreach entry $ties {
+# Ties stand beside their loads, inverters beside their drivers
+foreach entry [concat $ties $inverters] {
   lassign $entry tie load
   if {[dict exists $positions $load]} {
     dict set positions $tie [dict get $positions $load]
@@ -730,15 +1057,401 @@ foreach entry $ties {
   }
 }
 
-# Every cell placed before stays where it is. The free sites lie in short
-# gaps between the frozen cells, and a new flop needs 37 in a row with its
-# padding, so the legalizer may search the whole core: at its default reach
-# (500 sites, 100 rows) 17 of the ECO's flops found no place.
-proc place_new_cells {} {
+# Each new cell goes to the free gap nearest its start position that holds
+# it with its padding, the widest cells first, and only where a 20 um bin
+# stays under the density limit. The frozen placement left gaps of two
+# sites between padded cells, and few of the 35 that a scan flop needs
+# (a legalizer that searched the whole core put the lanes' new flops
+# 600 um away, in the side columns). Where no gap lies within 20 um, the
+# frozen cells of one row beside the start position are packed sideways
+# within their row to open one, when that costs less in distance and
+# displacement. Only new cells and those packed cells move.
+set density_bin   [expr {20 * $dbu}]
+set density_limit 0.9
+set shift_reach   [expr {20 * $dbu}]
+set shift_rows    8
+set shifted       {}
+
+# The clock tree's buffers and gates keep their places
+proc is_clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Rows, and each row's cells as padded site intervals {first last inst},
+# or {first last fixed} for what never moves
+proc collect_rows {skip} {
   set block [ord::get_db_block]
-  set core  [$block getCoreArea]
+  set pad   $::env(PLACE_PADDING)
+  set rows  {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box yMax] [lindex [$row getOrigin] 0] [[$row getSite] getWidth] [$row getSiteCount] [$row getOrient]]
+  }
+  set ::gap_rows [lsort -integer -index 0 $rows]
+
+  # Rows beside a memory stay closed to new cells that start elsewhere:
+  # their nets would cross the memory on Metal5 alone, and global routing
+  # overflowed there. A cell that starts beside a memory, among frozen
+  # registers there, may stay.
+  set memories {}
+  set ::memory_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend memories $box
+      lappend ::memory_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set ::row_open {}
+  foreach row $::gap_rows {
+    lassign $row y_min y_max x_origin site_width sites
+    set open 1
+    foreach box $memories {
+      if {$y_min >= [$box yMin] && $y_max <= [$box yMax]
+          && ($x_origin >= [$box xMax] || $x_origin + $sites * $site_width <= [$box xMin])} {
+        set open 0
+      }
+    }
+    lappend ::row_open $open
+  }
+  set shapes {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $skip $inst] || [$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      lappend shapes [list [$inst getBBox] 0 fixed]
+    } elseif {[is_clock_cell $inst]} {
+      lappend shapes [list [$inst getBBox] $pad fixed]
+    } else {
+      lappend shapes [list [$inst getBBox] $pad $inst]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend shapes [list [$blockage getBBox] 0 fixed]
+    }
+  }
+  set items {}
+  foreach shape $shapes {
+    lassign $shape box extra owner
+    set index 0
+    foreach row $::gap_rows {
+      lassign $row y_min y_max x_origin site_width sites
+      if {[$box yMin] < $y_max && [$box yMax] > $y_min
+          && [$box xMax] > $x_origin && [$box xMin] < $x_origin + $sites * $site_width} {
+        set first [expr {int(floor(double([$box xMin] - $x_origin) / $site_width)) - $extra}]
+        set last  [expr {int(ceil(double([$box xMax] - $x_origin) / $site_width)) + $extra}]
+        dict lappend items $index [list $first $last $owner]
+      }
+      incr index
+    }
+  }
+  set ::row_items {}
+  set ::gaps {}
+  for {set index 0} {$index < [llength $::gap_rows]} {incr index} {
+    set list {}
+    if {[dict exists $items $index]} {
+      set list [lsort -integer -index 0 [dict get $items $index]]
+    }
+    dict set ::row_items $index $list
+    row_gaps $index
+  }
+}
+
+# Free site intervals of one row, from its cells
+proc row_gaps {index} {
+  set sites [lindex $::gap_rows $index 4]
+  set free  {}
+  set edge  0
+  foreach item [dict get $::row_items $index] {
+    lassign $item first last
+    if {$first > $edge} {
+      lappend free [list $edge [expr {min($first, $sites)}]]
+    }
+    set edge [expr {max($edge, $last)}]
+  }
+  if {$edge < $sites} {
+    lappend free [list $edge $sites]
+  }
+  dict set ::gaps $index $free
+}
+
+proc add_item {index first last inst} {
+  dict set ::row_items $index [lsort -integer -index 0 [concat [dict get $::row_items $index] [list [list $first $last $inst]]]]
+  row_gaps $index
+}
+
+proc bin_key {x y} {
+  return [expr {int($x / $::density_bin)}],[expr {int($y / $::density_bin)}]
+}
+
+proc fill_bins {skip} {
+  set ::bin_used {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $skip $inst] || [$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master [$inst getMaster]
+    dict incr ::bin_used [bin_key {*}[inst_centre $inst]] [expr {[$master getWidth] * [$master getHeight]}]
+  }
+}
+
+proc bin_room {x y area} {
+  set key   [bin_key $x $y]
+  set used  [expr {[dict exists $::bin_used $key] ? [dict get $::bin_used $key] : 0}]
+  return [expr {$used + $area <= $::density_limit * $::density_bin * $::density_bin}]
+}
+
+proc beside_memory {x y} {
+  foreach box $::memory_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$y > $y_min && $y < $y_max && ($x < $x_min || $x > $x_max)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Rows by distance from a target height
+proc rows_near {target_y height} {
+  set order {}
+  set index 0
+  foreach row $::gap_rows {
+    lappend order [list $index [expr {abs([lindex $row 0] + $height / 2.0 - $target_y)}]]
+    incr index
+  }
+  return [lsort -real -index 1 $order]
+}
+
+# Best free gap: {cost row site x}
+proc best_gap {inst target_x target_y pad} {
+  set master [$inst getMaster]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set best   ""
+  set beside [beside_memory $target_x $target_y]
+  foreach entry [rows_near $target_y $height] {
+    lassign $entry index row_distance
+    if {$best ne "" && $row_distance >= [lindex $best 0]} {
+      break
+    }
+    if {![lindex $::row_open $index] && !$beside} {
+      continue
+    }
+    lassign [lindex $::gap_rows $index] y_min y_max x_origin site_width
+    set need [expr {int(ceil(double($width) / $site_width)) + 2 * $pad}]
+    set want [expr {int(round(($target_x - $width / 2.0 - $x_origin) / $site_width)) - $pad}]
+    foreach gap [dict get $::gaps $index] {
+      lassign $gap first last
+      if {$best ne ""} {
+        if {$row_distance + $x_origin + $first * $site_width - $target_x >= [lindex $best 0]} {
+          break
+        }
+        if {$row_distance + $target_x - $x_origin - $last * $site_width >= [lindex $best 0]} {
+          continue
+        }
+      }
+      if {$last - $first < $need} {
+        continue
+      }
+      set site [expr {min(max($want, $first), $last - $need)}]
+      set x    [expr {$x_origin + ($site + $pad) * $site_width}]
+      set cost [expr {$row_distance + abs($x + $width / 2.0 - $target_x)}]
+      if {($best eq "" || $cost < [lindex $best 0]) && [bin_room [expr {$x + $width / 2.0}] [expr {$y_min + $height / 2.0}] [expr {$width * $height}]]} {
+        set best [list $cost $index $site $x]
+      }
+    }
+  }
+  return $best
+}
+
+# Best opening by packing one row's cells sideways beside the target:
+# {cost row site x moves}, the moves as {item_position new_first}
+proc best_shift {inst target_x target_y pad rows reach} {
+  set master [$inst getMaster]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set best   ""
+  set beside [beside_memory $target_x $target_y]
+  foreach entry [lrange [rows_near $target_y $height] 0 [expr {2 * $rows}]] {
+    lassign $entry index row_distance
+    if {![lindex $::row_open $index] && !$beside} {
+      continue
+    }
+    lassign [lindex $::gap_rows $index] y_min y_max x_origin site_width sites
+    set need  [expr {int(ceil(double($width) / $site_width)) + 2 * $pad}]
+    set want  [expr {int(round(($target_x - $width / 2.0 - $x_origin) / $site_width)) - $pad}]
+    set items [dict get $::row_items $index]
+    set count [llength $items]
+
+    # Insertion point, and the free sites on each side of each cell
+    set split 0
+    while {$split < $count && [lindex $items $split 0] < $want} {
+      incr split
+    }
+    set left  [expr {$split - 1}]
+    set right $split
+    set edge_left  [expr {$left >= 0 ? [lindex $items $left 1] : 0}]
+    set edge_right [expr {$right < $count ? [lindex $items $right 0] : $sites}]
+    set free [expr {$edge_right - $edge_left}]
+    set moved_left  {}
+    set moved_right {}
+    set reach_sites [expr {$reach / $site_width}]
+    while {$free < $need} {
+      set gain_left -1
+      if {$left >= 0 && [lindex $items $left 2] ne "fixed" && $want - [lindex $items $left 0] < $reach_sites} {
+        set before [expr {$left > 0 ? [lindex $items [expr {$left - 1}] 1] : 0}]
+        set gain_left [expr {max(0, [lindex $items $left 0] - $before)}]
+      }
+      set gain_right -1
+      if {$right < $count && [lindex $items $right 2] ne "fixed" && [lindex $items $right 1] - $want < $reach_sites} {
+        set after [expr {$right < $count - 1 ? [lindex $items [expr {$right + 1}] 0] : $sites}]
+        set gain_right [expr {max(0, $after - [lindex $items $right 1])}]
+      }
+      if {$gain_left < 0 && $gain_right < 0} {
+        break
+      }
+      if {$gain_left >= $gain_right} {
+        lappend moved_left $left
+        incr free $gain_left
+        incr left -1
+      } else {
+        lappend moved_right $right
+        incr free $gain_right
+        incr right
+      }
+    }
+    if {$free < $need} {
+      continue
+    }
+
+    # Cells on the left pack leftwards, those on the right rightwards
+    set moves {}
+    set displacement 0
+    set edge [expr {$left >= 0 ? [lindex $items $left 1] : 0}]
+    foreach position [lreverse $moved_left] {
+      lassign [lindex $items $position] first last
+      set new_first [expr {$first > $edge ? $edge : $first}]
+      lappend moves [list $position $new_first]
+      incr displacement [expr {$first - $new_first}]
+      set edge [expr {$new_first + $last - $first}]
+    }
+    set opening_first $edge
+    set edge [expr {$right < $count ? [lindex $items $right 0] : $sites}]
+    foreach position [lreverse $moved_right] {
+      lassign [lindex $items $position] first last
+      set new_last  [expr {$last < $edge ? $edge : $last}]
+      set new_first [expr {$new_last - ($last - $first)}]
+      lappend moves [list $position $new_first]
+      incr displacement [expr {$new_first - $first}]
+      set edge $new_first
+    }
+    set opening_last $edge
+    if {$opening_last - $opening_first < $need} {
+      continue
+    }
+    set site [expr {min(max($want, $opening_first), $opening_last - $need)}]
+    set x    [expr {$x_origin + ($site + $pad) * $site_width}]
+    set cost [expr {$row_distance + abs($x + $width / 2.0 - $target_x) + $displacement * $site_width}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $index $site $x $moves]
+    }
+  }
+  return $best
+}
+
+proc place_in_gap {inst target_x target_y pad} {
+  set master [$inst getMaster]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set gap    [best_gap $inst $target_x $target_y $pad]
+  set shift  ""
+  if {$gap eq "" || [lindex $gap 0] > $::shift_reach} {
+    set shift [best_shift $inst $target_x $target_y $pad $::shift_rows $::shift_reach]
+  }
+
+  # Where no row beside the start can open, the search widens
+  set rows  $::shift_rows
+  set reach $::shift_reach
+  while {$gap eq "" && $shift eq "" && $rows < [llength $::gap_rows]} {
+    set rows  [expr {$rows * 4}]
+    set reach [expr {$reach * 2}]
+    set shift [best_shift $inst $target_x $target_y $pad $rows $reach]
+  }
+  if {$shift ne "" && ($gap eq "" || [lindex $shift 0] < [lindex $gap 0])} {
+    lassign $shift cost index site x moves
+    lassign [lindex $::gap_rows $index] y_min y_max x_origin site_width
+    set items [dict get $::row_items $index]
+    foreach move $moves {
+      lassign $move position new_first
+      lassign [lindex $items $position] first last other
+      set offset [expr {($new_first - $first) * $site_width}]
+      lassign [$other getLocation] other_x other_y
+      $other setLocation [expr {$other_x + $offset}] $other_y
+      dict set ::shifted $other 1
+      lset items $position [list $new_first [expr {$last + $new_first - $first}] $other]
+    }
+    dict set ::row_items $index $items
+  } elseif {$gap ne ""} {
+    lassign $gap cost index site x
+  } else {
+    error "no free gap holds [$inst getName] ([$master getName])"
+  }
+  lassign [lindex $::gap_rows $index] y_min y_max x_origin site_width sites orient
+  set need [expr {int(ceil(double($width) / $site_width)) + 2 * $pad}]
+  add_item $index $site [expr {$site + $need}] $inst
+  $inst setOrient $orient
+  $inst setLocation [expr {int($x)}] $y_min
+  $inst setPlacementStatus PLACED
+  dict incr ::bin_used [bin_key [expr {$x + $width / 2.0}] [expr {$y_min + $height / 2.0}]] [expr {$width * $height}]
+}
+
+# The cells of ::placed_new, each from the centre of where it stands
+proc place_new_cells {{improve 0}} {
+  set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
-  set reach [list [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}]]
+  collect_rows $::placed_new
+  fill_bins $::placed_new
+  set order {}
+  foreach inst [dict keys $::placed_new] {
+    lappend order [list $inst [[$inst getMaster] getWidth]]
+  }
+  set core     [$block getCoreArea]
+  set middle   [expr {[$core yMin] + [$core yMax]}]
+  set memories {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend memories [$inst getBBox]
+    }
+  }
+  foreach entry [lsort -integer -decreasing -index 1 $order] {
+    set inst [lindex $entry 0]
+    lassign [inst_centre $inst] x y
+
+    # A start inside a memory moves to the nearer of the memory's edge
+    # that faces the band between the memories and its side edges, where
+    # frozen registers of the lanes stand in the columns beside it
+    foreach box $memories {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        set band_y [expr {[$box yMin] + [$box yMax] < $middle ? [$box yMax] : [$box yMin]}]
+        set side_x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 1 : [$box xMax] + 1}]
+        if {abs($band_y - $y) <= abs($side_x - $x)} {
+          set y $band_y
+        } else {
+          set x $side_x
+        }
+      }
+    }
+    set pad [expr {[[$inst getMaster] getName] in {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} ? 0 : $::env(PLACE_PADDING)}]
+    place_in_gap $inst $x $y $pad
+  }
+
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::placed_new $inst]} {
@@ -747,7 +1460,11 @@ proc place_new_cells {} {
     }
   }
   set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
-  detailed_placement -max_displacement $reach
+  set_placement_padding -masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} -left 0 -right 0
+  detailed_placement -max_displacement {20 10}
+  if {$improve} {
+    improve_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -765,7 +1482,10 @@ dict for {inst position} $positions {
   $inst setPlacementStatus PLACED
   dict set placed_new $inst 1
 }
-place_new_cells
+# The legalizer moves the new cells out of their crowded start positions,
+# and the detailed placement optimizer then shortens their nets, the
+# placed cells still held
+place_new_cells 1
 check_placement -verbose
 
 # ============================================================================
@@ -777,8 +1497,9 @@ check_placement -verbose
 # tree, never a trunk, and only a leaf with a sink within the tree
 # builder's cluster diameter of 60 um. Where no copy will do, the nearest
 # copy's driving buffer is cloned beside the load, on the same input net,
-# and the clone's net joins the copies. Copies behind delay cells are left
-# to their hold paths.
+# and the clone's net joins the copies; a copy driven by a register takes
+# the load over the limit and is buffered by the electrical repair below.
+# Copies behind delay cells are left to their hold paths.
 set max_fanout    8
 set cluster_reach [expr {60 * $dbu}]
 set clones        {}
@@ -894,7 +1615,12 @@ proc join_nearest_copy {inst pin signature} {
     dict lappend copy_points $signature,$clock [list $output [list [list $x $y]]]
     return
   }
-  error "no copy of [$inst getName]/$pin's net ($signature) has room, and none can be cloned"
+  # A data pin whose copies are all full joins the nearest one, and the
+  # electrical repair that follows buffers that net
+  if {$clock} {
+    error "no leaf of [$inst getName]/$pin's clock ($signature) has room, and none can be cloned"
+  }
+  $iterm connect [lindex $copies 0 0]
 }
 
 foreach entry $pending {
@@ -1032,6 +1758,77 @@ set unused [sweep_nets $work {}]
 set removed_cells [concat $removed_cells $unused]
 puts "swept after joining: [llength $unused] cells"
 
+# The start positions knew only the nets with one layout copy, and the
+# loads of the others joined their nearest copy from where the legalizer
+# put them, up to 700 um away. With every connection now made, the new
+# cells start again from the mean of their nets' other pins, with the
+# placed cells held, and are placed again.
+set placed_new {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    dict set placed_new $inst 1
+  }
+}
+set cell_nets {}
+dict for {inst flag} $placed_new {
+  lassign [inst_centre $inst] position_x($inst) position_y($inst)
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins > 16} {
+      continue
+    }
+    set fixed_x 0.0
+    set fixed_y 0.0
+    set others  {}
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      if {[dict exists $placed_new $other_inst]} {
+        lappend others $other_inst
+      } else {
+        lassign [iterm_point $other] x y
+        set fixed_x [expr {$fixed_x + $x}]
+        set fixed_y [expr {$fixed_y + $y}]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set fixed_x [expr {$fixed_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set fixed_y [expr {$fixed_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    dict lappend cell_nets $inst [list $fixed_x $fixed_y [expr {$pins - 1}] $others]
+  }
+}
+for {set pass 0} {$pass < 30} {incr pass} {
+  dict for {inst entries} $cell_nets {
+    set target_x 0.0
+    set target_y 0.0
+    foreach entry $entries {
+      lassign $entry fixed_x fixed_y count others
+      foreach other $others {
+        set fixed_x [expr {$fixed_x + $position_x($other)}]
+        set fixed_y [expr {$fixed_y + $position_y($other)}]
+      }
+      set target_x [expr {$target_x + $fixed_x / $count}]
+      set target_y [expr {$target_y + $fixed_y / $count}]
+    }
+    set position_x($inst) [expr {$target_x / [llength $entries]}]
+    set position_y($inst) [expr {$target_y / [llength $entries]}]
+  }
+}
+dict for {inst entries} $cell_nets {
+  set master [$inst getMaster]
+  $inst setLocation [expr {int($position_x($inst) - [$master getWidth] / 2)}] [expr {int($position_y($inst) - [$master getHeight] / 2)}]
+}
+place_new_cells 1
+puts "new cells placed again from their connections: [dict size $placed_new]"
+
 # The patched netlist comes from synthesis, so its nets are buffered here
 # as the frozen flow buffered them at placement: the base selects of the
 # accumulators drive up to 27 loads, against the kit's fanout limit of 8
@@ -1072,6 +1869,22 @@ dict for {name pins} $connections_after {
   }
 }
 
+# Nets of the frozen cells that were packed sideways, whose pins moved
+set moved_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places_before $name] && [dict get $places_before $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+    lappend moved_cells $name
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend changed_nets [$net getName]
+      }
+    }
+  }
+}
+set changed_nets [lsort -unique $changed_nets]
+
 # The kit's fanout limit on every net that the patch touched
 foreach name $changed_nets {
   set fanout [net_fanout [$block findNet $name]]
@@ -1093,19 +1906,32 @@ foreach inst [$block getInsts] {
 }
 puts "scan chains: $scan_flops flops in chains of [join $chain_lengths { }]"
 
-# Every changed endpoint reads, in the layout, the patched netlist's cone,
-# and every other endpoint the cone that it read before the patch
+# Every changed endpoint reads, in the layout, the patched netlist's cone:
+# the same structure, or failing that a cone that ABC proves equal. Every
+# other endpoint reads the same structure as before the patch.
 write_netlist_data $objects/eco_layout_patched.tcl
 read_netlist_data patched_layout $objects/eco_layout_patched.tcl
 set layout_endpoints  [cone_endpoints layout]
 set patched_layout_endpoints [cone_endpoints patched_layout]
-set mismatches 0
+set unproved {}
+set structural 0
 dict for {key net} $patched_endpoints {
   if {![dict exists $changed $key]} {
     continue
   }
   set layout_signature [net_signature patched_layout [dict get $patched_layout_endpoints $key] 1]
-  if {$layout_signature ne [net_signature patched $net 1]} {
+  if {$layout_signature eq [net_signature patched $net 1]} {
+    incr structural
+  } else {
+    lappend unproved $key
+  }
+}
+set verdicts [prove_each $objects/eco_check $unproved \
+  patched_layout [lmap key $unproved {dict get $patched_layout_endpoints $key}] \
+  patched        [lmap key $unproved {dict get $patched_endpoints $key}] $::env(SLOW_STDCELL_LIB)]
+set mismatches 0
+foreach key $unproved verdict $verdicts {
+  if {$verdict ne "equal"} {
     lappend faults "changed endpoint $key does not read the patched cone"
     incr mismatches
   }
@@ -1120,7 +1946,7 @@ dict for {key net} $layout_endpoints {
     incr disturbed
   }
 }
-puts "cone check: [dict size $changed] changed endpoints, $mismatches mismatches; $disturbed other endpoints disturbed"
+puts "cone check: [dict size $changed] changed endpoints, $structural of the patched structure, [llength $unproved] proved by ABC, $mismatches unequal; $disturbed other endpoints disturbed"
 
 if {[llength $faults] > 0} {
   foreach fault [lrange $faults 0 19] {
@@ -1133,19 +1959,34 @@ if {[llength $faults] > 0} {
 # Incremental route
 # ============================================================================
 
-# Each net whose pins changed loses its wires and is routed again, and every
-# other wire stays. Rerouted wires can break an antenna rule, so a round of
-# antenna repair follows where they do.
-proc route_changed_nets {names report} {
+# The patch touches a quarter of the nets and packs a thousand frozen
+# cells sideways, so the partition is routed again whole from the patched
+# placement (everything = 1), global routes included. Kept, the frozen wires
+# crossed the new cells' free sites, and the router met 49,219 violations
+# in its first pass and still 11,363 after its third, and incremental
+# global routes of the touched nets alone ended with congestion where a
+# whole global route had no overflow. A repair round routes only the nets
+# that it changes (everything = 0). Rerouted wires can break an antenna
+# rule, so a round of antenna repair follows where they do.
+proc route_changed_nets {names report everything} {
   set block [ord::get_db_block]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
   global_connect
-  global_route -end_incremental -allow_congestion
+  if {$everything} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    checked_global_route $::build/reports/${report}_congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
+  } else {
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion
+  }
   detailed_route \
     -output_drc           $::build/reports/${report}_drc.rpt \
     -droute_end_iter      $::env(DRT_END_ITER) \
@@ -1178,8 +2019,8 @@ proc route_changed_nets {names report} {
   }
 }
 
-puts "nets routed again: [llength $changed_nets]"
-route_changed_nets $changed_nets eco_patch
+puts "nets with new pins: [llength $changed_nets], every wire routed again"
+route_changed_nets $changed_nets eco_patch 1
 set rerouted $changed_nets
 
 # ============================================================================
@@ -1267,7 +2108,7 @@ if {$setup < $margin || $hold < 0} {
     }
   }
   puts "repair round: [dict size $::placed_new] cells new or resized, [dict size $names] nets routed again"
-  route_changed_nets [dict keys $names] eco_repair
+  route_changed_nets [dict keys $names] eco_repair 0
   set rerouted [lsort -unique [concat $rerouted [dict keys $names]]]
 }
 
@@ -1292,7 +2133,8 @@ set channel [open $build/reports/eco_cells.txt w]
 puts $channel [format "%-24s %8d" "cells added" [llength $added]]
 puts $channel [format "%-24s %8d" "cells removed" [llength $removed_cells]]
 puts $channel [format "%-24s %8d" "cells resized" [llength $resized]]
-puts $channel [format "%-24s %8d" "nets routed again" [llength $rerouted]]
+puts $channel [format "%-24s %8d" "cells moved" [llength $moved_cells]]
+puts $channel [format "%-24s %8d" "nets with new pins" [llength $rerouted]]
 puts $channel [format "%-24s %8s" "repair round" [expr {$repaired ? "run" : "not needed"}]]
 puts $channel [format "%-24s %8d" "scan flops inserted" [llength $insertions]]
 puts $channel [format "%-24s %s" "scan chain lengths" [join $chain_lengths { }]]
