@@ -297,8 +297,9 @@ section 5.1). The ECO on the frozen partition makes them saturate and set the re
 reserved flag, which the top already maps to bit 30 of each result entry (interface
 specification, section 4), so that bit can be 1 after the ECO. The partition's outline
 and pins and the whole top stay unchanged, and the ECO is held to the same limits, flat
-timing included. The ECO's runs (`corr-eco-1` and `top-eco-1`) have not been made yet, so
-their files are not part of the hand-off. The following table gives what changes in the
+timing included. No run of the ECO stage has reached a clean detailed route yet
+(`corr-eco-1` to `corr-eco-3`, in the project's run records), so the files after the ECO
+are not part of the hand-off, and the table names the runs that will give them. The following table gives what changes in the
 views.
 
 .. list-table::

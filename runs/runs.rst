@@ -432,3 +432,30 @@ detailed router's count, then sign-off's minimum-area spots.
      - 0 router violations; sign-off's deck 0, LVS clean
      - 500,397 (sign-off)
      - `top_route_19.rst`
+   * - corr-eco-1
+     - detailed route of the saturation ECO, stopped in pass 3; legalizer over the whole core
+     - -
+     - -
+     - -
+     - incremental route congested
+     - 10,645 after pass 2
+     - -
+     - `corr_eco_1.rst`
+   * - corr-eco-2
+     - detailed route of the ECO, stopped in pass 11; own gap legalizer with row packing
+     - -
+     - -
+     - -
+     - incremental route congested
+     - 1,431 after pass 10 (Metal4 shorts over the south memory)
+     - -
+     - `corr_eco_1.rst`
+   * - corr-eco-3
+     - detailed route of the ECO; second placement, Metal4 closed over the memories, whole global route
+     - -
+     - -
+     - -
+     - 1,038 tiles (985 over the memories)
+     - 191 after pass 15, all over the south memory
+     - 288,179 before routing
+     - `corr_eco_1.rst`

@@ -24,8 +24,11 @@ whole sign-off run (`corr-route-12`, SIGNOFF PASS, 29 checks). The top's whole s
 (`top-route-19`) ends SIGNOFF OPEN with 29 checks passed, setup +0.092 ns at slow and hold
 +0.041 ns at fast among them; its one open check is mutants, 24 of 30 against 26. Flat
 timing across both levels passes in both modes at slow and fast, and the scan shift
-passes. The ECO is specified, reviewed and written as patches, its function checks pass,
-and its scripted stage on the frozen partition's database is not yet complete. Every
+passes. The ECO is specified, reviewed and written as patches, and its function checks
+pass. Its scripted stage on the frozen partition's database places and routes the patch,
+but no ECO run has reached a clean detailed route yet (`corr-eco-3` stood at 191
+violations after the router's fifteenth pass, all over the south memory,
+`runs/corr_eco_1.rst`). Every
 figure of both levels comes from the flow and RTL of commit `240c35b` (the partition's
 layout from `7152476`). Older runs name their flows in `runs/`. Each figure names the run
 that gave it.
@@ -63,7 +66,14 @@ Open (each stands in `signoff/pending` with its figure):
   `signoff/pending` to be unable to change a port value within the specification.
 - The partition reaches its mutant bar only with its reset bench (90%; 83.3% with the
   design's own bench alone), and a release counts no extra bench.
-- The ECO's scripted stage on the frozen partition, its sign-off runs
+- The ECO's detailed route on the frozen partition. The script copies the changed cones
+  (1,593 gates, 841 swept, 149 new flops), proves each changed endpoint against the
+  patched netlist, places the new cells in free gaps and packs frozen cells sideways
+  within their rows for the new flops, and routes the whole partition again. `corr-eco-3`
+  left 1,038 overflowed global-route tiles, 985 of them over the south memory, and 191
+  router violations after its fifteenth pass, all over the south memory, mostly Metal4
+  shorts with its supply pins (`runs/corr_eco_1.rst`).
+- Behind it: the ECO's repair round, fill, GDS and views, its sign-off runs
   (`signoff/pfom_corr_eco.toml`, `signoff/pfom_eco.toml`), flat timing and the scan shift
   after it, the hand-off of the ECO levels, and release 1.0.
 
