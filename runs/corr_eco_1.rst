@@ -13,9 +13,9 @@ whose fan-in cones changed, copies those cones into the database, sweeps the gat
 drive nothing any more, places the new cells, stitches the new flops into the chains and
 routes. None of the three runs reached a clean detailed route, so no ECO database has
 been signed off. All three ran with eight threads or more on the frozen database of
-`corr-route-12`. `corr-eco-1` ran the script of commit `6ee2983`, `corr-eco-2` an
-intermediate one, and `corr-eco-3` that of commit `58eebd7` with twelve threads, its
-global route called without the overflow gate that the commit adds.
+`corr-route-12`. `corr-eco-1` and `corr-eco-2` ran versions of the script ahead of its
+commit, and `corr-eco-3` that of commit `58eebd7` with twelve threads, its global route
+called without the overflow gate that the commit adds.
 
 1 The patch
 ===========

@@ -30,7 +30,8 @@ but no ECO run has reached a clean detailed route yet (`corr-eco-3` stood at 191
 violations after the router's fifteenth pass, all over the south memory,
 `runs/corr_eco_1.rst`). Every
 figure of both levels comes from the flow and RTL of commit `240c35b` (the partition's
-layout from `7152476`). Older runs name their flows in `runs/`. Each figure names the run
+layout from `7152476`), and those of the ECO runs from commit `58eebd7`. Older runs name
+their flows in `runs/`. Each figure names the run
 that gave it.
 
 Closed:
