@@ -135,6 +135,15 @@ No ECO run has reached a clean detailed route, so the repair round, fill, extrac
 and views of the ECO partition, its sign-off run, the top around it, flat timing and the
 scan shift after the ECO have not been run. A trial that started the 74 new cells whose
 frozen pins lie mostly in that column among those pins left the global route as it was
-(1,094 overflowed tiles), and is not part of the script. The next step is a Metal4
-obstruction over the memories for the detailed router as well, so that the crossing
-nets take the column or Metal5, with the column's capacity measured first.
+(1,094 overflowed tiles), and is not part of the script. Two more trials were stopped
+early and are not part of the script either:
+
+- A Metal4 obstruction over the memories for the detailed router as well routed worse:
+  8,213, 1,400, 1,171, 440 and 410 violations after five passes, against 278.
+- The columns beside the memories opened to every new cell left 896 overflowed tiles in
+  the global route, against 1,038.
+
+The crossing nets themselves are the cause, so the next step is to count the column's
+vertical capacity against the nets that the patch adds between the band and the lane
+registers in the column, and to place the copied cones of those registers' sums so that
+one net crosses where the frozen layout had one.
