@@ -228,6 +228,58 @@ proc net_fanout {net} {
   return $loads
 }
 
+# The columns beside the memories, between a memory's side edge and the
+# core's. Their rows reach the band between the memories only across the
+# column's edge that faces it.
+set core    [$block getCoreArea]
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend columns [list [$core xMin] [$box yMin] [$box xMin] [$box yMax]] \
+      [list [$box xMax] [$box yMin] [$core xMax] [$box yMax]]
+  }
+}
+proc column_of {x y} {
+  set index 0
+  foreach column $::columns {
+    lassign $column x_min y_min x_max y_max
+    if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+# Signal nets with pins in a column and outside it, for each column
+proc column_crossings {} {
+  set counts [lrepeat [llength $::columns] 0]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set seen {}
+    foreach iterm [$net getITerms] {
+      dict set seen [column_of {*}[iterm_point $iterm]] 1
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      dict set seen [column_of [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]] 1
+    }
+    if {[dict size $seen] > 1} {
+      foreach index [dict keys $seen] {
+        if {$index >= 0} {
+          lset counts $index [expr {[lindex $counts $index] + 1}]
+        }
+      }
+    }
+  }
+  return $counts
+}
+set crossings_frozen [column_crossings]
+puts "nets across the columns' edges, frozen layout: $crossings_frozen"
+
 write_netlist_data $objects/eco_layout_start.tcl
 read_netlist_data layout $objects/eco_layout_start.tcl
 read_cell_functions $::env(SLOW_STDCELL_LIB)
@@ -1703,11 +1755,18 @@ foreach name $new_registers {
   set inst [dict get $new_cells $name]
   lassign [inst_centre $inst] x y
   set near {}
+  set region [column_of $x $y]
   foreach entry $stitched {
     lassign $entry other other_x other_y
-    lappend near [list $other [expr {abs($other_x - $x) + abs($other_y - $y)}]]
+    lappend near [list $other [expr {abs($other_x - $x) + abs($other_y - $y)}] [expr {[column_of $other_x $other_y] == $region}]]
   }
+  # A flop joins a chain on its own side of a column's edge, where one is
+  # near, so that the chain crosses the edge no more often than before
   set near [lsort -real -index 1 $near]
+  set same [lsearch -all -inline -index 2 $near 1]
+  if {[llength $same] > 0 && [lindex $same 0 1] <= [lindex $near 0 1] + $scan_reach} {
+    set near $same
+  }
   set limit [expr {[lindex $near 0 1] + $scan_reach}]
   set next ""
   foreach entry $near {
@@ -1758,76 +1817,356 @@ set unused [sweep_nets $work {}]
 set removed_cells [concat $removed_cells $unused]
 puts "swept after joining: [llength $unused] cells"
 
+# The gain of moving a new cell to the other side: nets that stop crossing
+# less nets that start to
+proc fm_gain {inst} {
+  set side [dict get $::fm_side $inst]
+  set gain 0
+  foreach name [dict get $::fm_nets_of $inst] {
+    lassign [dict get $::fm_count $name] outside inside
+    if {$side} {
+      set from $inside
+      set to   $outside
+    } else {
+      set from $outside
+      set to   $inside
+    }
+    if {$from == 1 && $to > 0} {
+      incr gain
+    } elseif {$to == 0 && $from > 1} {
+      incr gain -1
+    }
+  }
+  return $gain
+}
+proc fm_move {inst} {
+  set side [dict get $::fm_side $inst]
+  foreach name [dict get $::fm_nets_of $inst] {
+    lassign [dict get $::fm_count $name] outside inside
+    if {$side} {
+      dict set ::fm_count $name [list [incr outside] [incr inside -1]]
+    } else {
+      dict set ::fm_count $name [list [incr outside -1] [incr inside]]
+    }
+  }
+  dict set ::fm_side $inst [expr {!$side}]
+  set area [dict get $::fm_area $inst]
+  set ::fm_room [expr {$side ? $::fm_room + $area : $::fm_room - $area}]
+}
+
+# A position moves into the column that its cell takes, or out of one that
+# it does not, to the edge that faces the band
+proc on_side {inst x y} {
+  set want [expr {[dict exists $::column_side $inst] ? [dict get $::column_side $inst] : -1}]
+  set at   [column_of $x $y]
+  if {$want == $at} {
+    return [list $x $y]
+  }
+  set margin [expr {3 * [[ord::get_db_block] getDefUnits]}]
+  if {$want >= 0} {
+    lassign [lindex $::columns $want] x_min y_min x_max y_max
+    return [list [expr {min(max($x, $x_min + $margin), $x_max - $margin)}] [expr {min(max($y, $y_min + $margin), $y_max - $margin)}]]
+  }
+  lassign [lindex $::columns $at] x_min y_min x_max y_max
+  set core [[ord::get_db_block] getCoreArea]
+  if {$y_min + $y_max < [$core yMin] + [$core yMax]} {
+    return [list $x [expr {$y_max + $margin}]]
+  }
+  return [list $x [expr {$y_min - $margin}]]
+}
+
 # The start positions knew only the nets with one layout copy, and the
 # loads of the others joined their nearest copy from where the legalizer
 # put them, up to 700 um away. With every connection now made, the new
-# cells start again from the mean of their nets' other pins, with the
-# placed cells held, and are placed again.
-set placed_new {}
-foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]]} {
-    dict set placed_new $inst 1
+# cells take their sides of the columns' edges, start again from the mean
+# of their nets' other pins, with the placed cells held, and are placed
+# again. The loads of reused nets then join the copies nearest to where
+# they stand, which changes the nets that the partition counts, so the
+# round runs twice.
+set crossings_before [column_crossings]
+for {set round 1} {$round <= 2} {incr round} {
+  set placed_new {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+      dict set placed_new $inst 1
+    }
   }
-}
-set cell_nets {}
-dict for {inst flag} $placed_new {
-  lassign [inst_centre $inst] position_x($inst) position_y($inst)
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
-      continue
-    }
-    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {$pins > 16} {
-      continue
-    }
-    set fixed_x 0.0
-    set fixed_y 0.0
-    set others  {}
-    foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if {$other_inst eq $inst} {
+  set cell_nets {}
+  dict for {inst flag} $placed_new {
+    lassign [inst_centre $inst] position_x($inst) position_y($inst)
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
         continue
       }
-      if {[dict exists $placed_new $other_inst]} {
-        lappend others $other_inst
-      } else {
-        lassign [iterm_point $other] x y
-        set fixed_x [expr {$fixed_x + $x}]
-        set fixed_y [expr {$fixed_y + $y}]
+      set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+      if {$pins > 16} {
+        continue
+      }
+      set fixed_x 0.0
+      set fixed_y 0.0
+      set others  {}
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[dict exists $placed_new $other_inst]} {
+          lappend others $other_inst
+        } else {
+          lassign [iterm_point $other] x y
+          set fixed_x [expr {$fixed_x + $x}]
+          set fixed_y [expr {$fixed_y + $y}]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set fixed_x [expr {$fixed_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set fixed_y [expr {$fixed_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      dict lappend cell_nets $inst [list $fixed_x $fixed_y [expr {$pins - 1}] $others]
+    }
+  }
+
+  # Each new cell takes a side of each column's edge: in the column or out
+  # of it. The frozen layout's nets between the band and the lane registers
+  # in the columns use most of the edge's upright tracks already, and in
+  # corr-eco-3 the nets that the patch added across the south-west column's
+  # edge (186 against 120) overflowed across the memory, where the detailed
+  # router shorted them to its supply pins. A Fiduccia-Mattheyses partition
+  # of the new cells, the frozen ones held where they stand, minimizes the
+  # nets with pins on both sides. Nets of more than 32 pins (reset, scan
+  # enable, clocks) cross anyway and do not count. A column takes new cells
+  # up to its free area under the density limit.
+  set partition_pins 32
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set padding    [expr {2 * $::env(PLACE_PADDING) * $site_width}]
+  set column_side {}
+  for {set column 0} {$column < [llength $columns]} {incr column} {
+    lassign [lindex $columns $column] x_min y_min x_max y_max
+
+    # Nets of the new cells: {outside inside} pin counts, and their cells
+    set fm_side {}
+    set fm_count {}
+    set fm_cells {}
+    set fm_nets_of {}
+    dict for {inst flag} $placed_new {
+      dict set fm_side $inst [expr {[column_of {*}[inst_centre $inst]] == $column}]
+    }
+    set anchored {}
+    dict for {inst flag} $placed_new {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set name [$net getName]
+        if {[dict exists $fm_count $name]} {
+          if {$name ni $nets} {
+            lappend nets $name
+          }
+          continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $partition_pins} {
+          continue
+        }
+        set inside  0
+        set outside 0
+        set cells   {}
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {[dict exists $placed_new $other_inst]} {
+            if {$other_inst ni $cells} {
+              lappend cells $other_inst
+              if {[dict get $fm_side $other_inst]} { incr inside } else { incr outside }
+            }
+          } elseif {[column_of {*}[iterm_point $other]] == $column} {
+            incr inside
+            dict set anchored $name 1
+          } else {
+            incr outside
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          set box [$bterm getBBox]
+          if {[column_of [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]] == $column} {
+            incr inside
+            dict set anchored $name 1
+          } else {
+            incr outside
+          }
+        }
+        dict set fm_count $name [list $outside $inside]
+        dict set fm_cells $name $cells
+        lappend nets $name
+      }
+      dict set fm_nets_of $inst $nets
+    }
+    if {[dict size $anchored] == 0} {
+      continue
+    }
+
+    # Candidates: the new cells within three nets of a frozen pin in the
+    # column
+    set candidates {}
+    foreach name [dict keys $anchored] {
+      foreach inst [dict get $fm_cells $name] {
+        dict set candidates $inst 1
       }
     }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      set fixed_x [expr {$fixed_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set fixed_y [expr {$fixed_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    dict lappend cell_nets $inst [list $fixed_x $fixed_y [expr {$pins - 1}] $others]
-  }
-}
-for {set pass 0} {$pass < 30} {incr pass} {
-  dict for {inst entries} $cell_nets {
-    set target_x 0.0
-    set target_y 0.0
-    foreach entry $entries {
-      lassign $entry fixed_x fixed_y count others
-      foreach other $others {
-        set fixed_x [expr {$fixed_x + $position_x($other)}]
-        set fixed_y [expr {$fixed_y + $position_y($other)}]
+    for {set hop 1} {$hop < 3} {incr hop} {
+      foreach inst [dict keys $candidates] {
+        foreach name [dict get $fm_nets_of $inst] {
+          foreach other [dict get $fm_cells $name] {
+            dict set candidates $other 1
+          }
+        }
       }
-      set target_x [expr {$target_x + $fixed_x / $count}]
-      set target_y [expr {$target_y + $fixed_y / $count}]
     }
-    set position_x($inst) [expr {$target_x / [llength $entries]}]
-    set position_y($inst) [expr {$target_y / [llength $entries]}]
+
+    # Free area of the column: its rows under the density limit, less the
+    # padded cells that stay
+    set fm_room [expr {$density_limit * ($x_max - $x_min) * ($y_max - $y_min)}]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [dict exists $candidates $inst]} {
+        continue
+      }
+      if {[column_of {*}[inst_centre $inst]] == $column} {
+        set fm_room [expr {$fm_room - ([$master getWidth] + $padding) * [$master getHeight]}]
+      }
+    }
+    set fm_area {}
+    dict for {inst flag} $candidates {
+      set master [$inst getMaster]
+      dict set fm_area $inst [expr {([$master getWidth] + $padding) * [$master getHeight]}]
+      if {[dict get $fm_side $inst]} {
+        set fm_room [expr {$fm_room - [dict get $fm_area $inst]}]
+      }
+    }
+
+    set cut 0
+    dict for {name pins} $fm_count {
+      if {[lindex $pins 0] > 0 && [lindex $pins 1] > 0} {
+        incr cut
+      }
+    }
+    set cut_start $cut
+    for {set pass 0} {$pass < 8} {incr pass} {
+      set gains {}
+      foreach inst [dict keys $candidates] {
+        dict set gains $inst [fm_gain $inst]
+      }
+      set moves    {}
+      set best     $cut
+      set best_end 0
+      while {[dict size $gains] > 0} {
+        set pick ""
+        dict for {inst gain} $gains {
+          if {($pick eq "" || $gain > $pick_gain) && ([dict get $fm_side $inst] || [dict get $fm_area $inst] <= $fm_room)} {
+            set pick      $inst
+            set pick_gain $gain
+          }
+        }
+        if {$pick eq ""} {
+          break
+        }
+        fm_move $pick
+        dict unset gains $pick
+        set cut [expr {$cut - $pick_gain}]
+        lappend moves $pick
+        foreach name [dict get $fm_nets_of $pick] {
+          foreach other [dict get $fm_cells $name] {
+            if {[dict exists $gains $other]} {
+              dict set gains $other [fm_gain $other]
+            }
+          }
+        }
+        if {$cut < $best} {
+          set best     $cut
+          set best_end [llength $moves]
+        }
+      }
+      foreach inst [lreverse [lrange $moves $best_end end]] {
+        fm_move $inst
+      }
+      set cut $best
+      if {$best_end == 0} {
+        break
+      }
+    }
+    set inside_cells {}
+    dict for {inst flag} $candidates {
+      if {[dict get $fm_side $inst]} {
+        dict set column_side $inst $column
+        lappend inside_cells $inst
+      }
+    }
+    puts "column $column: nets across its edge among the new cells' nets $cut_start -> $cut, new cells inside [llength $inside_cells]"
   }
+
+  for {set pass 0} {$pass < 30} {incr pass} {
+    dict for {inst entries} $cell_nets {
+      set target_x 0.0
+      set target_y 0.0
+      foreach entry $entries {
+        lassign $entry fixed_x fixed_y count others
+        foreach other $others {
+          set fixed_x [expr {$fixed_x + $position_x($other)}]
+          set fixed_y [expr {$fixed_y + $position_y($other)}]
+        }
+        set target_x [expr {$target_x + $fixed_x / $count}]
+        set target_y [expr {$target_y + $fixed_y / $count}]
+      }
+      lassign [on_side $inst [expr {$target_x / [llength $entries]}] [expr {$target_y / [llength $entries]}]] \
+        position_x($inst) position_y($inst)
+    }
+  }
+  dict for {inst flag} $placed_new {
+    lassign [on_side $inst $position_x($inst) $position_y($inst)] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+  }
+  place_new_cells 1
+  puts "new cells placed again from their connections: [dict size $placed_new]"
+  puts "nets across the columns' edges after placement round $round: [column_crossings]"
+
+  # Loads of the reused nets join again the nearest copy from where they
+  # now stand: the partition moves cells into and out of the columns, where
+  # the layout holds copies of its own of the select nets. Copies that keep
+  # no load are swept, and new clones are placed.
+  set copy_points {}
+  set clone_count [llength $clones]
+  set left     {}
+  set rejoined 0
+  foreach entry $pending {
+    lassign $entry inst pin signature
+    if {$pin in {CLK GATE GATE_N}} {
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    set old   [$iterm getNet]
+    $iterm disconnect
+    join_nearest_copy $inst $pin $signature
+    if {[$iterm getNet] ne $old} {
+      incr rejoined
+      if {$old ne "NULL"} {
+        lappend left $old
+      }
+    }
+  }
+  set unused [sweep_nets [lsort -unique $left] {}]
+  set removed_cells [concat $removed_cells $unused]
+  set placed_new {}
+  foreach clone [lrange $clones $clone_count end] {
+    dict set placed_new $clone 1
+  }
+  if {[dict size $placed_new] > 0} {
+    place_new_cells
+  }
+  puts "loads joined again after placement round $round: $rejoined, cells swept [llength $unused], buffers cloned [dict size $placed_new]"
 }
-dict for {inst entries} $cell_nets {
-  set master [$inst getMaster]
-  $inst setLocation [expr {int($position_x($inst) - [$master getWidth] / 2)}] [expr {int($position_y($inst) - [$master getHeight] / 2)}]
-}
-place_new_cells 1
-puts "new cells placed again from their connections: [dict size $placed_new]"
 
 # The patched netlist comes from synthesis, so its nets are buffered here
 # as the frozen flow buffered them at placement: the base selects of the
