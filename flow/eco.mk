@@ -15,12 +15,10 @@ ECO_STAMPS := $(ECO_BUILD)/stamps
 # Threads of every ECO session, whatever the caller gives THREADS
 ECO_THREADS := 8
 
-# Overflowed tiles that the patch's global route may leave. The global
-# router gives the memories no horizontal capacity, and the nets between
-# the lanes' registers in the columns beside the south memory and the band
-# leave about a thousand tiles over it (985 of 1,038 in corr-eco-3), which
-# the detailed router routes on Metal5.
-ECO_OVERFLOW_LIMIT := 1200
+# Overflowed tiles that the patch's global route may leave: the flow's own
+# gate. With the new cells partitioned across the memory columns' edges
+# the patch leaves 77 (corr-eco-4), beside the south memory's west edge.
+ECO_OVERFLOW_LIMIT := 100
 
 .PHONY: eco-synth eco-route eco-views eco-check-failures
 

@@ -2307,6 +2307,30 @@ if {[llength $faults] > 0} {
 # whole global route had no overflow. A repair round routes only the nets
 # that it changes (everything = 0). Rerouted wires can break an antenna
 # rule, so a round of antenna repair follows where they do.
+# The antenna repair routes its nets again globally without the first
+# route's allowance for congestion, and marks their guides congested while
+# any tile is over capacity: corr-eco-4 left 77 such tiles beside the south
+# memory, which the detailed router resolved to no violation, and the
+# router then refused the repaired nets' guides (DRT-0352). Those guides
+# are kept as the global router drew them, without the mark, as the first
+# route's allowance leaves every other guide.
+proc unmark_congested_guides {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} {
+        continue
+      }
+      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+      $copy setIsJumper [$guide isJumper]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      incr count
+    }
+  }
+  puts "guides of the antenna repair unmarked as congested: $count"
+}
+
 proc route_changed_nets {names report everything} {
   set block [ord::get_db_block]
   global_connect
@@ -2317,6 +2341,14 @@ proc route_changed_nets {names report everything} {
       }
     }
     checked_global_route $::build/reports/${report}_congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
+
+    # Antenna cells on the global route, as the frozen flow's global route
+    # stage places them: in corr-eco-5 the repair after the detailed route
+    # met 14 violations, and the router's incremental pass after it broke
+    # a repaired net's connection (DRT-0206)
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
+    global_connect
+    check_placement -verbose
   } else {
     foreach name $names {
       set net [$block findNet $name]
@@ -2330,6 +2362,7 @@ proc route_changed_nets {names report everything} {
     -output_drc           $::build/reports/${report}_drc.rpt \
     -droute_end_iter      $::env(DRT_END_ITER) \
     -verbose              1
+  write_db $::objects/${report}_routed_before_antennas.odb
 
   utl::redirectFileBegin $::build/reports/${report}_antenna.txt
   set violations [check_antennas -report_violating_nets]
@@ -2348,6 +2381,7 @@ proc route_changed_nets {names report everything} {
     }
     global_connect
     place_new_cells
+    unmark_congested_guides
     detailed_route \
       -output_drc           $::build/reports/${report}_drc.rpt \
       -droute_end_iter      $::env(DRT_END_ITER) \
