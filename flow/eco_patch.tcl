@@ -1464,8 +1464,15 @@ proc place_in_gap {inst target_x target_y pad} {
   dict incr ::bin_used [bin_key [expr {$x + $width / 2.0}] [expr {$y_min + $height / 2.0}]] [expr {$width * $height}]
 }
 
-# The cells of ::placed_new, each from the centre of where it stands
-proc place_new_cells {{improve 0}} {
+# The cells of ::placed_new, each from the centre of where it stands. A
+# limit in place of the density limit lets cells that the timing repair
+# resized or inserted stay where the repair put them: under the 90% limit
+# the legalizer moved them up to 376 um from the bins of the lanes.
+proc place_new_cells {{improve 0} {limit ""}} {
+  set saved_limit $::density_limit
+  if {$limit ne ""} {
+    set ::density_limit $limit
+  }
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
   collect_rows $::placed_new
@@ -1524,6 +1531,7 @@ proc place_new_cells {{improve 0}} {
   # The padding binds the new cells alone: cells that the frozen flow
   # placed without it (antenna cells, repair buffers) keep their spots
   set_placement_padding -global -left 0 -right 0
+  set ::density_limit $saved_limit
 }
 
 set placed_new {}
@@ -2188,6 +2196,37 @@ if {[dict size $placed_new] > 0} {
 }
 puts "buffers from the electrical repair: [dict size $placed_new]"
 
+# The copied cones come from synthesis unsized, as the frozen netlist came
+# to placement, and the frozen flow sized them at placement and after the
+# clock tree: in corr-eco-6, whose route skipped this step, the extracted
+# layout stood at -6.08 ns of setup at slow on the real sums' copied
+# adders, all of their gates of size 1. They are repaired here on the
+# placement's parasitics, as the frozen placement stage repairs, without
+# removing buffers, cloning gates or swapping pins, and the new and resized
+# cells are placed again.
+set before_timing {}
+foreach inst [$block getInsts] {
+  dict set before_timing $inst [[$inst getMaster] getName]
+}
+estimate_parasitics -placement
+set setup_placed [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -repair_tns $::env(REPAIR_TNS)
+repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -skip_buffering -repair_tns $::env(REPAIR_TNS)
+set placed_new {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_timing $inst] || [dict get $before_timing $inst] ne [[$inst getMaster] getName]} {
+    dict set placed_new $inst 1
+  }
+}
+if {[dict size $placed_new] > 0} {
+  place_new_cells 0 1.0
+}
+estimate_parasitics -placement
+puts [format "timing repair on placement: setup at slow %.3f ns before, %.3f ns after; %d cells new or resized" \
+  $setup_placed [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] [dict size $placed_new]]
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -2304,9 +2343,10 @@ if {[llength $faults] > 0} {
 # crossed the new cells' free sites, and the router met 49,219 violations
 # in its first pass and still 11,363 after its third, and incremental
 # global routes of the touched nets alone ended with congestion where a
-# whole global route had no overflow. A repair round routes only the nets
-# that it changes (everything = 0). Rerouted wires can break an antenna
-# rule, so a round of antenna repair follows where they do.
+# whole global route had no overflow. The repair round routes the whole
+# partition again as well; routing only the nets that it changes
+# (everything = 0) remains for a later use. Rerouted wires can break an
+# antenna rule, so a round of antenna repair follows where they do.
 # The antenna repair routes its nets again globally without the first
 # route's allowance for congestion, and marks their guides congested while
 # any tile is over capacity: corr-eco-4 left 77 such tiles beside the south
@@ -2438,7 +2478,6 @@ puts [format "patched layout: extracted setup at slow %.3f ns, hold at fast %.3f
 set repaired 0
 if {$setup < $margin || $hold < 0} {
   set repaired 1
-  global_route -start_incremental
   set round_connections [net_connections]
   set round_cells {}
   foreach inst [$block getInsts] {
@@ -2481,7 +2520,11 @@ if {$setup < $margin || $hold < 0} {
     }
   }
   puts "repair round: [dict size $::placed_new] cells new or resized, [dict size $names] nets routed again"
-  route_changed_nets [dict keys $names] eco_repair 0
+  # The round routes the whole partition again, as the patch did: in
+  # corr-eco-6 the router's incremental pass after the round's changes
+  # broke a net's connection (DRT-0206), as its pass after an antenna
+  # repair had in corr-eco-5
+  route_changed_nets [dict keys $names] eco_repair 1
   set rerouted [lsort -unique [concat $rerouted [dict keys $names]]]
 }
 
