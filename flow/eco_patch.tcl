@@ -2478,6 +2478,7 @@ puts [format "patched layout: extracted setup at slow %.3f ns, hold at fast %.3f
 set repaired 0
 if {$setup < $margin || $hold < 0} {
   set repaired 1
+  global_route -start_incremental
   set round_connections [net_connections]
   set round_cells {}
   foreach inst [$block getInsts] {
@@ -2520,10 +2521,11 @@ if {$setup < $margin || $hold < 0} {
     }
   }
   puts "repair round: [dict size $::placed_new] cells new or resized, [dict size $names] nets routed again"
-  # The round routes the whole partition again, as the patch did: in
-  # corr-eco-6 the router's incremental pass after the round's changes
-  # broke a net's connection (DRT-0206), as its pass after an antenna
-  # repair had in corr-eco-5
+  # The round routes the whole partition again, as the patch did. In
+  # corr-eco-6 the router's incremental pass after the round's antenna
+  # repair broke a net's connection (DRT-0206), as in corr-eco-5. The
+  # resizer's global routes end first.
+  global_route -end_incremental -allow_congestion
   route_changed_nets [dict keys $names] eco_repair 1
   set rerouted [lsort -unique [concat $rerouted [dict keys $names]]]
 }
