@@ -54,9 +54,9 @@
       "+test=flat",
       "+test=bright",
       "+test=stall",
-      "+test=reset +gaps=10 +seed=2",
+      "+test=reset +gaps=10 +seed=2 +partition",
       "+test=reset +stalls=40 +seed=5 +reset_cycles=3",
-      "+test=resetmin +seed=3",
+      "+test=resetmin +seed=3 +partition",
       "+test=random +gaps=20 +stalls=20 +seed=4",
       "+test=random +gaps=50 +stalls=60 +seed=6"
     ],

@@ -54,9 +54,9 @@
       "+test=flat +cases=build/eco/src/tests/cases",
       "+test=bright +cases=build/eco/src/tests/cases",
       "+test=stall +cases=build/eco/src/tests/cases",
-      "+test=reset +gaps=10 +seed=2 +cases=build/eco/src/tests/cases",
+      "+test=reset +gaps=10 +seed=2 +partition +cases=build/eco/src/tests/cases",
       "+test=reset +stalls=40 +seed=5 +reset_cycles=3 +cases=build/eco/src/tests/cases",
-      "+test=resetmin +seed=3 +cases=build/eco/src/tests/cases",
+      "+test=resetmin +seed=3 +partition +cases=build/eco/src/tests/cases",
       "+test=random +gaps=20 +stalls=20 +seed=4 +cases=build/eco/src/tests/cases",
       "+test=random +gaps=50 +stalls=60 +seed=6 +cases=build/eco/src/tests/cases",
       "+test=saturate +cases=build/eco/src/tests/cases"
