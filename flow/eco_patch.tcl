@@ -2478,6 +2478,11 @@ puts [format "patched layout: extracted setup at slow %.3f ns, hold at fast %.3f
 set repaired 0
 if {$setup < $margin || $hold < 0} {
   set repaired 1
+
+  # The resizer buffers on global routes, and the antenna repair's cells
+  # left some without a pin (RSZ-0074 in corr-eco-7 and 8), so the round
+  # starts from a whole global route
+  global_route -congestion_iterations 30 -allow_congestion
   global_route -start_incremental
   set round_connections [net_connections]
   set round_cells {}
