@@ -1124,6 +1124,12 @@ set shift_reach   [expr {20 * $dbu}]
 set shift_rows    8
 set shifted       {}
 
+# After a detailed route, no routed cell may move: the antenna repair's
+# cells that the legalizer placed by packing their rows moved routed cells
+# off their wires, and the router's incremental pass broke those nets
+# (DRT-0206 in corr-eco-5 and 6)
+set shift_allowed 1
+
 # The clock tree's buffers and gates keep their places
 proc is_clock_cell {inst} {
   foreach iterm [$inst getITerms] {
@@ -1424,14 +1430,14 @@ proc place_in_gap {inst target_x target_y pad} {
   set height [$master getHeight]
   set gap    [best_gap $inst $target_x $target_y $pad]
   set shift  ""
-  if {$gap eq "" || [lindex $gap 0] > $::shift_reach} {
+  if {$::shift_allowed && ($gap eq "" || [lindex $gap 0] > $::shift_reach)} {
     set shift [best_shift $inst $target_x $target_y $pad $::shift_rows $::shift_reach]
   }
 
   # Where no row beside the start can open, the search widens
   set rows  $::shift_rows
   set reach $::shift_reach
-  while {$gap eq "" && $shift eq "" && $rows < [llength $::gap_rows]} {
+  while {$::shift_allowed && $gap eq "" && $shift eq "" && $rows < [llength $::gap_rows]} {
     set rows  [expr {$rows * 4}]
     set reach [expr {$reach * 2}]
     set shift [best_shift $inst $target_x $target_y $pad $rows $reach]
@@ -2420,7 +2426,9 @@ proc route_changed_nets {names report everything} {
       }
     }
     global_connect
+    set ::shift_allowed 0
     place_new_cells
+    set ::shift_allowed 1
     unmark_congested_guides
     detailed_route \
       -output_drc           $::build/reports/${report}_drc.rpt \
