@@ -1124,10 +1124,10 @@ set shift_reach   [expr {20 * $dbu}]
 set shift_rows    8
 set shifted       {}
 
-# After a detailed route, no routed cell may move: the antenna repair's
-# cells that the legalizer placed by packing their rows moved routed cells
-# off their wires, and the router's incremental pass broke those nets
-# (DRT-0206 in corr-eco-5 and 6)
+# After a detailed route no routed cell may move, since the router's
+# incremental pass that follows the antenna repair knows only the repaired
+# nets. It broke a net's connection in corr-eco-5 and 6 (DRT-0206), and
+# packing a row for an antenna cell is one way to do that.
 set shift_allowed 1
 
 # The clock tree's buffers and gates keep their places
