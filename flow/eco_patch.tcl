@@ -2502,9 +2502,18 @@ if {$setup < $margin || $hold < 0} {
   # in the frozen repair stage. The electrical repair is left out: on a
   # routed partition it stopped with RSZ-0074, a global route that misses
   # a pin, on a net that the patch had not touched.
-  repair_timing -setup -setup_margin $margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal -repair_tns $::env(REPAIR_TNS)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
+  # Setup is repaired by sizing alone: the resizer's buffering builds its
+  # trees from global routes, and it stopped on a net whose route missed a
+  # pin in corr-eco-7 to 9 (RSZ-0074), a whole global route notwithstanding.
+  # A repair that stops all the same leaves the round to route what it
+  # changed, and the log says so.
+  if {[catch {repair_timing -setup -setup_margin $margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
+      -skip_buffer_removal -skip_buffering -repair_tns $::env(REPAIR_TNS)} message]} {
+    puts "repair round: setup repair stopped: $message"
+  }
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5} message]} {
+    puts "repair round: hold repair stopped: $message"
+  }
 
   set ::placed_new {}
   foreach inst [$block getInsts] {
