@@ -63,12 +63,14 @@ check_stamps() {
   fi
   for stamp in "$folder"/stamps/*; do
     name=$(basename "$stamp")
-    # The ECO's patch stage writes the routed checkpoint
+    # The ECO's patch stage writes the repair stage's checkpoint, and the
+    # top after the ECO only its GDS
     case $name in
-      1_synth)   output=$folder/1_synth.v ;;
-      eco_patch) output=$folder/9_detail_route.odb ;;
-      views)     output=$folder/views/$design.lef ;;
-      *)         output=$folder/$name.odb ;;
+      1_synth)      output=$folder/1_synth.v ;;
+      eco_patch)    output=$folder/9_eco.odb ;;
+      10_final_gds) output=$folder/10_final.gds ;;
+      views)        output=$folder/views/$design.lef ;;
+      *)            output=$folder/$name.odb ;;
     esac
     if [[ ! -f $output ]]; then
       problem "missing $output, the checkpoint of $stamp"
