@@ -2402,7 +2402,7 @@ proc route_changed_nets {names report everything} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion -congestion_report_file $::build/reports/${report}_congestion.rpt
   }
   detailed_route \
     -output_drc           $::build/reports/${report}_drc.rpt \
@@ -2487,10 +2487,11 @@ set repaired 0
 if {$setup < $margin || $hold < 0} {
   set repaired 1
 
-  # The resizer buffers on global routes, and the antenna repair's cells
-  # left some without a pin (RSZ-0074 in corr-eco-7 and 8), so the round
-  # starts from a whole global route
-  global_route -congestion_iterations 30 -allow_congestion
+  # The round starts from a whole global route, since the resizer met a
+  # net whose global route missed a pin in corr-eco-7 and 8 (RSZ-0074).
+  # Each global route names its congestion report, which the router
+  # otherwise writes under a garbled name in the working folder.
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/eco_round_congestion.rpt
   global_route -start_incremental
   set round_connections [net_connections]
   set round_cells {}
@@ -2547,7 +2548,7 @@ if {$setup < $margin || $hold < 0} {
   # corr-eco-6 the router's incremental pass after the round's antenna
   # repair broke a net's connection (DRT-0206), as in corr-eco-5. The
   # resizer's global routes end first.
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_round_resized_congestion.rpt
   route_changed_nets [dict keys $names] eco_repair 1
   set rerouted [lsort -unique [concat $rerouted [dict keys $names]]]
 }
