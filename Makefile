@@ -351,6 +351,7 @@ $(ECO_TOP)/stamps/10_final_gds: $(BUILD_DIR)/10_final.odb eco-route eco-views FO
 $(ECO_TOP)/10_final.gds: $(ECO_TOP)/stamps/10_final_gds
 	@mkdir -p $(ECO_TOP)/logs
 	cp $(BUILD_DIR)/10_final.def $(ECO_TOP)/10_final.def
+	cp $(BUILD_DIR)/10_final.odb $(ECO_TOP)/10_final.odb
 	BUILD_DIR=$(ECO_TOP) \
 	  STREAM_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) build/pfom_corr_eco/views/pfom_corr.lef" \
 	  STREAM_GDS="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds) build/pfom_corr_eco/10_final.gds" \

@@ -11,11 +11,12 @@ patience = 3
 build = "build/pfom"
 eco   = "build/pfom_corr_eco"
 
-# The top's netlist, placement and routing are the frozen top's; its GDS
-# holds the ECO partition's layout
+# The top's netlist, placement and routing are the frozen top's, in a copy
+# that the frozen check compares with the original, and its GDS holds the
+# ECO partition's layout
 [files]
 synth = "$build/1_synth.v"
-odb   = "$build/10_final.odb"
+odb   = "build/pfom_eco/10_final.odb"
 gds   = "build/pfom_eco/10_final.gds"
 
 [frozen]
