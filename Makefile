@@ -346,12 +346,14 @@ ifeq ($(LEVEL),pfom)
 eco-top: $(ECO_TOP)/10_final.gds
 
 $(ECO_TOP)/stamps/10_final_gds: $(BUILD_DIR)/10_final.odb eco-route eco-views FORCE
-	$(call stamp,$(BUILD_DIR)/10_final.def build/pfom_corr_eco/10_final.gds build/pfom_corr_eco/views/pfom_corr.lef $(FLOW_DIR)/stream_gds.py,)
+	$(call stamp,$(BUILD_DIR)/10_final.def build/pfom_corr_eco/10_final.gds build/pfom_corr_eco/views/pfom_corr.lef $(FLOW_DIR)/stream_gds.py $(FLOW_DIR)/eco_top_db.tcl,)
 
 $(ECO_TOP)/10_final.gds: $(ECO_TOP)/stamps/10_final_gds
 	@mkdir -p $(ECO_TOP)/logs
 	cp $(BUILD_DIR)/10_final.def $(ECO_TOP)/10_final.def
-	cp $(BUILD_DIR)/10_final.odb $(ECO_TOP)/10_final.odb
+	ECO_TOP_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) build/pfom_corr_eco/views/pfom_corr.lef" \
+	  ECO_TOP_DEF=$(BUILD_DIR)/10_final.def ECO_TOP_ODB=$(ECO_TOP)/10_final.odb \
+	  openroad -exit -no_splash $(FLOW_DIR)/eco_top_db.tcl 2>&1 | tee $(ECO_TOP)/logs/10_final_db.log
 	BUILD_DIR=$(ECO_TOP) \
 	  STREAM_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) build/pfom_corr_eco/views/pfom_corr.lef" \
 	  STREAM_GDS="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds) build/pfom_corr_eco/10_final.gds" \
