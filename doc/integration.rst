@@ -213,6 +213,10 @@ Chains    Top flops    Partition flops  Total
 
 A whole load or unload takes 1,367 shift cycles, 54.68 us at the 40 ns period.
 
+The ECO adds 149 flops to each partition's chains, which then hold 238 to 250 flops each.
+With `corr-eco-10` the chains hold 1,407 to 1,454 flops (11,507 in all), so a load takes
+1,454 shift cycles, 58.16 us. The scan shift simulation passes on all eight.
+
 4.3 Reset from the tester
 -------------------------
 
@@ -297,10 +301,10 @@ section 5.1). The ECO on the frozen partition makes them saturate and set the re
 reserved flag, which the top already maps to bit 30 of each result entry (interface
 specification, section 4), so that bit can be 1 after the ECO. The partition's outline
 and pins and the whole top stay unchanged, and the ECO is held to the same limits, flat
-timing included. No run of the ECO stage has reached a clean detailed route yet
-(`corr-eco-1` to `corr-eco-3`, in the project's run records), so the files after the ECO
-are not part of the hand-off, and the table names the runs that will give them. The following table gives what changes in the
-views.
+timing included. The ECO partition of `corr-eco-10` is routed without a violation and is
+equivalent to the patched RTL, but it misses setup by 8.46 ns at slow on the copied
+adders and is not signed off (the project's run records). Its files stand in the hand-off
+for integration trials only. The following table gives what changes in the views.
 
 .. list-table::
    :header-rows: 1
@@ -308,28 +312,28 @@ views.
 
    * - View
      - Before the ECO (`corr-route-12`, `top-route-19`)
-     - After the ECO (`corr-eco-1`, `top-eco-1`)
+     - After the ECO (`corr-eco-10`, `top-eco-1`)
    * - partition LEF
      - 935 x 1,077.30 um, the pins of section 1.2
      - unchanged
    * - partition Liberty
      - `rt_flag_o[0]` is constant low and has no arc. `rt_flag_o[3:1]` pass `rt_flag_i[2:0]` on.
-     - `rt_flag_o[0]` gets an arc from `clk`, as `rt_data_o` has. The feedthrough arcs stay.
+     - `rt_flag_o[0]` gets an arc from `clk`, as `rt_data_o` has. The feedthrough arcs stay. The partition is routed again whole, so input capacitances change (`bc_data_i[53]` 0.134 pF before, 0.280 pF after, at slow).
    * - partition netlist, SPEF and GDS
      - `corr-route-12`
-     - `corr-eco-1`
+     - `corr-eco-10`
    * - top netlist, SPEF and LEF
      - `top-route-19`
      - the same files
    * - top GDS
      - with the layout of `corr-route-12`
-     - with the layout of `corr-eco-1`
+     - with the layout of `corr-eco-10`
    * - top functional constraints
      - hold every partition's `rt_flag_o` at 0
      - no longer hold `rt_flag_o` at 0
    * - top Liberty
      - timed with the partition views of `corr-route-12`
-     - timed with those of `corr-eco-1` and the new constraints
+     - timed with those of `corr-eco-10` and the new constraints
 
 For the chip the pins, budgets and supplies stay as they are. Only bit 30 of a result
 entry gains a meaning.
@@ -345,7 +349,7 @@ Folder            Level                       Run
 ================  ==========================  ===============
 `pfom_corr/`      partition before the ECO    `corr-route-12`
 `pfom/`           top before the ECO          `top-route-19`
-`pfom_corr_eco/`  partition after the ECO     `corr-eco-1`
+`pfom_corr_eco/`  partition after the ECO     `corr-eco-10`
 `pfom_eco/`       top after the ECO           `top-eco-1`
 ================  ==========================  ===============
 

@@ -459,3 +459,75 @@ detailed router's count, then sign-off's minimum-area spots.
      - 191 after pass 15, all over the south memory
      - 288,179 before routing
      - `corr_eco_1.rst`
+   * - corr-eco-4
+     - detailed route of the ECO, stopped at the router's pass after the antenna repair (DRT-0352); new cells partitioned across the memory columns' edges
+     - -
+     - -
+     - -
+     - 77 tiles (101)
+     - 0 after pass 8
+     - -
+     - `corr_eco_2.rst`
+   * - corr-eco-5
+     - the same, guides of the antenna repair kept unmarked; stopped in the pass after it (DRT-0206)
+     - -
+     - -
+     - -
+     - 77 tiles (101)
+     - 0 after pass 8, then 35 when stopped
+     - -
+     - `corr_eco_2.rst`
+   * - corr-eco-6
+     - antenna cells on the global route; stopped in the repair round's router pass after its antenna repair (DRT-0206)
+     - -6.076 extracted before the round
+     - -
+     - -0.179 before the round
+     - 77 tiles (101)
+     - 0 after the first route, 34 when stopped
+     - -
+     - `corr_eco_2.rst`
+   * - corr-eco-7
+     - setup repair on placement before the route; stopped in the repair round (RSZ-0074)
+     - -3.097 placed, -5.456 extracted before the round
+     - -
+     - -0.173 before the round
+     - 71 tiles (94)
+     - 0 after the first route
+     - -
+     - `corr_eco_2.rst`
+   * - corr-eco-8
+     - the round with the resizer's incremental global route; stopped as corr-eco-7 (RSZ-0074)
+     - as corr-eco-7
+     - -
+     - as corr-eco-7
+     - 71 tiles (94)
+     - 0 after the first route
+     - -
+     - `corr_eco_2.rst`
+   * - corr-eco-9
+     - the round from a whole global route; stopped as corr-eco-7 (RSZ-0074)
+     - as corr-eco-7
+     - -
+     - as corr-eco-7
+     - 71 tiles (94)
+     - 0 after the first route
+     - -
+     - `corr_eco_2.rst`
+   * - corr-eco-10
+     - GDS, views and sign-off (SIGNOFF OPEN, 26 passed; frozen, antenna, slack and electrical open); the round sizes alone
+     - -3.097 placed, -5.456 extracted before the round, -4.153 estimated after its sizing, -8.463 final (sign-off -8.463)
+     - -877.4 (sign-off -876.5)
+     - -0.009 (sign-off -0.009)
+     - 71 tiles (94), 77 (104) in the round
+     - 0 router violations
+     - -
+     - `corr_eco_2.rst`
+   * - top-eco-1
+     - the top's GDS with `corr-eco-10` and its sign-off, without a verdict (DRC unfinished; LVS stops at the unsigned partition; 24 checks pass)
+     - -0.231 at P3's `bc_data_i[53]` (sign-off)
+     - -0.231
+     - +0.041 (sign-off)
+     - -
+     - DRC check unfinished after an hour
+     - -
+     - `corr_eco_2.rst`

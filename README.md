@@ -15,7 +15,8 @@ adds a third repair round), 935 x 1,077 um: the two template SRAMs north and sou
 logic band between them, and the broadcast and return pins on the west and east edges.
 The top after its detailed route and fill (run `top-route-19`) is in
 `doc/images/pfom_routed.png`, and after an early clock tree (run `top-route-8`) in
-`doc/images/pfom_placed.png`.
+`doc/images/pfom_placed.png`. The partition after the ECO (run `corr-eco-10`), drawn by its
+final stage, is in `doc/images/pfom_corr_eco_routed.png`.
 
 ## Status
 
@@ -25,13 +26,20 @@ whole sign-off run (`corr-route-12`, SIGNOFF PASS, 29 checks). The top's whole s
 +0.041 ns at fast among them; its one open check is mutants, 24 of 30 against 26. Flat
 timing across both levels passes in both modes at slow and fast, and the scan shift
 passes. The ECO is specified, reviewed and written as patches, and its function checks
-pass. Its scripted stage on the frozen partition's database places and routes the patch,
-but no ECO run has reached a clean detailed route yet (`corr-eco-3` stood at 191
-violations after the router's fifteenth pass, all over the south memory,
-`runs/corr_eco_1.rst`). Every
-figure of both levels comes from the flow and RTL of commit `240c35b` (the partition's
-layout from `7152476`), and those of the ECO runs from commit `58eebd7`. Older runs name
-their flows in `runs/`. Each figure names the run
+pass. Its scripted stage on the frozen partition's database now writes a routed ECO
+partition (`corr-eco-10`) with no router violation, equivalent to the patched RTL, which
+misses setup by 8.463 ns at slow on the copied adders. Its sign-off run ends SIGNOFF OPEN
+(26 checks pass, and frozen, antenna, slack and electrical stand open), and that of the
+top around it (`top-eco-1`) had no verdict yet when this was written, since its DRC check
+was still running after an hour. Of its other checks 24 pass, setup and capacitance at
+P3's `bc_data_i[53]` stand open, LVS stops at the ECO partition, whose GDS is not signed
+off, and mutants fails only on a pending row that proved needless, since the top's
+mutants pass on the ECO's sources (26 of 30) (`runs/corr_eco_2.rst`). The figures of both
+frozen levels come from the flow and RTL of commit `240c35b` (the partition's layout from
+`7152476`). Those of `corr-eco-10` come from commit `439e378`, the hand-off's from
+`9addfaa`, and the top's database and sign-off run of `top-eco-1` from `87b717a`; the
+commits between change the ECO stage's report names, the hand-off's checks, the top's ECO
+database and documents. Older runs name their flows in `runs/`. Each figure names the run
 that gave it.
 
 Closed:
@@ -45,7 +53,7 @@ Closed:
   changes since then stand in the specification's table of changes with their reasons;
   the last forms the polar column step without its subtraction (proved equal by Yosys's
   equivalence check) after sign-off and global routing missed setup on it.
-- Partition flow to GDS and views (`corr-route-12`): SIGNOFF PASS, 28 checks.
+- Partition flow to GDS and views (`corr-route-12`): SIGNOFF PASS, 29 checks.
 - Top flow to GDS (`top-route-19`): a clock trunk to the four partitions and a feed to the
   top's own tree built ahead of the tree builder (`flow/cts_pfom.tcl`), the clock pin
   under P1, buffers at the scan_out ports, the capture bands' spare rows open to the
@@ -59,24 +67,35 @@ Closed:
   eco-src`. The patched benches pass at both levels, with a new case that saturates on
   every harmonic, and fail on the frozen RTL.
 - Hand-off target (`make handoff`), which copies GDS, LEF, Liberty, netlist, SPEF and SDC
-  of each level into `build/handoff/` with a manifest. It has run on the two frozen
-  levels (22 files, `corr-route-12` and `top-route-19`).
+  of each level into `build/handoff/` with a manifest. It has run on all four levels (45
+  files: `corr-route-12`, `top-route-19`, `corr-eco-10` and `top-eco-1`); the ECO levels
+  are not signed off.
+- The partition's own pins are driven by the testbench under `+partition` (reset episodes,
+  refused requests during reset, the first slot after a release), and the design's own
+  bench catches 27 of 30 of the partition's mutants (90%).
+- The ECO stage (`flow/eco_patch.tcl`) places and routes the patch to a clean detailed
+  route (`corr-eco-10`): the new cells are partitioned across the memory columns' edges
+  (165 nets across the south-west edge against 130 frozen and 256 before), the global
+  route leaves 77 overflowed tiles, and the router ends with no violation. The ECO
+  netlist is equivalent to the patched RTL, and LVS, routing, IR drop, gate simulation and
+  the scan shift pass with it.
 
 Open (each stands in `signoff/pending` with its figure):
 - Mutants at the top: 24 of 30 against a bar of 26. Every survivor is shown in
   `signoff/pending` to be unable to change a port value within the specification.
-- The partition reaches its mutant bar only with its reset bench (90%; 83.3% with the
-  design's own bench alone), and a release counts no extra bench.
-- The ECO's detailed route on the frozen partition. The script copies the changed cones
-  (1,593 gates, 841 swept, 149 new flops), proves each changed endpoint against the
-  patched netlist, places the new cells in free gaps and packs frozen cells sideways
-  within their rows for the new flops, and routes the whole partition again. `corr-eco-3`
-  left 1,038 overflowed global-route tiles, 985 of them over the south memory, and 191
-  router violations after its fifteenth pass, all over the south memory, mostly Metal4
-  shorts with its supply pins (`runs/corr_eco_1.rst`).
-- Behind it: the ECO's repair round, fill, GDS and views, its sign-off runs
-  (`signoff/pfom_corr_eco.toml`, `signoff/pfom_eco.toml`), flat timing and the scan shift
-  after it, the hand-off of the ECO levels, and release 1.0.
+- Timing of the ECO partition (`corr-eco-10`): setup -8.463 ns at slow (324 endpoints)
+  and -1.001 ns at typical, hold -0.009 ns at fast on one scan path, port paths -0.146 ns,
+  two pins over the slew limit and one over the capacitance limit. The copied real
+  adders' cells lie hundreds of microns apart, so each carry stage drives 70 to 100 fF of
+  wire. Its antenna check fails on `scan_in[0]` (ratio 330, at most 200), and nine clock
+  buffers moved against the frozen table. Flat timing after the ECO fails in mode `func`
+  (setup -8.425 ns at slow, hold -0.009 ns at fast) and in mode `shift` at fast (hold
+  -0.009 ns).
+- The top around the ECO partition (`top-eco-1`): one setup path of -0.231 ns at slow and
+  one net of 355 fF, both at P3's `bc_data_i[53]`, whose input capacitance the ECO's route
+  doubled. Its LVS stops at the partition, whose GDS is not signed off, and its DRC check
+  had not finished. Its mutants pass on the ECO's sources (26 of 30, 86.7%).
+- Release 1.0, which needs SIGNOFF PASS at all four configurations and no pending row.
 
 ## Targets and results
 
@@ -108,13 +127,22 @@ the run that gave it.
 | Outline | 4.5:1, 4,980 x 1,107 um | 4,980 x 1,107 um (5,512,860 um2, goal 5,512,900), partitions 935 x 1,077.30 um (1,007,276 um2, goal 1,007,300) | `top-route-19` and `corr-route-12` sign-off |
 | Channels between partitions | at most 25 um | 20 um | `top-route-1` plan check |
 | Line and branch coverage | 90% | top 100% and 99.4%, partition 100% and 97.8% | sign-off coverage check |
-| Mutants caught, all and control | 85% and 70% | top 80% and 95%; partition 90% and 95% with its reset bench, 83.3% by the design's own bench alone | sign-off mutants check |
+| Mutants caught, all and control | 85% and 70% | top 80% and 95%; partition 90% and 95% by the design's own bench, the reset bench adding none | sign-off mutants check (partition: commit `9221019`) |
 | Broadcast latency | at most 5 cycles | 4 register edges from the spectrum store to every copy's lanes | flat timing script on `top-route-19` with `corr-route-12` |
 | Flat timing, both modes, slow and fast | met | setup +0.067 ns, hold +0.041 ns (worst of the four runs) | flat timing, `top-route-19` with `corr-route-12` |
 | Static IR drop | 1.5% a level | partition 0.064% (VDD); top 0.087% | `corr-route-12` and `top-route-19` sign-off |
 | Power | none given | partition 12.07 mW; top 69.87 mW with its SRAMs, the partitions as views | `corr-route-12` and `top-route-19` sign-off |
 | DRC and LVS | clean | clean at both levels (routing, DRC and LVS checks) | `corr-route-12` and `top-route-19` sign-off |
 | Scan chains | 8, through the top and P0 to P3 | 8 chains, 10,911 flops, shift simulation passes | final netlists of `top-route-19` and `corr-route-12` |
+| ECO partition setup, extracted | met | -8.463 ns at slow (324 endpoints), -1.001 ns at typical | `corr-eco-10` sign-off |
+| ECO partition hold, every mode and corner | met | -0.009 ns at fast, one scan path | `corr-eco-10` sign-off |
+| ECO netlist against the patched RTL | equivalent | equivalent | `corr-eco-10` sign-off |
+| Size of the ECO | recorded | 2,062 cells added, 853 removed, 151 resized, 1,547 moved; 5,901 nets with new pins, every net routed again | `corr-eco-10` stage report |
+| ECO DRC, LVS and antennas | clean | DRC and LVS clean, no router violation; one antenna net (`scan_in[0]`) | `corr-eco-10` sign-off |
+| ECO partition mutants, all | 85% | 93.3% by the design's own bench | `corr-eco-10` sign-off |
+| Top around the ECO partition | met | setup -0.231 ns at slow on one path to P3's `bc_data_i[53]`; hold +0.041 ns at fast | `top-eco-1` sign-off |
+| Flat timing after the ECO, both modes, slow and fast | met | setup -8.425 ns at slow, hold -0.009 ns at fast, both inside the partitions | flat timing, `top-route-19` with `corr-eco-10` |
+| Scan chains after the ECO | 8 | 8 chains, 11,507 flops, shift simulation passes | final netlists of `top-route-19` and `corr-eco-10` |
 
 ## Using the repository
 
