@@ -127,7 +127,7 @@ the run that gave it.
 | Outline | 4.5:1, 4,980 x 1,107 um | 4,980 x 1,107 um (5,512,860 um2, goal 5,512,900), partitions 935 x 1,077.30 um (1,007,276 um2, goal 1,007,300) | `top-route-19` and `corr-route-12` sign-off |
 | Channels between partitions | at most 25 um | 20 um | `top-route-1` plan check |
 | Line and branch coverage | 90% | top 100% and 99.4%, partition 100% and 97.8% | sign-off coverage check |
-| Mutants caught, all and control | 85% and 70% | top 80% and 95%; partition 90% and 95% by the design's own bench, the reset bench adding none | sign-off mutants check (partition: commit `9221019`) |
+| Mutants caught, all and control | 85% and 70% | top 80% and 95% (86.7% and 95% on the ECO's sources); partition 90% and 95% by the design's own bench, the reset bench adding none | sign-off mutants check (partition: commit `9221019`; top on the ECO's sources: `top-eco-1`) |
 | Broadcast latency | at most 5 cycles | 4 register edges from the spectrum store to every copy's lanes | flat timing script on `top-route-19` with `corr-route-12` |
 | Flat timing, both modes, slow and fast | met | setup +0.067 ns, hold +0.041 ns (worst of the four runs) | flat timing, `top-route-19` with `corr-route-12` |
 | Static IR drop | 1.5% a level | partition 0.064% (VDD); top 0.087% | `corr-route-12` and `top-route-19` sign-off |
