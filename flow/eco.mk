@@ -15,6 +15,21 @@ ECO_STAMPS := $(ECO_BUILD)/stamps
 # Threads of every ECO session, whatever the caller gives THREADS
 ECO_THREADS := 8
 
+# Hold margin of the repair round after the patch's route. With the frozen
+# stage's 0.05 ns, a new scan flop's path to the next lane's chain missed
+# hold by 0.009 ns at fast in sign-off (corr-eco-10).
+ECO_HOLD_MARGIN := 0.1
+
+# The lanes of the patched RTL are mapped on the structure that synthesis
+# gives them, without ABC's rewriting, as the top maps its inverse
+# transform. The accumulators' base selects then stay nets of their own,
+# and the patch copies them alone and keeps the frozen adders behind them:
+# with the frozen script's rewriting, ABC merged the selects into the
+# adders, the patch copied all eight ripple adders, and their copies missed
+# setup by 8.46 ns at slow in corr-eco-10 (3.10 ns on the placement's
+# estimate; 0.21 ns with the lanes kept, in a trial of the same stage).
+ECO_ABC_KEEP_STRUCTURE := pfom_corr_lane
+
 # Overflowed tiles that the patch's global route may leave: the flow's own
 # gate. With the new cells partitioned across the memory columns' edges
 # the patch leaves 77 (corr-eco-4), beside the south memory's west edge.
@@ -34,7 +49,7 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 define eco_openroad
 @mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 @start=$$(date +%s); \
-BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) THREADS=$(ECO_THREADS) OVERFLOW_LIMIT=$(ECO_OVERFLOW_LIMIT) QT_QPA_PLATFORM=offscreen \
+BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) THREADS=$(ECO_THREADS) OVERFLOW_LIMIT=$(ECO_OVERFLOW_LIMIT) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_splash -threads $(ECO_THREADS) $(FLOW_DIR)/$(1).tcl 2>&1 | tee $(ECO_BUILD)/logs/$(1).log; \
 echo "runtime_s $$(( $$(date +%s) - start ))" | tee -a $(ECO_BUILD)/logs/$(1).log
 endef
@@ -43,7 +58,8 @@ endef
 # Synthesis of the patched RTL
 # ============================================================================
 
-# The frozen script and settings, with the patched sources
+# The frozen script and settings, with the patched sources, and the lanes
+# mapped on their own structure (ECO_ABC_KEEP_STRUCTURE)
 $(ECO_STAMPS)/1_synth: eco-src FORCE
 	@for file in $(ECO_SRC)/rtl/*.sv; do \
 	  case " $(ECO_RTL_FILES) $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(wildcard rtl/*.sv)) " in \
@@ -51,12 +67,13 @@ $(ECO_STAMPS)/1_synth: eco-src FORCE
 	    *) echo "eco-synth: $$file is not in the partition's file list"; exit 1 ;; \
 	  esac; \
 	done
-	$(call stamp,$(ECO_RTL_FILES) $(FLOW_DIR)/1_synth.tcl $(FLOW_DIR)/abc_delay.script $(SLOW_STDCELL_LIB) $(SYNTH_LIBS),$(call SETTINGS,DESIGN BLACKBOXES DONT_USE_CELLS CLOCK_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF ABC_MODULE_TARGETS ABC_KEEP_STRUCTURE SYNTH_KEEP_REGISTERS PREFIX_ADDERS))
+	$(call stamp,$(ECO_RTL_FILES) $(FLOW_DIR)/1_synth.tcl $(FLOW_DIR)/abc_delay.script $(SLOW_STDCELL_LIB) $(SYNTH_LIBS),$(call SETTINGS,DESIGN BLACKBOXES DONT_USE_CELLS CLOCK_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF ABC_MODULE_TARGETS ECO_ABC_KEEP_STRUCTURE SYNTH_KEEP_REGISTERS PREFIX_ADDERS))
 
 $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/1_synth
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	@start=$$(date +%s); \
-	BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" THREADS=$(ECO_THREADS) yosys -c $(FLOW_DIR)/1_synth.tcl 2>&1 | tee $(ECO_BUILD)/logs/1_synth.log; \
+	BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" THREADS=$(ECO_THREADS) ABC_KEEP_STRUCTURE="$(ECO_ABC_KEEP_STRUCTURE)" \
+	  yosys -c $(FLOW_DIR)/1_synth.tcl 2>&1 | tee $(ECO_BUILD)/logs/1_synth.log; \
 	echo "runtime_s $$(( $$(date +%s) - start ))" | tee -a $(ECO_BUILD)/logs/1_synth.log
 
 # ============================================================================
@@ -68,7 +85,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/1_synth
 $(ECO_STAMPS)/eco_patch: $(ECO_BUILD)/1_synth.v FORCE
 	@test -f $(ECO_START)/10_final.odb -a -f $(ECO_START)/1_synth.v || \
 	  { echo "eco-route: $(ECO_START)/10_final.odb and 1_synth.v are missing; make LEVEL=pfom_corr final builds them"; exit 1; }
-	$(call stamp,$(ECO_BUILD)/1_synth.v $(ECO_START)/1_synth.v $(ECO_START)/10_final.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/eco_patch.tcl $(FLOW_DIR)/eco_cones.tcl $(FLOW_DIR)/eco_netlist.tcl $(FLOW_DIR)/checked_route.tcl $(SLOW_LIBS),$(call SETTINGS,SIGNAL_LAYERS CLOCK_LAYERS PLACE_PADDING DRT_END_ITER SCAN_CHAINS REPAIR_TNS HOLD_MARGIN ECO_SETUP_MARGIN ECO_OVERFLOW_LIMIT))
+	$(call stamp,$(ECO_BUILD)/1_synth.v $(ECO_START)/1_synth.v $(ECO_START)/10_final.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/eco_patch.tcl $(FLOW_DIR)/eco_cones.tcl $(FLOW_DIR)/eco_netlist.tcl $(FLOW_DIR)/checked_route.tcl $(SLOW_LIBS),$(call SETTINGS,SIGNAL_LAYERS CLOCK_LAYERS PLACE_PADDING DRT_END_ITER SCAN_CHAINS REPAIR_TNS HOLD_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_OVERFLOW_LIMIT))
 
 $(ECO_BUILD)/9_eco.odb: $(ECO_STAMPS)/eco_patch
 	$(call eco_openroad,eco_patch)

@@ -698,6 +698,110 @@ proc net_connections {} {
   }
   return $connections
 }
+# ============================================================================
+# Bit slices of the frozen cones
+# ============================================================================
+
+# The copied adders are ripple chains, as the frozen ones are, and each
+# frozen slice stands beside the registers of its bit: in corr-route-12 a
+# carry stage of a lane's sum drives 10 to 30 fF. Started from the mean of
+# their nets, the copies zigzagged across the band (carry stages of 70 to
+# 100 fF in corr-eco-10, setup -8.46 ns at slow). A cell's slice is the set
+# of changed registers, present in both netlists, that it reaches through
+# gates alone. A copied cell whose slice the frozen layout holds starts at
+# the mean place of the frozen cells of that slice.
+proc is_sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {df|dll|dlh|lgcp} [$master getName]]}]
+}
+
+# Slice of each gate behind the given registers: dict inst -> sorted names
+proc slice_keys {registers {only {}}} {
+  set block [ord::get_db_block]
+  set reach {}
+  foreach name $registers {
+    set register [$block findInst $name]
+    if {$register eq "NULL"} {
+      continue
+    }
+    set seen  {}
+    set stack {}
+    foreach iterm [$register getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK GATE GATE_N SCD SCE RESET_B}} {
+        lappend stack $iterm
+      }
+    }
+    while {[llength $stack] > 0} {
+      set iterm [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set inst [$driver getInst]
+        if {[dict exists $seen $inst] || [is_sequential $inst]} {
+          continue
+        }
+        dict set seen $inst 1
+        dict lappend reach $inst $name
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend stack $input
+          }
+        }
+      }
+    }
+  }
+  set keys {}
+  dict for {inst names} $reach {
+    if {[llength $only] == 0 || [dict exists $only $inst]} {
+      dict set keys $inst [join [lsort $names] " "]
+    }
+  }
+  return $keys
+}
+
+set slice_registers {}
+foreach register [dict keys $changed_registers] {
+  if {[cell_exists frozen $register]} {
+    lappend slice_registers $register
+  }
+}
+set frozen_slices {}
+dict for {inst key} [slice_keys $slice_registers] {
+  dict lappend frozen_slices $key [inst_centre $inst]
+}
+set slice_places {}
+dict for {key points} $frozen_slices {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  dict set slice_places $key [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+puts "bit slices of the frozen cones: [dict size $slice_places], behind [llength $slice_registers] registers"
+
+# Start places of the given new cells whose slice the frozen layout holds
+proc slice_starts {insts} {
+  set only {}
+  foreach inst $insts {
+    dict set only $inst 1
+  }
+  set starts {}
+  dict for {inst key} [slice_keys $::slice_registers $only] {
+    if {[dict exists $::slice_places $key]} {
+      dict set starts $inst [dict get $::slice_places $key]
+    }
+  }
+  return $starts
+}
+
 set connections_before [net_connections]
 set cells_before  {}
 set places_before {}
@@ -1075,8 +1179,18 @@ foreach inst [dict keys $new_insts] {
   }
 }
 
+# Copies of a frozen slice start at its place and hold it
+set slice_start [slice_starts [dict keys $new_insts]]
+dict for {inst point} $slice_start {
+  lassign $point position_x($inst) position_y($inst)
+}
+puts "new cells that start at their frozen slice: [dict size $slice_start] of [dict size $new_insts]"
+
 for {set pass 0} {$pass < 200} {incr pass} {
   dict for {inst indices} $nets_of {
+    if {[dict exists $slice_start $inst]} {
+      continue
+    }
     set target_x 0.0
     set target_y 0.0
     foreach index $indices {
@@ -1424,13 +1538,16 @@ proc best_shift {inst target_x target_y pad rows reach} {
   return $best
 }
 
-proc place_in_gap {inst target_x target_y pad} {
+proc place_in_gap {inst target_x target_y pad {trigger ""}} {
   set master [$inst getMaster]
   set width  [$master getWidth]
   set height [$master getHeight]
   set gap    [best_gap $inst $target_x $target_y $pad]
   set shift  ""
-  if {$::shift_allowed && ($gap eq "" || [lindex $gap 0] > $::shift_reach)} {
+  if {$trigger eq ""} {
+    set trigger $::shift_reach
+  }
+  if {$::shift_allowed && ($gap eq "" || [lindex $gap 0] > $trigger)} {
     set shift [best_shift $inst $target_x $target_y $pad $::shift_rows $::shift_reach]
   }
 
@@ -1470,10 +1587,45 @@ proc place_in_gap {inst target_x target_y pad} {
   dict incr ::bin_used [bin_key [expr {$x + $width / 2.0}] [expr {$y_min + $height / 2.0}]] [expr {$width * $height}]
 }
 
+# Worst slack at slow of each cell's outputs, on placement parasitics with
+# the cells where they stand, legal or not
+proc cell_slacks {insts} {
+  estimate_parasitics -placement
+  set slacks {}
+  foreach inst $insts {
+    set worst 1e30
+    # Names of the frozen netlist hold their escapes already
+    set name [$inst getName]
+    if {[string first "\\" $name] < 0} {
+      set name [string map {[ \\[ ] \\]} $name]
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
+      if {[llength $pin] != 1} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    dict set slacks $inst $worst
+  }
+  return $slacks
+}
+
 # The cells of ::placed_new, each from the centre of where it stands. A
 # limit in place of the density limit lets cells that the timing repair
 # resized or inserted stay where the repair put them: under the 90% limit
 # the legalizer moved them up to 376 um from the bins of the lanes.
+# The cells that miss setup come first, the worst first, so that they take
+# the places nearest their starts, and they pack a row's cells sideways
+# rather than take a free gap more than 2 um away. In corr-eco-10 the
+# widest came first, and the legalizer spread the copied adders' carry
+# chains.
 proc place_new_cells {{improve 0} {limit ""}} {
   set saved_limit $::density_limit
   if {$limit ne ""} {
@@ -1483,10 +1635,13 @@ proc place_new_cells {{improve 0} {limit ""}} {
   set dbu   [$block getDefUnits]
   collect_rows $::placed_new
   fill_bins $::placed_new
+  set slacks [cell_slacks [dict keys $::placed_new]]
   set order {}
   foreach inst [dict keys $::placed_new] {
-    lappend order [list $inst [[$inst getMaster] getWidth]]
+    set slack [dict get $slacks $inst]
+    lappend order [list $inst [[$inst getMaster] getWidth] [expr {$slack < 0 ? $slack : 0.0}]]
   }
+  set order [lsort -real -increasing -index 2 [lsort -integer -decreasing -index 1 $order]]
   set core     [$block getCoreArea]
   set middle   [expr {[$core yMin] + [$core yMax]}]
   set memories {}
@@ -1495,8 +1650,14 @@ proc place_new_cells {{improve 0} {limit ""}} {
       lappend memories [$inst getBBox]
     }
   }
-  foreach entry [lsort -integer -decreasing -index 1 $order] {
-    set inst [lindex $entry 0]
+  set critical 0
+  foreach entry $order {
+    lassign $entry inst width slack
+    set trigger ""
+    if {$slack < 0} {
+      set trigger [expr {2 * $dbu}]
+      incr critical
+    }
     lassign [inst_centre $inst] x y
 
     # A start inside a memory moves to the nearer of the memory's edge
@@ -1513,9 +1674,26 @@ proc place_new_cells {{improve 0} {limit ""}} {
         }
       }
     }
+    # A new buffer or delay cell that an input port drives stands beside
+    # the port's pin: in corr-eco-10 a delay cell that the hold repair put
+    # on scan_in[0], 267 um from the pin, broke the antenna rule (ratio 330
+    # on Metal4), since a port's wire has no diode in the partition
+    set iterms [expr {[regexp {buf|dlygate} [[$inst getMaster] getName]] ? [$inst getITerms] : {}}]
+    foreach iterm $iterms {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && ![$net isSpecial] && [llength [$net getBTerms]] == 1} {
+        set bterm [lindex [$net getBTerms] 0]
+        if {[$bterm getIoType] eq "INPUT"} {
+          set box [$bterm getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        }
+      }
+    }
     set pad [expr {[[$inst getMaster] getName] in {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} ? 0 : $::env(PLACE_PADDING)}]
-    place_in_gap $inst $x $y $pad
+    place_in_gap $inst $x $y $pad $trigger
   }
+  puts "legalized [llength $order] cells, [expr {$critical}] missing setup first"
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -1905,9 +2083,22 @@ for {set round 1} {$round <= 2} {incr round} {
       dict set placed_new $inst 1
     }
   }
+  # Copies of a frozen slice return to its place, and take no part in the
+  # partition or in the moves below
+  set slice_start [slice_starts [dict keys $placed_new]]
+  dict for {inst point} $slice_start {
+    lassign $point x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+  }
+  puts "placement round $round: new cells at their frozen slice [dict size $slice_start] of [dict size $placed_new]"
+
   set cell_nets {}
   dict for {inst flag} $placed_new {
     lassign [inst_centre $inst] position_x($inst) position_y($inst)
+    if {[dict exists $slice_start $inst]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
@@ -2038,6 +2229,9 @@ for {set round 1} {$round <= 2} {incr round} {
         }
       }
     }
+    foreach inst [dict keys $slice_start] {
+      dict unset candidates $inst
+    }
 
     # Free area of the column: its rows under the density limit, less the
     # padded cells that stay
@@ -2138,6 +2332,9 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   dict for {inst flag} $placed_new {
+    if {[dict exists $slice_start $inst]} {
+      continue
+    }
     lassign [on_side $inst $position_x($inst) $position_y($inst)] x y
     set master [$inst getMaster]
     $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
@@ -2214,6 +2411,10 @@ set before_timing {}
 foreach inst [$block getInsts] {
   dict set before_timing $inst [[$inst getMaster] getName]
 }
+# The repair estimates the wires at nominal RC and keeps no margin: the
+# frozen layout's worst slack on this estimate is +0.005 ns, so a margin, or
+# sign-off's slow RC, sets the repair on frozen paths, and in a trial it
+# strung 40 buffers on a multiplier's path.
 estimate_parasitics -placement
 set setup_placed [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
@@ -2377,6 +2578,26 @@ proc unmark_congested_guides {} {
   puts "guides of the antenna repair unmarked as congested: $count"
 }
 
+# The antenna repair legalizes its cells among the placed ones, and in
+# corr-eco-10 nine buffers of the frozen clock tree moved beside its antenna
+# cells. The tree's cells are locked while it runs.
+proc repair_antennas_clock_held {args} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [is_clock_cell $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set failed [catch {repair_antennas {*}$args} message options]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    return -options $options $message
+  }
+}
+
 proc route_changed_nets {names report everything} {
   set block [ord::get_db_block]
   global_connect
@@ -2392,7 +2613,7 @@ proc route_changed_nets {names report everything} {
     # stage places them: in corr-eco-5 the repair after the detailed route
     # met 14 violations, and the router's incremental pass after it broke
     # a repaired net's connection (DRT-0206)
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
+    repair_antennas_clock_held sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
     global_connect
     check_placement -verbose
   } else {
@@ -2418,7 +2639,7 @@ proc route_changed_nets {names report everything} {
     foreach inst [$block getInsts] {
       dict set before $inst 1
     }
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    repair_antennas_clock_held sg13g2_antennanp -iterations 3 -ratio_margin 10
     set ::placed_new {}
     foreach inst [$block getInsts] {
       if {![dict exists $before $inst]} {
@@ -2512,7 +2733,7 @@ if {$setup < $margin || $hold < 0} {
       -skip_buffer_removal -skip_buffering -repair_tns $::env(REPAIR_TNS)} message]} {
     puts "repair round: setup repair stopped: $message"
   }
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5} message]} {
+  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5} message]} {
     puts "repair round: hold repair stopped: $message"
   }
 
