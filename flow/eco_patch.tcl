@@ -1538,7 +1538,7 @@ proc best_shift {inst target_x target_y pad rows reach} {
   return $best
 }
 
-proc place_in_gap {inst target_x target_y pad {trigger ""}} {
+proc place_in_gap {inst target_x target_y pad {trigger ""} {most ""}} {
   set master [$inst getMaster]
   set width  [$master getWidth]
   set height [$master getHeight]
@@ -1549,6 +1549,20 @@ proc place_in_gap {inst target_x target_y pad {trigger ""}} {
   }
   if {$::shift_allowed && ($gap eq "" || [lindex $gap 0] > $trigger)} {
     set shift [best_shift $inst $target_x $target_y $pad $::shift_rows $::shift_reach]
+  }
+
+  # A cell with a limit takes no place that costs more, and is left as it
+  # stands for the caller
+  if {$most ne ""} {
+    if {$gap ne "" && [lindex $gap 0] > $most} {
+      set gap ""
+    }
+    if {$shift ne "" && [lindex $shift 0] > $most} {
+      set shift ""
+    }
+    if {$gap eq "" && $shift eq ""} {
+      return 0
+    }
   }
 
   # Where no row beside the start can open, the search widens
@@ -1585,6 +1599,35 @@ proc place_in_gap {inst target_x target_y pad {trigger ""}} {
   $inst setLocation [expr {int($x)}] $y_min
   $inst setPlacementStatus PLACED
   dict incr ::bin_used [bin_key [expr {$x + $width / 2.0}] [expr {$y_min + $height / 2.0}]] [expr {$width * $height}]
+  return 1
+}
+
+# The sites that a cell of the given master takes where the cell stands,
+# as {row first last} for each row that it covers
+proc footprint {inst master pad} {
+  lassign [$inst getLocation] x y
+  set x_max [expr {$x + [$master getWidth]}]
+  set y_max [expr {$y + [$master getHeight]}]
+  set sites {}
+  set index 0
+  foreach row $::gap_rows {
+    lassign $row y_min y_max_row x_origin site_width
+    if {$y < $y_max_row && $y_max > $y_min} {
+      lappend sites [list $index \
+        [expr {int(floor(double($x - $x_origin) / $site_width)) - $pad}] \
+        [expr {int(ceil(double($x_max - $x_origin) / $site_width)) + $pad}]]
+    }
+    incr index
+  }
+  return $sites
+}
+proc remove_item {index first last} {
+  set items [dict get $::row_items $index]
+  set at [lsearch -exact $items [list $first $last fixed]]
+  if {$at >= 0} {
+    dict set ::row_items $index [lreplace $items $at $at]
+    row_gaps $index
+  }
 }
 
 # Worst slack at slow of each cell's outputs, on placement parasitics with
@@ -1626,15 +1669,36 @@ proc cell_slacks {insts} {
 # rather than take a free gap more than 2 um away. In corr-eco-10 the
 # widest came first, and the legalizer spread the copied adders' carry
 # chains.
-proc place_new_cells {{improve 0} {limit ""}} {
+# Cells in resized (inst -> master before the repair) keep their old sites
+# until their turn. A resized cell that finds no place within 10 um of
+# where it stands takes its old master and its old sites again: in the
+# repair round of corr-eco-11, buffers upsized to size 16 moved up to
+# 554 um, and frozen adder gates of size 2 up to 94 um, which took the
+# round's estimate of +0.03 ns to -2.31 ns after the route.
+proc place_new_cells {{improve 0} {limit ""} {resized {}}} {
   set saved_limit $::density_limit
   if {$limit ne ""} {
     set ::density_limit $limit
   }
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
+  set db    [ord::get_db]
   collect_rows $::placed_new
   fill_bins $::placed_new
+  set reserved {}
+  dict for {inst old} $resized {
+    if {![dict exists $::placed_new $inst]} {
+      continue
+    }
+    set pad [expr {$old in {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} ? 0 : $::env(PLACE_PADDING)}]
+    set sites [footprint $inst [$db findMaster $old] $pad]
+    foreach site $sites {
+      lassign $site index first last
+      add_item $index $first $last fixed
+    }
+    dict set reserved $inst [list $sites [$inst getLocation] [$inst getOrient]]
+  }
+  set reverted 0
   set slacks [cell_slacks [dict keys $::placed_new]]
   set order {}
   foreach inst [dict keys $::placed_new] {
@@ -1678,7 +1742,10 @@ proc place_new_cells {{improve 0} {limit ""}} {
     # the port's pin: in corr-eco-10 a delay cell that the hold repair put
     # on scan_in[0], 267 um from the pin, broke the antenna rule (ratio 330
     # on Metal4), since a port's wire has no diode in the partition
-    set iterms [expr {[regexp {buf|dlygate} [[$inst getMaster] getName]] ? [$inst getITerms] : {}}]
+    set iterms {}
+    if {[regexp {buf|dlygate} [[$inst getMaster] getName]] && ![dict exists $::cells_before [$inst getName]]} {
+      set iterms [$inst getITerms]
+    }
     foreach iterm $iterms {
       set net [$iterm getNet]
       if {[$iterm isInputSignal] && $net ne "NULL" && ![$net isSpecial] && [llength [$net getBTerms]] == 1} {
@@ -1691,9 +1758,28 @@ proc place_new_cells {{improve 0} {limit ""}} {
       }
     }
     set pad [expr {[[$inst getMaster] getName] in {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} ? 0 : $::env(PLACE_PADDING)}]
-    place_in_gap $inst $x $y $pad $trigger
+    if {![dict exists $reserved $inst]} {
+      place_in_gap $inst $x $y $pad $trigger
+      continue
+    }
+    lassign [dict get $reserved $inst] sites location orient
+    foreach site $sites {
+      remove_item {*}$site
+    }
+    if {[place_in_gap $inst $x $y $pad $trigger [expr {10 * $dbu}]]} {
+      continue
+    }
+    $inst swapMaster [$db findMaster [dict get $resized $inst]]
+    $inst setLocation {*}$location
+    $inst setOrient $orient
+    $inst setPlacementStatus PLACED
+    foreach site $sites {
+      lassign $site index first last
+      add_item $index $first $last $inst
+    }
+    incr reverted
   }
-  puts "legalized [llength $order] cells, [expr {$critical}] missing setup first"
+  puts "legalized [llength $order] cells, [expr {$critical}] missing setup first, [expr {$reverted}] resized cells back to their old master"
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -2422,13 +2508,17 @@ repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buf
 repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -skip_buffering -repair_tns $::env(REPAIR_TNS)
 set placed_new {}
+set resized_now {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before_timing $inst] || [dict get $before_timing $inst] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before_timing $inst]} {
     dict set placed_new $inst 1
+  } elseif {[dict get $before_timing $inst] ne [[$inst getMaster] getName]} {
+    dict set placed_new $inst 1
+    dict set resized_now $inst [dict get $before_timing $inst]
   }
 }
 if {[dict size $placed_new] > 0} {
-  place_new_cells 0 1.0
+  place_new_cells 0 1.0 $resized_now
 }
 estimate_parasitics -placement
 puts [format "timing repair on placement: setup at slow %.3f ns before, %.3f ns after; %d cells new or resized" \
@@ -2738,13 +2828,23 @@ if {$setup < $margin || $hold < 0} {
   }
 
   set ::placed_new {}
+  set resized_now {}
   foreach inst [$block getInsts] {
-    if {![dict exists $round_cells $inst] || [lindex [dict get $round_cells $inst] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $round_cells $inst]} {
       dict set ::placed_new $inst 1
+    } elseif {[lindex [dict get $round_cells $inst] 0] ne [[$inst getMaster] getName]} {
+      dict set ::placed_new $inst 1
+      dict set resized_now $inst [lindex [dict get $round_cells $inst] 0]
     }
   }
-  place_new_cells
+  place_new_cells 0 "" $resized_now
   check_placement -verbose
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner [write_corner_spef $objects/eco_routed.spef $corner]
+  }
+  puts [format "repair round: after legalizing, setup at slow %.3f ns, hold at fast %.3f ns on the same parasitics" \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
 
   # Nets on new, resized or moved cells, and nets whose pins changed
   set names {}
