@@ -1547,6 +1547,9 @@ proc place_in_gap {inst target_x target_y pad {trigger ""} {most ""}} {
   if {$trigger eq ""} {
     set trigger $::shift_reach
   }
+  if {$most ne "" && $most < $trigger} {
+    set trigger $most
+  }
   if {$::shift_allowed && ($gap eq "" || [lindex $gap 0] > $trigger)} {
     set shift [best_shift $inst $target_x $target_y $pad $::shift_rows $::shift_reach]
   }
@@ -1602,6 +1605,92 @@ proc place_in_gap {inst target_x target_y pad {trigger ""} {most ""}} {
   return 1
 }
 
+# Where no place lies near, a gate or buffer with time to spare gives up
+# its sites: {cost row site x evicted}. The lanes' rows were full within
+# 20 um of the repaired cells in a trial of this stage, and 30 of the 40
+# cells that the placement's repair resized found their nearest gap 37 to
+# 350 um away. A cell may go when its outputs have more than 1 ns of setup
+# slack at slow; frozen registers, the clock tree, antenna cells and the
+# cells being placed stay.
+proc evictable {inst} {
+  if {[dict exists $::evict_cache $inst]} {
+    return [dict get $::evict_cache $inst]
+  }
+  set ok 0
+  set master [[$inst getMaster] getName]
+  if {![dict exists $::placed_new $inst] && ![is_clock_cell $inst] && ![regexp {antenna|tie} $master]
+      && !([is_sequential $inst] && [dict exists $::cells_before [$inst getName]])} {
+    set slack [dict get [cell_slack_now [list $inst]] $inst]
+    set ok [expr {$slack > 1.0}]
+  }
+  dict set ::evict_cache $inst $ok
+  return $ok
+}
+
+proc best_evict {inst target_x target_y pad rows reach} {
+  set master [$inst getMaster]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set best   ""
+  set beside [beside_memory $target_x $target_y]
+  foreach entry [lrange [rows_near $target_y $height] 0 [expr {2 * $rows}]] {
+    lassign $entry index row_distance
+    if {![lindex $::row_open $index] && !$beside} {
+      continue
+    }
+    lassign [lindex $::gap_rows $index] y_min y_max x_origin site_width sites
+    set need  [expr {int(ceil(double($width) / $site_width)) + 2 * $pad}]
+    set want  [expr {int(round(($target_x - $width / 2.0 - $x_origin) / $site_width)) - $pad}]
+    set reach_sites [expr {$reach / $site_width}]
+    set items [dict get $::row_items $index]
+    set count [llength $items]
+    set left_edge 0
+    for {set k 0} {$k < $count} {incr k} {
+      lassign [lindex $items $k] first last owner
+      if {$owner ne "fixed" && abs($first - $want) < $reach_sites && [evictable $owner]} {
+        set right_edge [expr {$k < $count - 1 ? [lindex $items [expr {$k + 1}] 0] : $sites}]
+        if {$right_edge - $left_edge >= $need} {
+          set site [expr {min(max($want, $left_edge), $right_edge - $need)}]
+          set x    [expr {$x_origin + ($site + $pad) * $site_width}]
+          set cost [expr {$row_distance + abs($x + $width / 2.0 - $target_x)}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $index $site $x $owner]
+          }
+        }
+      }
+      set left_edge [expr {max($left_edge, $last)}]
+    }
+  }
+  return $best
+}
+
+proc place_by_eviction {inst target_x target_y pad most} {
+  set best [best_evict $inst $target_x $target_y $pad $::shift_rows $::shift_reach]
+  if {$best eq "" || [lindex $best 0] > $most} {
+    return 0
+  }
+  lassign $best cost index site x evicted
+  set items [dict get $::row_items $index]
+  set at [lsearch -exact -index 2 $items $evicted]
+  dict set ::row_items $index [lreplace $items $at $at]
+  row_gaps $index
+  dict set ::evict_cache $evicted 0
+  dict set ::evict_cache $inst 0
+
+  set master [$inst getMaster]
+  lassign [lindex $::gap_rows $index] y_min y_max x_origin site_width sites orient
+  set need [expr {int(ceil(double([$master getWidth]) / $site_width)) + 2 * $pad}]
+  add_item $index $site [expr {$site + $need}] $inst
+  $inst setOrient $orient
+  $inst setLocation [expr {int($x)}] $y_min
+  $inst setPlacementStatus PLACED
+
+  set evicted_pad [expr {[[$evicted getMaster] getName] in {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} ? 0 : $::env(PLACE_PADDING)}]
+  place_in_gap $evicted {*}[inst_centre $evicted] $evicted_pad
+  incr ::evictions
+  return 1
+}
+
 # The sites that a cell of the given master takes where the cell stands,
 # as {row first last} for each row that it covers
 proc footprint {inst master pad} {
@@ -1634,6 +1723,9 @@ proc remove_item {index first last} {
 # the cells where they stand, legal or not
 proc cell_slacks {insts} {
   estimate_parasitics -placement
+  return [cell_slack_now $insts]
+}
+proc cell_slack_now {insts} {
   set slacks {}
   foreach inst $insts {
     set worst 1e30
@@ -1671,10 +1763,11 @@ proc cell_slacks {insts} {
 # chains.
 # Cells in resized (inst -> master before the repair) keep their old sites
 # until their turn. A resized cell that finds no place within 10 um of
-# where it stands takes its old master and its old sites again: in the
-# repair round of corr-eco-11, buffers upsized to size 16 moved up to
-# 554 um, and frozen adder gates of size 2 up to 94 um, which took the
-# round's estimate of +0.03 ns to -2.31 ns after the route.
+# where it stands, even by moving a cell with time to spare, takes its old
+# master and its old sites again: in the repair round of corr-eco-11,
+# buffers upsized to size 16 moved up to 554 um, and frozen adder gates of
+# size 2 up to 94 um, which took the round's estimate of +0.03 ns to
+# -2.31 ns after the route.
 proc place_new_cells {{improve 0} {limit ""} {resized {}}} {
   set saved_limit $::density_limit
   if {$limit ne ""} {
@@ -1700,6 +1793,8 @@ proc place_new_cells {{improve 0} {limit ""} {resized {}}} {
   }
   set reverted 0
   set slacks [cell_slacks [dict keys $::placed_new]]
+  set ::evict_cache {}
+  set ::evictions 0
   set order {}
   foreach inst [dict keys $::placed_new] {
     set slack [dict get $slacks $inst]
@@ -1758,7 +1853,11 @@ proc place_new_cells {{improve 0} {limit ""} {resized {}}} {
       }
     }
     set pad [expr {[[$inst getMaster] getName] in {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} ? 0 : $::env(PLACE_PADDING)}]
+    set near [expr {10 * $dbu}]
     if {![dict exists $reserved $inst]} {
+      if {$slack < 0 && ([place_in_gap $inst $x $y $pad $trigger $near] || [place_by_eviction $inst $x $y $pad $near])} {
+        continue
+      }
       place_in_gap $inst $x $y $pad $trigger
       continue
     }
@@ -1766,7 +1865,7 @@ proc place_new_cells {{improve 0} {limit ""} {resized {}}} {
     foreach site $sites {
       remove_item {*}$site
     }
-    if {[place_in_gap $inst $x $y $pad $trigger [expr {10 * $dbu}]]} {
+    if {[place_in_gap $inst $x $y $pad $trigger $near] || [place_by_eviction $inst $x $y $pad $near]} {
       continue
     }
     $inst swapMaster [$db findMaster [dict get $resized $inst]]
@@ -1779,7 +1878,7 @@ proc place_new_cells {{improve 0} {limit ""} {resized {}}} {
     }
     incr reverted
   }
-  puts "legalized [llength $order] cells, [expr {$critical}] missing setup first, [expr {$reverted}] resized cells back to their old master"
+  puts "legalized [llength $order] cells, [expr {$critical}] missing setup first, [expr {$reverted}] resized cells back to their old master, $::evictions new cells moved away for them"
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -2517,8 +2616,12 @@ foreach inst [$block getInsts] {
     dict set resized_now $inst [dict get $before_timing $inst]
   }
 }
+# Resized cells here take the nearest room, however far: in trials of this
+# stage, giving a cell its old size back where no room lay within 10 um
+# left -2.33 ns on this estimate, and moving a new cell away for it -0.99
+# ns, against -0.41 ns
 if {[dict size $placed_new] > 0} {
-  place_new_cells 0 1.0 $resized_now
+  place_new_cells 0 1.0
 }
 estimate_parasitics -placement
 puts [format "timing repair on placement: setup at slow %.3f ns before, %.3f ns after; %d cells new or resized" \
@@ -2819,32 +2922,72 @@ if {$setup < $margin || $hold < 0} {
   # pin in corr-eco-7 to 9 (RSZ-0074), a whole global route notwithstanding.
   # A repair that stops all the same leaves the round to route what it
   # changed, and the log says so.
-  if {[catch {repair_timing -setup -setup_margin $margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
-      -skip_buffer_removal -skip_buffering -repair_tns $::env(REPAIR_TNS)} message]} {
-    puts "repair round: setup repair stopped: $message"
+  # Each pass sizes, legalizes, and reads the timing again: a cell that
+  # finds no room near its own place takes its old size back, and the next
+  # pass sizes others on the same paths
+  proc round_parasitics {} {
+    estimate_parasitics -placement
+    foreach corner $::corners {
+      read_spef -corner $corner [write_corner_spef $::objects/eco_routed.spef $corner]
+    }
   }
+  proc round_changes {before} {
+    set ::placed_new {}
+    set resized {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![dict exists $before $inst]} {
+        dict set ::placed_new $inst 1
+      } elseif {[dict get $before $inst] ne [[$inst getMaster] getName]} {
+        dict set ::placed_new $inst 1
+        dict set resized $inst [dict get $before $inst]
+      }
+    }
+    return $resized
+  }
+  proc masters_now {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set masters $inst [[$inst getMaster] getName]
+    }
+    return $masters
+  }
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set before [masters_now]
+    if {[catch {repair_timing -setup -setup_margin $margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal -skip_buffering -repair_tns $::env(REPAIR_TNS)} message]} {
+      puts "repair round: setup repair stopped: $message"
+    }
+    set resized_now [round_changes $before]
+    if {[dict size $::placed_new] == 0} {
+      break
+    }
+    place_new_cells 0 "" $resized_now
+    round_parasitics
+    set setup_now [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+    puts [format "repair round, pass %d: %d cells new or resized, setup at slow %.3f ns after legalizing" \
+      $pass [dict size $::placed_new] $setup_now]
+    if {$setup_now >= $margin} {
+      break
+    }
+  }
+  set before [masters_now]
   if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5} message]} {
     puts "repair round: hold repair stopped: $message"
   }
-
-  set ::placed_new {}
-  set resized_now {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $round_cells $inst]} {
-      dict set ::placed_new $inst 1
-    } elseif {[lindex [dict get $round_cells $inst] 0] ne [[$inst getMaster] getName]} {
-      dict set ::placed_new $inst 1
-      dict set resized_now $inst [lindex [dict get $round_cells $inst] 0]
-    }
+  set resized_now [round_changes $before]
+  if {[dict size $::placed_new] > 0} {
+    place_new_cells 0 "" $resized_now
   }
-  place_new_cells 0 "" $resized_now
   check_placement -verbose
-  estimate_parasitics -placement
-  foreach corner $corners {
-    read_spef -corner $corner [write_corner_spef $objects/eco_routed.spef $corner]
-  }
+  round_parasitics
   puts [format "repair round: after legalizing, setup at slow %.3f ns, hold at fast %.3f ns on the same parasitics" \
     [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
+  set ::placed_new {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $round_cells $inst] || [lindex [dict get $round_cells $inst] 0] ne [[$inst getMaster] getName]} {
+      dict set ::placed_new $inst 1
+    }
+  }
 
   # Nets on new, resized or moved cells, and nets whose pins changed
   set names {}
