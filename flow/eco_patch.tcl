@@ -1525,6 +1525,10 @@ proc best_shift {inst target_x target_y pad rows reach} {
       set edge $new_first
     }
     set opening_last $edge
+
+    # The opening lies within the row
+    set opening_first [expr {max($opening_first, 0)}]
+    set opening_last  [expr {min($opening_last, $sites)}]
     if {$opening_last - $opening_first < $need} {
       continue
     }
@@ -1648,7 +1652,7 @@ proc best_evict {inst target_x target_y pad rows reach} {
     for {set k 0} {$k < $count} {incr k} {
       lassign [lindex $items $k] first last owner
       if {$owner ne "fixed" && abs($first - $want) < $reach_sites && [evictable $owner]} {
-        set right_edge [expr {$k < $count - 1 ? [lindex $items [expr {$k + 1}] 0] : $sites}]
+        set right_edge [expr {min($k < $count - 1 ? [lindex $items [expr {$k + 1}] 0] : $sites, $sites)}]
         if {$right_edge - $left_edge >= $need} {
           set site [expr {min(max($want, $left_edge), $right_edge - $need)}]
           set x    [expr {$x_origin + ($site + $pad) * $site_width}]
@@ -1700,8 +1704,8 @@ proc footprint {inst master pad} {
   set sites {}
   set index 0
   foreach row $::gap_rows {
-    lassign $row y_min y_max_row x_origin site_width
-    if {$y < $y_max_row && $y_max > $y_min} {
+    lassign $row y_min y_max_row x_origin site_width row_sites
+    if {$y < $y_max_row && $y_max > $y_min && $x_max > $x_origin && $x < $x_origin + $row_sites * $site_width} {
       lappend sites [list $index \
         [expr {int(floor(double($x - $x_origin) / $site_width)) - $pad}] \
         [expr {int(ceil(double($x_max - $x_origin) / $site_width)) + $pad}]]
@@ -1792,6 +1796,7 @@ proc place_new_cells {{improve 0} {limit ""} {resized {}}} {
     dict set reserved $inst [list $sites [$inst getLocation] [$inst getOrient]]
   }
   set reverted 0
+  set reverted_cells {}
   set slacks [cell_slacks [dict keys $::placed_new]]
   set ::evict_cache {}
   set ::evictions 0
@@ -1876,13 +1881,16 @@ proc place_new_cells {{improve 0} {limit ""} {resized {}}} {
       lassign $site index first last
       add_item $index $first $last $inst
     }
+    dict set reverted_cells $inst 1
     incr reverted
   }
   puts "legalized [llength $order] cells, [expr {$critical}] missing setup first, [expr {$reverted}] resized cells back to their old master, $::evictions new cells moved away for them"
 
+  # A cell back on its old sites stands as the frozen flow placed it, which
+  # may be closer to its neighbours than the padding, and is held
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::placed_new $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && (![dict exists $::placed_new $inst] || [dict exists $reverted_cells $inst])} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
