@@ -702,14 +702,14 @@ proc net_connections {} {
 # Bit slices of the frozen cones
 # ============================================================================
 
-# The copied adders are ripple chains, as the frozen ones are, and each
-# frozen slice stands beside the registers of its bit: in corr-route-12 a
-# carry stage of a lane's sum drives 10 to 30 fF. Started from the mean of
-# their nets, the copies zigzagged across the band (carry stages of 70 to
-# 100 fF in corr-eco-10, setup -8.46 ns at slow). A cell's slice is the set
-# of changed registers, present in both netlists, that it reaches through
-# gates alone. A copied cell whose slice the frozen layout holds starts at
-# the mean place of the frozen cells of that slice.
+# Each frozen bit slice stands beside the registers of its bit: in
+# corr-route-12 a carry stage of a lane's sum drives 10 to 30 fF. Started
+# from the mean of their nets, copied adders zigzagged across the band
+# (carry stages of 70 to 100 fF in corr-eco-10, setup -8.46 ns at slow).
+# A cell's slice is the set of changed registers, present in both
+# netlists, that it reaches through gates alone. A copied cell whose slice
+# the frozen layout holds starts at the mean place of the frozen cells of
+# that slice.
 proc is_sequential {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || [regexp {df|dll|dlh|lgcp} [$master getName]]}]
@@ -1243,6 +1243,11 @@ set shifted       {}
 # nets. It broke a net's connection in corr-eco-5 and 6 (DRT-0206), and
 # packing a row for an antenna cell is one way to do that.
 set shift_allowed 1
+
+# Slacks order the legalizer once every new cell is connected. Timed while
+# the loads of reused nets were still open, a copy of this stage stopped
+# in the timer's threads (heap corruption, signal 6).
+set slack_order 0
 
 # The clock tree's buffers and gates keep their places
 proc is_clock_cell {inst} {
@@ -1797,7 +1802,14 @@ proc place_new_cells {{improve 0} {limit ""} {resized {}}} {
   }
   set reverted 0
   set reverted_cells {}
-  set slacks [cell_slacks [dict keys $::placed_new]]
+  if {$::slack_order} {
+    set slacks [cell_slacks [dict keys $::placed_new]]
+  } else {
+    set slacks {}
+    foreach inst [dict keys $::placed_new] {
+      dict set slacks $inst 1e30
+    }
+  }
   set ::evict_cache {}
   set ::evictions 0
   set order {}
@@ -2181,6 +2193,7 @@ foreach name $new_registers {
 puts "scan flops inserted into chains: [llength $insertions]"
 
 # Cloned buffers stand where their first load is, until legalized
+set slack_order 1
 set placed_new {}
 foreach clone $clones {
   dict set placed_new $clone 1
@@ -2607,7 +2620,7 @@ foreach inst [$block getInsts] {
 # The repair estimates the wires at nominal RC and keeps no margin: the
 # frozen layout's worst slack on this estimate is +0.005 ns, so a margin, or
 # sign-off's slow RC, sets the repair on frozen paths, and in a trial it
-# strung 40 buffers on a multiplier's path.
+# strung more than 30 buffers on a multiplier's path.
 estimate_parasitics -placement
 set setup_placed [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
