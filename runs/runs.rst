@@ -522,6 +522,33 @@ detailed router's count, then sign-off's minimum-area spots.
      - 0 router violations
      - -
      - `corr_eco_2.rst`
+   * - corr-eco-11
+     - GDS and views; the lanes mapped without rewriting, slice starts, slack-ordered legalizer
+     - -0.411 placed, -1.661 extracted before the round, +0.031 estimated after its sizing, -2.308 final
+     - -172.5
+     - -0.174
+     - 7 tiles (7), 5 (5) in the round
+     - 0 router violations
+     - -
+     - `corr_eco_3.rst`
+   * - corr-eco-12
+     - stopped in the round's legalization (DPL-0036)
+     - -0.726 placed, -2.233 extracted before the round
+     - -
+     - +0.018 before the round
+     - 26 tiles (30)
+     - 0 after the first route
+     - -
+     - `corr_eco_3.rst`
+   * - corr-eco-13
+     - GDS and views; resized cells keep their sites or their old size in the round
+     - -0.726 placed, -2.233 extracted before the round, -1.380 estimated after its three passes, -2.266 final
+     - -162.3
+     - -0.136
+     - 26 tiles (30), 34 (37) in the round
+     - 0 router violations
+     - -
+     - `corr_eco_3.rst`
    * - top-eco-1
      - the top's GDS with `corr-eco-10` and its sign-off, without a verdict (DRC unfinished; LVS stops at the unsigned partition; 24 checks pass)
      - -0.231 at P3's `bc_data_i[53]` (sign-off)
