@@ -15,7 +15,7 @@ adds a third repair round), 935 x 1,077 um: the two template SRAMs north and sou
 logic band between them, and the broadcast and return pins on the west and east edges.
 The top after its detailed route and fill (run `top-route-19`) is in
 `doc/images/pfom_routed.png`, and after an early clock tree (run `top-route-8`) in
-`doc/images/pfom_placed.png`. The partition after the ECO (run `corr-eco-10`), drawn by its
+`doc/images/pfom_placed.png`. The partition after the ECO (run `corr-eco-13`), drawn by its
 final stage, is in `doc/images/pfom_corr_eco_routed.png`.
 
 ## Status
@@ -26,21 +26,21 @@ whole sign-off run (`corr-route-12`, SIGNOFF PASS, 29 checks). The top's whole s
 +0.041 ns at fast among them; its one open check is mutants, 24 of 30 against 26. Flat
 timing across both levels passes in both modes at slow and fast, and the scan shift
 passes. The ECO is specified, reviewed and written as patches, and its function checks
-pass. Its scripted stage on the frozen partition's database now writes a routed ECO
-partition (`corr-eco-10`) with no router violation, equivalent to the patched RTL, which
-misses setup by 8.463 ns at slow on the copied adders. Its sign-off run ends SIGNOFF OPEN
-(26 checks pass, and frozen, antenna, slack and electrical stand open), and that of the
-top around it (`top-eco-1`) had no verdict yet when this was written, since its DRC check
-was still running after an hour. Of its other checks 24 pass, setup and capacitance at
-P3's `bc_data_i[53]` stand open, LVS stops at the ECO partition, whose GDS is not signed
-off, and mutants fails only on a pending row that proved needless, since the top's
-mutants pass on the ECO's sources (26 of 30) (`runs/corr_eco_2.rst`). The figures of both
-frozen levels come from the flow and RTL of commit `240c35b` (the partition's layout from
-`7152476`). Those of `corr-eco-10` come from commit `439e378`, the hand-off's from
-`9addfaa`, and the top's database and sign-off run of `top-eco-1` from `87b717a`; the
-commits between change the ECO stage's report names, the hand-off's checks, the top's ECO
-database and documents. Older runs name their flows in `runs/`. Each figure names the run
-that gave it.
+pass. Its scripted stage on the frozen partition's database writes a routed ECO partition
+(`corr-eco-13`) with no router violation, which misses setup by 2.266 ns at slow (8.463 ns
+in `corr-eco-10`) and hold by 0.245 ns on scan paths from the new flops. The top around it
+(`top-eco-2`) meets setup and hold; one top net stands over the capacitance limit at P3's
+`bc_sel_i[1]`, whose input capacitance the ECO's route raised, and its LVS and levels
+checks wait for a signed-off ECO partition (`runs/corr_eco_3.rst`). The ECO partition's
+sign-off run ends SIGNOFF OPEN with 28 checks passed and slack and electrical open. The
+top's had no verdict at landing, since its DRC check was still running after 90 minutes;
+25 of its checks pass, among them slack and frozen, and electrical and LVS stand open. The
+figures of both frozen levels come from the flow and RTL of commit `240c35b` (the
+partition's layout from `7152476`). Those of `corr-eco-13` and `top-eco-2` come from commit
+`cb78d12`; the commits after it change comments of the ECO stage, the legalizer's order at
+its first placement (the same there, since no cell missed setup in it), documents and
+records. Older runs name their
+flows in `runs/`. Each figure names the run that gave it.
 
 Closed:
 - Specification (`doc/spec.rst`, with the floorplan, the clock distribution, the budgets
@@ -68,33 +68,39 @@ Closed:
   every harmonic, and fail on the frozen RTL.
 - Hand-off target (`make handoff`), which copies GDS, LEF, Liberty, netlist, SPEF and SDC
   of each level into `build/handoff/` with a manifest. It has run on all four levels (45
-  files: `corr-route-12`, `top-route-19`, `corr-eco-10` and `top-eco-1`); the ECO levels
-  are not signed off.
+  files: `corr-route-12`, `top-route-19`, `corr-eco-13` and `top-eco-2`, at commit
+  `9cd1ba1`); the ECO levels are not signed off.
 - The partition's own pins are driven by the testbench under `+partition` (reset episodes,
   refused requests during reset, the first slot after a release), and the design's own
   bench catches 27 of 30 of the partition's mutants (90%).
 - The ECO stage (`flow/eco_patch.tcl`) places and routes the patch to a clean detailed
-  route (`corr-eco-10`): the new cells are partitioned across the memory columns' edges
-  (165 nets across the south-west edge against 130 frozen and 256 before), the global
-  route leaves 77 overflowed tiles, and the router ends with no violation. The ECO
-  netlist is equivalent to the patched RTL, and LVS, routing, IR drop, gate simulation and
-  the scan shift pass with it.
+  route (`corr-eco-13`). The lanes of the patched RTL are mapped without ABC's rewriting,
+  so the patch copies the accumulators' base selects and keeps the frozen adders (1,893
+  cells added and 489 removed, against 2,062 and 853). Copied cells start at the places of
+  their frozen bit slices, the legalizer places the cells that miss setup first, and the
+  repair round keeps each resized cell within 10 um of its place or takes its old size
+  back. The patch's global route leaves 26 overflowed tiles, and the router ends with no
+  violation. The ECO netlist is equivalent to the patched RTL, and the frozen table,
+  DRC, LVS, antennas, routing, IR drop, gate simulation, mutants (93.3%) and the scan
+  shift pass with it. Its sign-off run ends SIGNOFF OPEN with 28 checks passed, and only
+  slack and electrical open.
 
 Open (each stands in `signoff/pending` with its figure):
 - Mutants at the top: 24 of 30 against a bar of 26. Every survivor is shown in
   `signoff/pending` to be unable to change a port value within the specification.
-- Timing of the ECO partition (`corr-eco-10`): setup -8.463 ns at slow (324 endpoints)
-  and -1.001 ns at typical, hold -0.009 ns at fast on one scan path, port paths -0.146 ns,
-  two pins over the slew limit and one over the capacitance limit. The copied real
-  adders' cells lie hundreds of microns apart, so each carry stage drives 70 to 100 fF of
-  wire. Its antenna check fails on `scan_in[0]` (ratio 330, at most 200), and nine clock
-  buffers moved against the frozen table. Flat timing after the ECO fails in mode `func`
-  (setup -8.425 ns at slow, hold -0.009 ns at fast) and in mode `shift` at fast (hold
-  -0.009 ns).
-- The top around the ECO partition (`top-eco-1`): one setup path of -0.231 ns at slow and
-  one net of 355 fF, both at P3's `bc_data_i[53]`, whose input capacitance the ECO's route
-  doubled. Its LVS stops at the partition, whose GDS is not signed off, and its DRC check
-  had not finished. Its mutants pass on the ECO's sources (26 of 30, 86.7%).
+- Timing of the ECO partition (`corr-eco-13`): setup -2.266 ns at slow (184 endpoints)
+  on the paths from the lanes' select registers through their buffer trees and the copied
+  base selects into the frozen carry chains, port paths -0.342 ns (`bc_data_i[30]` to
+  `bc_data_o[30]`), hold -0.245 ns at slow, -0.172 ns at typical and -0.136 ns at fast on
+  scan paths from the new flops, and one pin over the capacitance limit (312.4 fF). The
+  lanes' rows are full, and the repair round took 69 of its resizes back for want of room.
+  Flat timing after the ECO fails in mode `func` at slow (setup -2.223 ns, hold -0.244 ns)
+  and in both modes on hold inside the partition.
+- The top around the ECO partition (`top-eco-2`): one net over the capacitance limit
+  (305.8 fF at `u_spec.bc_sel[1]`), from P3's `bc_sel_i[1]`, whose input capacitance the
+  ECO's route raised from 0.179 to 0.288 pF. Its LVS check stops at the ECO partition,
+  whose GDS is not signed off, and so does its levels check in a run of the timing,
+  levels and frozen checks alone. Its whole run had no verdict at landing.
 - Release 1.0, which needs SIGNOFF PASS at all four configurations and no pending row.
 
 ## Targets and results
@@ -134,15 +140,15 @@ the run that gave it.
 | Power | none given | partition 12.07 mW; top 69.87 mW with its SRAMs, the partitions as views | `corr-route-12` and `top-route-19` sign-off |
 | DRC and LVS | clean | clean at both levels (routing, DRC and LVS checks) | `corr-route-12` and `top-route-19` sign-off |
 | Scan chains | 8, through the top and P0 to P3 | 8 chains, 10,911 flops, shift simulation passes | final netlists of `top-route-19` and `corr-route-12` |
-| ECO partition setup, extracted | met | -8.463 ns at slow (324 endpoints), -1.001 ns at typical | `corr-eco-10` sign-off |
-| ECO partition hold, every mode and corner | met | -0.009 ns at fast, one scan path | `corr-eco-10` sign-off |
-| ECO netlist against the patched RTL | equivalent | equivalent | `corr-eco-10` sign-off |
-| Size of the ECO | recorded | 2,062 cells added, 853 removed, 151 resized, 1,547 moved; 5,901 nets with new pins, every net routed again | `corr-eco-10` stage report |
-| ECO DRC, LVS and antennas | clean | DRC and LVS clean, no router violation; one antenna net (`scan_in[0]`) | `corr-eco-10` sign-off |
-| ECO partition mutants, all | 85% | 93.3% by the design's own bench | `corr-eco-10` sign-off |
-| Top around the ECO partition | met | setup -0.231 ns at slow on one path to P3's `bc_data_i[53]`; hold +0.041 ns at fast | `top-eco-1` sign-off |
-| Flat timing after the ECO, both modes, slow and fast | met | setup -8.425 ns at slow, hold -0.009 ns at fast, both inside the partitions | flat timing, `top-route-19` with `corr-eco-10` |
-| Scan chains after the ECO | 8 | 8 chains, 11,507 flops, shift simulation passes | final netlists of `top-route-19` and `corr-eco-10` |
+| ECO partition setup, extracted | met | -2.266 ns at slow (184 endpoints); port paths -0.342 ns | `corr-eco-13` sign-off |
+| ECO partition hold, every mode and corner | met | -0.245 ns at slow, -0.136 ns at fast, scan paths of the new flops | `corr-eco-13` sign-off |
+| ECO netlist against the patched RTL | equivalent | equivalent (with `scan_en` at 0) | `corr-eco-13` sign-off |
+| Size of the ECO | recorded | 1,893 cells added, 489 removed, 147 resized, 1,414 moved; 5,763 nets with new pins, every net routed again | `corr-eco-13` stage report |
+| ECO DRC, LVS and antennas | clean | clean, and no router violation | `corr-eco-13` sign-off |
+| ECO partition mutants, all | 85% | 93.3% by the design's own bench | `corr-eco-13` sign-off |
+| Top around the ECO partition | met | setup +0.092 ns at slow, hold +0.041 ns at fast; one net of 305.8 fF (at most 300) | `top-eco-2` sign-off |
+| Flat timing after the ECO, both modes, slow and fast | met | setup -2.223 ns at slow, hold -0.244 ns at slow and -0.136 ns at fast, all inside the partitions | flat timing, `top-route-19` with `corr-eco-13` |
+| Scan chains after the ECO | 8 | 8 chains, 11,507 flops, shift simulation passes | final netlists of `top-route-19` and `corr-eco-13` |
 
 ## Using the repository
 
