@@ -201,8 +201,8 @@ from the new flops, which the round's hold repair had met at fast on its estimat
 `top-eco-2` keeps the frozen top's netlist, placement and routing (`top-route-19`), read
 from its DEF with the abstract of `corr-eco-13`, and streams its GDS with that partition's
 layout, as `top-eco-1` did. Its sign-off run (`signoff/pfom_eco.toml`, commit `cb78d12`)
-had no verdict when this record was written, since its DRC check was still running after
-90 minutes and its mutants check had not reported. Of its other checks 25 pass.
+was stopped after two hours without a verdict, when its DRC check had run for 110 minutes
+and its mutants check had not reported. Of its other checks 25 pass.
 Setup (+0.092 ns at slow) and hold (+0.041 ns at fast) pass now, and the frozen check
 passes (13 of 13 items). One top net stands over the capacitance limit:
 

@@ -559,11 +559,11 @@ detailed router's count, then sign-off's minimum-area spots.
      - -
      - `corr_eco_2.rst`
    * - top-eco-2
-     - the top's GDS with `corr-eco-13` and its sign-off, without a verdict at landing (DRC and mutants unfinished; LVS and levels stop at the unsigned partition; 25 checks pass)
+     - the top's GDS with `corr-eco-13` and its sign-off, stopped after two hours without a verdict (DRC and mutants unfinished; LVS and levels stop at the unsigned partition; 25 checks pass)
      - +0.092 (sign-off)
      - 0
      - +0.041 (sign-off)
      - -
-     - DRC check unfinished after 90 minutes
+     - DRC check unfinished after 110 minutes
      - -
      - `corr_eco_3.rst`

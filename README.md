@@ -33,8 +33,9 @@ in `corr-eco-10`) and hold by 0.245 ns on scan paths from the new flops. The top
 `bc_sel_i[1]`, whose input capacitance the ECO's route raised, and its LVS and levels
 checks wait for a signed-off ECO partition (`runs/corr_eco_3.rst`). The ECO partition's
 sign-off run ends SIGNOFF OPEN with 28 checks passed and slack and electrical open. The
-top's had no verdict at landing, since its DRC check was still running after 90 minutes;
-25 of its checks pass, among them slack and frozen, and electrical and LVS stand open. The
+top's was stopped after two hours without a verdict, its DRC and mutants checks
+unfinished; 25 of its checks pass, among them slack and frozen, and electrical and LVS
+stand open. The
 figures of both frozen levels come from the flow and RTL of commit `240c35b` (the
 partition's layout from `7152476`). Those of `corr-eco-13` and `top-eco-2` come from commit
 `cb78d12`; the commits after it change comments of the ECO stage, the legalizer's order at
@@ -100,7 +101,7 @@ Open (each stands in `signoff/pending` with its figure):
   (305.8 fF at `u_spec.bc_sel[1]`), from P3's `bc_sel_i[1]`, whose input capacitance the
   ECO's route raised from 0.179 to 0.288 pF. Its LVS check stops at the ECO partition,
   whose GDS is not signed off, and so does its levels check in a run of the timing,
-  levels and frozen checks alone. Its whole run had no verdict at landing.
+  levels and frozen checks alone. Its whole run was stopped without a verdict.
 - Release 1.0, which needs SIGNOFF PASS at all four configurations and no pending row.
 
 ## Targets and results
