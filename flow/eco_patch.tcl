@@ -1923,6 +1923,67 @@ proc place_new_cells {{improve 0} {limit ""} {resized {}}} {
   set ::density_limit $saved_limit
 }
 
+# Sizing in place: each resized cell keeps its centre, and the detailed
+# placement legalizes the whole partition, the clock tree held, so that
+# neighbours move aside by a few sites. The partition's placement is not
+# frozen, and every wire is routed again after each legalization. In
+# corr-eco-13 the lanes' rows had no gap within 10 um for most upsized
+# cells: at the placement stage they took the nearest room (+0.001 ns on
+# the repair's estimate, -0.726 ns after it), and in the round 69 of them
+# took their old size back (-0.618 ns, then -1.380 ns). Without padding,
+# since the frozen flow placed its own repair cells without it.
+proc legalize_in_place {resized} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  dict for {inst old} $resized {
+    set grow [expr {[[$inst getMaster] getWidth] - [[$db findMaster $old] getWidth]}]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x - $grow / 2}] $y
+  }
+  set held     {}
+  set released {}
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {[[$inst getMaster] isBlock] || $status ni {PLACED LOCKED}} {
+      continue
+    }
+    if {[is_clock_cell $inst]} {
+      if {$status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    } elseif {$status eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+      lappend released $inst
+    }
+  }
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before $inst [$inst getLocation]
+  }
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement -max_displacement {40 10}
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $released {
+    $inst setPlacementStatus LOCKED
+  }
+  set moved 0
+  set farthest 0
+  dict for {inst location} $before {
+    lassign $location x y
+    lassign [$inst getLocation] new_x new_y
+    set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    if {$distance > 0} {
+      incr moved
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+  puts [format "sized in place: %d cells resized, %d cells moved by the legalization, farthest %.2f um" \
+    [dict size $resized] $moved [expr {double($farthest) / [$block getDefUnits]}]]
+}
+
 set placed_new {}
 dict for {inst position} $positions {
   lassign $position x y
@@ -2310,9 +2371,17 @@ for {set round 1} {$round <= 2} {incr round} {
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
         continue
       }
-      set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+      # A wide net pulls only the cell that drives it, with the weight of
+      # its loads: in corr-eco-13 the lanes' new bound selects (positive_real,
+      # 21 loads each) followed their one input alone and stood 380 to 520 um
+      # from their loads' centre, and their buffer trees of size 1 took 2.4 ns
+      set pins   [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+      set weight 1
       if {$pins > 16} {
-        continue
+        if {![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set weight [expr {$pins - 1}]
       }
       set fixed_x 0.0
       set fixed_y 0.0
@@ -2335,7 +2404,7 @@ for {set round 1} {$round <= 2} {incr round} {
         set fixed_x [expr {$fixed_x + ([$box xMin] + [$box xMax]) / 2.0}]
         set fixed_y [expr {$fixed_y + ([$box yMin] + [$box yMax]) / 2.0}]
       }
-      dict lappend cell_nets $inst [list $fixed_x $fixed_y [expr {$pins - 1}] $others]
+      dict lappend cell_nets $inst [list $fixed_x $fixed_y [expr {$pins - 1}] $others $weight]
     }
   }
 
@@ -2524,16 +2593,18 @@ for {set round 1} {$round <= 2} {incr round} {
     dict for {inst entries} $cell_nets {
       set target_x 0.0
       set target_y 0.0
+      set weights  0
       foreach entry $entries {
-        lassign $entry fixed_x fixed_y count others
+        lassign $entry fixed_x fixed_y count others weight
         foreach other $others {
           set fixed_x [expr {$fixed_x + $position_x($other)}]
           set fixed_y [expr {$fixed_y + $position_y($other)}]
         }
-        set target_x [expr {$target_x + $fixed_x / $count}]
-        set target_y [expr {$target_y + $fixed_y / $count}]
+        set target_x [expr {$target_x + $weight * $fixed_x / $count}]
+        set target_y [expr {$target_y + $weight * $fixed_y / $count}]
+        incr weights $weight
       }
-      lassign [on_side $inst [expr {$target_x / [llength $entries]}] [expr {$target_y / [llength $entries]}]] \
+      lassign [on_side $inst [expr {$target_x / $weights}] [expr {$target_y / $weights}]] \
         position_x($inst) position_y($inst)
     }
   }
@@ -2637,12 +2708,12 @@ foreach inst [$block getInsts] {
     dict set resized_now $inst [dict get $before_timing $inst]
   }
 }
-# Resized cells here take the nearest room, however far: in trials of this
-# stage, giving a cell its old size back where no room lay within 10 um
-# left -2.33 ns on this estimate, and moving a new cell away for it -0.99
-# ns, against -0.41 ns
+# Resized cells keep their places and their neighbours move aside: in a
+# trial of this stage the repair's estimate went from +0.005 ns to -0.572
+# ns when resized cells took the nearest room, and to -0.019 ns when they
+# were sized in place (-1.096 and -0.470 ns at sign-off's RC)
 if {[dict size $placed_new] > 0} {
-  place_new_cells 0 1.0
+  legalize_in_place $resized_now
 }
 estimate_parasitics -placement
 puts [format "timing repair on placement: setup at slow %.3f ns before, %.3f ns after; %d cells new or resized" \
@@ -2943,9 +3014,8 @@ if {$setup < $margin || $hold < 0} {
   # pin in corr-eco-7 to 9 (RSZ-0074), a whole global route notwithstanding.
   # A repair that stops all the same leaves the round to route what it
   # changed, and the log says so.
-  # Each pass sizes, legalizes, and reads the timing again: a cell that
-  # finds no room near its own place takes its old size back, and the next
-  # pass sizes others on the same paths
+  # Each pass sizes in place, legalizes, and reads the timing again, and
+  # the next pass sizes others on the same paths
   proc round_parasitics {} {
     estimate_parasitics -placement
     foreach corner $::corners {
@@ -2982,7 +3052,7 @@ if {$setup < $margin || $hold < 0} {
     if {[dict size $::placed_new] == 0} {
       break
     }
-    place_new_cells 0 "" $resized_now
+    legalize_in_place $resized_now
     round_parasitics
     set setup_now [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
     puts [format "repair round, pass %d: %d cells new or resized, setup at slow %.3f ns after legalizing" \
