@@ -2719,6 +2719,55 @@ estimate_parasitics -placement
 puts [format "timing repair on placement: setup at slow %.3f ns before, %.3f ns after; %d cells new or resized" \
   $setup_placed [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] [dict size $placed_new]]
 
+# The new cells alone are sized again at sign-off's RC, the frozen cells
+# held. The repair above met -0.019 ns at nominal RC in corr-eco-14, where
+# the patch's extraction read -1.349 ns: the worst paths ran from a sum
+# enable through two new buffers of size 1 with eight loads each (0.18 and
+# 0.15 pF, 1.0 ns each) into the copied base selects. At sign-off's RC the
+# frozen layout reads -0.17 ns, and a repair that could touch it resized or
+# added over 650 cells in a trial.
+set corner_rc_estimates 1
+set_corner_rc
+estimate_parasitics -placement
+set setup_scaled [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set before_scaled {}
+foreach inst [$block getInsts] {
+  dict set before_scaled $inst [[$inst getMaster] getName]
+}
+if {[catch {repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -skip_buffering -repair_tns $::env(REPAIR_TNS)} message]} {
+  puts "timing repair at sign-off's RC stopped: $message"
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+set placed_new {}
+set resized_now {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_scaled $inst]} {
+    dict set placed_new $inst 1
+  } elseif {[dict get $before_scaled $inst] ne [[$inst getMaster] getName]} {
+    dict set placed_new $inst 1
+    dict set resized_now $inst [dict get $before_scaled $inst]
+  }
+}
+if {[dict size $placed_new] > 0} {
+  legalize_in_place $resized_now
+}
+estimate_parasitics -placement
+puts [format "new cells sized at sign-off's RC: setup at slow %.3f ns before, %.3f ns after; %d cells resized" \
+  $setup_scaled [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] [dict size $resized_now]]
+set corner_rc_estimates 0
+set_corner_rc
+estimate_parasitics -placement
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -2989,8 +3038,108 @@ set setup  [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
 set hold   [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
 puts [format "patched layout: extracted setup at slow %.3f ns, hold at fast %.3f ns" $setup $hold]
 
+# Hold at the flops' scan inputs, read in a session of its own from the
+# routed database and its extraction. This session's timer, which has
+# followed every edit of the patch, read the new flops' scan paths into the
+# frozen chains at +0.018 ns at fast in corr-eco-13, where a session that
+# read the same database and parasitics afresh read -0.138 ns (sign-off
+# -0.136 ns at fast, -0.245 ns at slow), so the round's hold repair never
+# saw them. Each scan input under the margin at either corner takes delay
+# cells of its own in the round where it lies under half the margin, as
+# the frozen flow's leftovers do (9_eco.tcl).
+proc fresh_scan_holds {odb spef margin} {
+  set script  $::objects/eco_fresh_hold.tcl
+  set listing $::objects/eco_fresh_hold.txt
+  file delete $listing
+  set channel [open $script w]
+  puts $channel "source \$::env(FLOW_DIR)/load.tcl"
+  puts $channel "read_db $odb"
+  puts $channel "set ::clock_tree_built 1"
+  puts $channel "load_constraints"
+  puts $channel "foreach corner \$corners {"
+  puts $channel "  read_spef -corner \$corner \[write_corner_spef $spef \$corner\]"
+  puts $channel "}"
+  puts $channel "set channel \[open $listing w\]"
+  puts $channel "foreach corner \$corners {"
+  puts $channel "  foreach end \[find_timing_paths -path_delay min -scenes \[sta::find_scene \$corner\] -slack_max $margin -group_path_count 100000 -endpoint_path_count 1\] {"
+  puts $channel "    set iterm \[sta::sta_to_db_pin \[\$end pin\]\]"
+  puts $channel "    if {\$iterm eq \"NULL\"} { continue }"
+  puts $channel "    puts \$channel \[list \$corner \[\[\$iterm getInst\] getName\] \[\[\$iterm getMTerm\] getName\] \[expr {\[\$end slack\] * 1e9}\]\]"
+  puts $channel "  }"
+  puts $channel "}"
+  puts $channel "close \$channel"
+  close $channel
+  exec openroad -exit -no_splash -threads $::env(THREADS) $script >@ stdout 2>@ stderr
+  if {![file exists $listing]} {
+    error "fresh hold check: $listing was not written"
+  }
+  # inst -> {fast slack, slow slack} of its scan input, where under the margin
+  set holds {}
+  set others 0
+  set channel [open $listing r]
+  while {[gets $channel line] >= 0} {
+    lassign $line corner name pin slack
+    if {$pin ne "SCD" || $slack >= $margin / 2.0} {
+      incr others
+      continue
+    }
+    if {![dict exists $holds $name]} {
+      dict set holds $name [dict create fast 1e30 slow 1e30]
+    }
+    if {$corner in {fast slow}} {
+      dict set holds $name $corner [expr {min([dict get $holds $name $corner], $slack)}]
+    }
+  }
+  close $channel
+  puts "fresh hold check: [dict size $holds] scan inputs under [format %.3f [expr {$margin / 2.0}]] ns, $others other endpoints under [format %.3f $margin] ns left to the round's hold repair"
+  return $holds
+}
+
+# A delay cell gives about 0.2 ns at fast and 0.45 ns at slow, and a scan
+# input takes as many as its worse corner needs, at most three
+proc delay_scan_inputs {holds margin} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  set count  0
+  dict for {name slacks} $holds {
+    set inst  [$block findInst $name]
+    set iterm [$inst findITerm SCD]
+    set input [$iterm getNet]
+    set need  1
+    foreach {corner step} {fast 0.2 slow 0.45} {
+      set slack [dict get $slacks $corner]
+      if {$slack < 1e29} {
+        set need [expr {max($need, int(ceil(($margin - $slack) / $step)))}]
+      }
+    }
+    set need [expr {min($need, 3)}]
+    $iterm disconnect
+    for {set k 0} {$k < $need} {incr k} {
+      set cell [odb::dbInst_create $block $master eco_scan_hold_$count]
+      set net  [odb::dbNet_create $block eco_scan_hold_net_$count]
+      [$cell findITerm A] connect $input
+      [$cell findITerm X] connect $net
+      $cell setLocation {*}[$inst getLocation]
+      $cell setPlacementStatus PLACED
+      dict set ::placed_new $cell 1
+      set input $net
+      incr count
+    }
+    $iterm connect $input
+    set read {}
+    foreach corner {fast slow} {
+      set slack [dict get $slacks $corner]
+      lappend read [expr {$slack < 1e29 ? [format "%.3f ns at %s" $slack $corner] : "over the margin at $corner"}]
+    }
+    puts "scan hold: $name/SCD [join $read {, }], $need delay cells"
+  }
+  return $count
+}
+
+set scan_holds [fresh_scan_holds $objects/eco_routed.odb $objects/eco_routed.spef $::env(ECO_HOLD_MARGIN)]
+
 set repaired 0
-if {$setup < $margin || $hold < 0} {
+if {$setup < $margin || $hold < 0 || [dict size $scan_holds] > 0} {
   set repaired 1
 
   # The round starts from a whole global route, since the resizer met a
@@ -3066,6 +3215,7 @@ if {$setup < $margin || $hold < 0} {
     puts "repair round: hold repair stopped: $message"
   }
   set resized_now [round_changes $before]
+  puts "repair round: scan inputs delayed [dict size $scan_holds], delay cells [delay_scan_inputs $scan_holds $::env(ECO_HOLD_MARGIN)]"
   if {[dict size $::placed_new] > 0} {
     place_new_cells 0 "" $resized_now
   }
