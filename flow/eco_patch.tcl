@@ -1961,8 +1961,18 @@ proc legalize_in_place {resized} {
   foreach inst [$block getInsts] {
     dict set before $inst [$inst getLocation]
   }
+  # The reach widens where the lanes' rows hold no room for a wide cell: in
+  # corr-eco-14's round two frozen flops found none within 40 um and two
+  # rows (DPL-0036)
   set_placement_padding -global -left 0 -right 0
-  detailed_placement -max_displacement {40 10}
+  set reach ""
+  foreach displacement {{40 10} {100 30} {200 60}} {
+    if {![catch {detailed_placement -max_displacement $displacement} message]} {
+      set reach $displacement
+      break
+    }
+    puts "sized in place: the legalization within $displacement um failed: $message"
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
@@ -1980,8 +1990,11 @@ proc legalize_in_place {resized} {
       set farthest [expr {max($farthest, $distance)}]
     }
   }
-  puts [format "sized in place: %d cells resized, %d cells moved by the legalization, farthest %.2f um" \
-    [dict size $resized] $moved [expr {double($farthest) / [$block getDefUnits]}]]
+  if {$reach eq ""} {
+    error "sized in place: no legalization within 200 um"
+  }
+  puts [format "sized in place: %d cells resized, %d cells moved by the legalization within {%s} um, farthest %.2f um" \
+    [dict size $resized] $moved $reach [expr {double($farthest) / [$block getDefUnits]}]]
 }
 
 set placed_new {}
