@@ -20,6 +20,16 @@ ECO_THREADS := 8
 # hold by 0.009 ns at fast in sign-off (corr-eco-10).
 ECO_HOLD_MARGIN := 0.1
 
+# Rounds of repair on extracted parasitics after the patch's route. Each
+# ends in a whole route, and the next reads its extraction: in corr-eco-13
+# that route cost about 0.9 ns against the one round's own figure.
+ECO_REPAIR_ROUNDS := 2
+
+# Setup margin of the rounds' sizing, in ns: each whole route moves the
+# slack of paths that the round did not touch, by up to 0.45 ns in
+# corr-eco-15
+ECO_SIZING_MARGIN := 0.2
+
 # The lanes of the patched RTL are mapped on the structure that synthesis
 # gives them, without ABC's rewriting, as the top maps its inverse
 # transform. The accumulators' base selects then stay nets of their own,
@@ -49,7 +59,7 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 define eco_openroad
 @mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 @start=$$(date +%s); \
-BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) THREADS=$(ECO_THREADS) OVERFLOW_LIMIT=$(ECO_OVERFLOW_LIMIT) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) QT_QPA_PLATFORM=offscreen \
+BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) THREADS=$(ECO_THREADS) OVERFLOW_LIMIT=$(ECO_OVERFLOW_LIMIT) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) ECO_SIZING_MARGIN=$(ECO_SIZING_MARGIN) QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_splash -threads $(ECO_THREADS) $(FLOW_DIR)/$(1).tcl 2>&1 | tee $(ECO_BUILD)/logs/$(1).log; \
 echo "runtime_s $$(( $$(date +%s) - start ))" | tee -a $(ECO_BUILD)/logs/$(1).log
 endef
@@ -85,7 +95,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/1_synth
 $(ECO_STAMPS)/eco_patch: $(ECO_BUILD)/1_synth.v FORCE
 	@test -f $(ECO_START)/10_final.odb -a -f $(ECO_START)/1_synth.v || \
 	  { echo "eco-route: $(ECO_START)/10_final.odb and 1_synth.v are missing; make LEVEL=pfom_corr final builds them"; exit 1; }
-	$(call stamp,$(ECO_BUILD)/1_synth.v $(ECO_START)/1_synth.v $(ECO_START)/10_final.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/eco_patch.tcl $(FLOW_DIR)/eco_cones.tcl $(FLOW_DIR)/eco_netlist.tcl $(FLOW_DIR)/checked_route.tcl $(SLOW_LIBS),$(call SETTINGS,SIGNAL_LAYERS CLOCK_LAYERS PLACE_PADDING DRT_END_ITER SCAN_CHAINS REPAIR_TNS HOLD_MARGIN ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_OVERFLOW_LIMIT))
+	$(call stamp,$(ECO_BUILD)/1_synth.v $(ECO_START)/1_synth.v $(ECO_START)/10_final.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/eco_patch.tcl $(FLOW_DIR)/eco_cones.tcl $(FLOW_DIR)/eco_netlist.tcl $(FLOW_DIR)/checked_route.tcl $(SLOW_LIBS),$(call SETTINGS,SIGNAL_LAYERS CLOCK_LAYERS PLACE_PADDING DRT_END_ITER SCAN_CHAINS REPAIR_TNS HOLD_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_ROUNDS ECO_SIZING_MARGIN ECO_SETUP_MARGIN ECO_OVERFLOW_LIMIT))
 
 $(ECO_BUILD)/9_eco.odb: $(ECO_STAMPS)/eco_patch
 	$(call eco_openroad,eco_patch)

@@ -1923,6 +1923,30 @@ proc place_new_cells {{improve 0} {limit ""} {resized {}}} {
   set ::density_limit $saved_limit
 }
 
+# Masters of every cell, and the cells new or resized since such a list:
+# the latter go to ::placed_new, and the resized ones come back as a dict
+# inst -> master before
+proc masters_now {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters $inst [[$inst getMaster] getName]
+  }
+  return $masters
+}
+proc changes_since {before} {
+  set ::placed_new {}
+  set resized {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before $inst]} {
+      dict set ::placed_new $inst 1
+    } elseif {[dict get $before $inst] ne [[$inst getMaster] getName]} {
+      dict set ::placed_new $inst 1
+      dict set resized $inst [dict get $before $inst]
+    }
+  }
+  return $resized
+}
+
 # Sizing in place: each resized cell keeps its centre, and the detailed
 # placement legalizes the whole partition, the clock tree held, so that
 # neighbours move aside by a few sites. The partition's placement is not
@@ -2697,10 +2721,7 @@ puts "buffers from the electrical repair: [dict size $placed_new]"
 # placement's parasitics, as the frozen placement stage repairs, without
 # removing buffers, cloning gates or swapping pins, and the new and resized
 # cells are placed again.
-set before_timing {}
-foreach inst [$block getInsts] {
-  dict set before_timing $inst [[$inst getMaster] getName]
-}
+set before_timing [masters_now]
 # The repair estimates the wires at nominal RC and keeps no margin: the
 # frozen layout's worst slack on this estimate is +0.005 ns, so a margin, or
 # sign-off's slow RC, sets the repair on frozen paths, and in a trial it
@@ -2711,16 +2732,7 @@ repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buf
   -repair_tns $::env(REPAIR_TNS)
 repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -skip_buffering -repair_tns $::env(REPAIR_TNS)
-set placed_new {}
-set resized_now {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before_timing $inst]} {
-    dict set placed_new $inst 1
-  } elseif {[dict get $before_timing $inst] ne [[$inst getMaster] getName]} {
-    dict set placed_new $inst 1
-    dict set resized_now $inst [dict get $before_timing $inst]
-  }
-}
+set resized_now [changes_since $before_timing]
 # Resized cells keep their places and their neighbours move aside: in a
 # trial of this stage the repair's estimate went from +0.005 ns to -0.572
 # ns when resized cells took the nearest room, and to -0.019 ns when they
@@ -2750,10 +2762,7 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-set before_scaled {}
-foreach inst [$block getInsts] {
-  dict set before_scaled $inst [[$inst getMaster] getName]
-}
+set before_scaled [masters_now]
 if {[catch {repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
     -skip_buffering -repair_tns $::env(REPAIR_TNS)} message]} {
   puts "timing repair at sign-off's RC stopped: $message"
@@ -2761,16 +2770,7 @@ if {[catch {repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloni
 foreach inst $held {
   $inst setDoNotTouch 0
 }
-set placed_new {}
-set resized_now {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before_scaled $inst]} {
-    dict set placed_new $inst 1
-  } elseif {[dict get $before_scaled $inst] ne [[$inst getMaster] getName]} {
-    dict set placed_new $inst 1
-    dict set resized_now $inst [dict get $before_scaled $inst]
-  }
-}
+set resized_now [changes_since $before_scaled]
 if {[dict size $placed_new] > 0} {
   legalize_in_place $resized_now
 }
@@ -3029,28 +3029,6 @@ proc extract {odb spef} {
   exec openroad -exit -no_splash -threads $::env(THREADS) $script >@ stdout 2>@ stderr
 }
 
-write_db $objects/eco_routed.odb
-extract $objects/eco_routed.odb $objects/eco_routed.spef
-
-# Nets that the repair changes are estimated from placement, and every other
-# net keeps its extracted parasitics
-set corner_rc_estimates 1
-set_corner_rc
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner [write_corner_spef $objects/eco_routed.spef $corner]
-}
-report_stage_timing $build/reports/eco_patch_routed.txt
-
-# The frozen stage's setup margin covers the gap between this extraction
-# and sign-off's
-set slow   [sta::find_scene slow]
-set fast   [sta::find_scene fast]
-set margin $::env(ECO_SETUP_MARGIN)
-set setup  [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
-set hold   [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
-puts [format "patched layout: extracted setup at slow %.3f ns, hold at fast %.3f ns" $setup $hold]
-
 # Hold at the flops' scan inputs, read in a session of its own from the
 # routed database and its extraction. This session's timer, which has
 # followed every edit of the patch, read the new flops' scan paths into the
@@ -3114,6 +3092,9 @@ proc delay_scan_inputs {holds margin} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
   set count  0
+  if {![info exists ::scan_hold_cells]} {
+    set ::scan_hold_cells 0
+  }
   dict for {name slacks} $holds {
     set inst  [$block findInst $name]
     set iterm [$inst findITerm SCD]
@@ -3128,8 +3109,8 @@ proc delay_scan_inputs {holds margin} {
     set need [expr {min($need, 3)}]
     $iterm disconnect
     for {set k 0} {$k < $need} {incr k} {
-      set cell [odb::dbInst_create $block $master eco_scan_hold_$count]
-      set net  [odb::dbNet_create $block eco_scan_hold_net_$count]
+      set cell [odb::dbInst_create $block $master eco_scan_hold_$::scan_hold_cells]
+      set net  [odb::dbNet_create $block eco_scan_hold_net_$::scan_hold_cells]
       [$cell findITerm A] connect $input
       [$cell findITerm X] connect $net
       $cell setLocation {*}[$inst getLocation]
@@ -3137,6 +3118,7 @@ proc delay_scan_inputs {holds margin} {
       dict set ::placed_new $cell 1
       set input $net
       incr count
+      incr ::scan_hold_cells
     }
     $iterm connect $input
     set read {}
@@ -3149,17 +3131,61 @@ proc delay_scan_inputs {holds margin} {
   return $count
 }
 
-set scan_holds [fresh_scan_holds $objects/eco_routed.odb $objects/eco_routed.spef $::env(ECO_HOLD_MARGIN)]
-
+# Rounds of repair on extracted parasitics. Each reads the routed layout's
+# extraction, repairs and routes the partition again, and the next round
+# reads the new extraction. In corr-eco-13 the route after its one round
+# cost about 0.9 ns against the round's own figure, since the round times
+# the nets of moved cells on their old extraction.
+set slow     [sta::find_scene slow]
+set fast     [sta::find_scene fast]
+set margin   $::env(ECO_SETUP_MARGIN)
 set repaired 0
-if {$setup < $margin || $hold < 0 || [dict size $scan_holds] > 0} {
+
+# The round's sizing aims above the margin: each whole route after it moves
+# the slack of paths that it did not touch. corr-eco-15's route took the
+# round's -0.013 ns to -0.458 ns, on a feedthrough from bc_data_i[12] to
+# bc_data_o[12] whose 840 um wire went from its patch route to 0.32 pF.
+set sizing_margin $::env(ECO_SIZING_MARGIN)
+for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
+  # The first round keeps the names of the reports and objects that the
+  # records cite
+  set suffix [expr {$round == 1 ? "" : "_$round"}]
+  set routed [expr {$round == 1 ? "eco_routed" : "eco_round${round}_routed"}]
+  set ::round_spef $objects/$routed.spef
+  write_db $objects/$routed.odb
+  extract $objects/$routed.odb $::round_spef
+
+  # Nets that the repair changes are estimated from placement, and every
+  # other net keeps its extracted parasitics
+  set corner_rc_estimates 1
+  set_corner_rc
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner [write_corner_spef $::round_spef $corner]
+  }
+  report_stage_timing $build/reports/[expr {$round == 1 ? "eco_patch_routed" : "eco_round${round}_routed"}].txt
+
+  # The frozen stage's setup margin covers the gap between this extraction
+  # and sign-off's
+  set setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+  set hold  [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
+  if {$round == 1} {
+    puts [format "patched layout: extracted setup at slow %.3f ns, hold at fast %.3f ns" $setup $hold]
+  } else {
+    puts [format "repair round %d: extracted setup at slow %.3f ns, hold at fast %.3f ns before it" $round $setup $hold]
+  }
+  set scan_holds [fresh_scan_holds $objects/$routed.odb $::round_spef $::env(ECO_HOLD_MARGIN)]
+  if {$setup >= $margin && $hold >= 0 && [dict size $scan_holds] == 0} {
+    puts "repair round $round: not needed"
+    break
+  }
   set repaired 1
 
   # The round starts from a whole global route, since the resizer met a
   # net whose global route missed a pin in corr-eco-7 and 8 (RSZ-0074).
   # Each global route names its congestion report, which the router
   # otherwise writes under a garbled name in the working folder.
-  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/eco_round_congestion.rpt
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/eco_round${suffix}_congestion.rpt
   global_route -start_incremental
   set round_connections [net_connections]
   set round_cells {}
@@ -3181,60 +3207,40 @@ if {$setup < $margin || $hold < 0 || [dict size $scan_holds] > 0} {
   proc round_parasitics {} {
     estimate_parasitics -placement
     foreach corner $::corners {
-      read_spef -corner $corner [write_corner_spef $::objects/eco_routed.spef $corner]
+      read_spef -corner $corner [write_corner_spef $::round_spef $corner]
     }
-  }
-  proc round_changes {before} {
-    set ::placed_new {}
-    set resized {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {![dict exists $before $inst]} {
-        dict set ::placed_new $inst 1
-      } elseif {[dict get $before $inst] ne [[$inst getMaster] getName]} {
-        dict set ::placed_new $inst 1
-        dict set resized $inst [dict get $before $inst]
-      }
-    }
-    return $resized
-  }
-  proc masters_now {} {
-    set masters {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      dict set masters $inst [[$inst getMaster] getName]
-    }
-    return $masters
   }
   for {set pass 1} {$pass <= 3} {incr pass} {
     set before [masters_now]
-    if {[catch {repair_timing -setup -setup_margin $margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
+    if {[catch {repair_timing -setup -setup_margin $sizing_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
         -skip_buffer_removal -skip_buffering -repair_tns $::env(REPAIR_TNS)} message]} {
-      puts "repair round: setup repair stopped: $message"
+      puts "repair round $round: setup repair stopped: $message"
     }
-    set resized_now [round_changes $before]
+    set resized_now [changes_since $before]
     if {[dict size $::placed_new] == 0} {
       break
     }
     legalize_in_place $resized_now
     round_parasitics
     set setup_now [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
-    puts [format "repair round, pass %d: %d cells new or resized, setup at slow %.3f ns after legalizing" \
+    puts [format "repair round $round, pass %d: %d cells new or resized, setup at slow %.3f ns after legalizing" \
       $pass [dict size $::placed_new] $setup_now]
-    if {$setup_now >= $margin} {
+    if {$setup_now >= $sizing_margin} {
       break
     }
   }
   set before [masters_now]
   if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5} message]} {
-    puts "repair round: hold repair stopped: $message"
+    puts "repair round $round: hold repair stopped: $message"
   }
-  set resized_now [round_changes $before]
-  puts "repair round: scan inputs delayed [dict size $scan_holds], delay cells [delay_scan_inputs $scan_holds $::env(ECO_HOLD_MARGIN)]"
+  set resized_now [changes_since $before]
+  puts "repair round $round: scan inputs delayed [dict size $scan_holds], delay cells [delay_scan_inputs $scan_holds $::env(ECO_HOLD_MARGIN)]"
   if {[dict size $::placed_new] > 0} {
     place_new_cells 0 "" $resized_now
   }
   check_placement -verbose
   round_parasitics
-  puts [format "repair round: after legalizing, setup at slow %.3f ns, hold at fast %.3f ns on the same parasitics" \
+  puts [format "repair round $round: after legalizing, setup at slow %.3f ns, hold at fast %.3f ns on the same parasitics" \
     [sta::time_sta_ui [sta::worst_slack_scene $slow max]] [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
   set ::placed_new {}
   foreach inst [$block getInsts] {
@@ -3261,13 +3267,13 @@ if {$setup < $margin || $hold < 0 || [dict size $scan_holds] > 0} {
       }
     }
   }
-  puts "repair round: [dict size $::placed_new] cells new or resized, [dict size $names] nets routed again"
+  puts "repair round $round: [dict size $::placed_new] cells new or resized, [dict size $names] nets routed again"
   # The round routes the whole partition again, as the patch did. In
   # corr-eco-6 the router's incremental pass after the round's antenna
   # repair broke a net's connection (DRT-0206), as in corr-eco-5. The
   # resizer's global routes end first.
-  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_round_resized_congestion.rpt
-  route_changed_nets [dict keys $names] eco_repair 1
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_round${suffix}_resized_congestion.rpt
+  route_changed_nets [dict keys $names] eco_repair$suffix 1
   set rerouted [lsort -unique [concat $rerouted [dict keys $names]]]
 }
 
