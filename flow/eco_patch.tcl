@@ -2945,16 +2945,24 @@ proc repair_antennas_clock_held {args} {
   }
 }
 
+# everything: 0 routes the named nets alone, 1 routes every net from a new
+# global route, and "guides" routes every net on the global route that
+# stands, which the caller has brought up to date for the changed nets
+# (global_route -end_incremental): in corr-eco-15 the round's new global
+# route moved a feedthrough that the round had not touched, an 840 um wire
+# from bc_data_i[12] to bc_data_o[12], from +0.089 ns to -0.458 ns.
 proc route_changed_nets {names report everything} {
   set block [ord::get_db_block]
   global_connect
-  if {$everything} {
+  if {$everything ne "0"} {
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    checked_global_route $::build/reports/${report}_congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
+    if {$everything ne "guides"} {
+      checked_global_route $::build/reports/${report}_congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
+    }
 
     # Antenna cells on the global route, as the frozen flow's global route
     # stage places them: in corr-eco-5 the repair after the detailed route
@@ -3268,12 +3276,14 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
     }
   }
   puts "repair round $round: [dict size $::placed_new] cells new or resized, [dict size $names] nets routed again"
-  # The round routes the whole partition again, as the patch did. In
-  # corr-eco-6 the router's incremental pass after the round's antenna
-  # repair broke a net's connection (DRT-0206), as in corr-eco-5. The
-  # resizer's global routes end first.
+  # The round's detailed route takes every net again, as the patch's did:
+  # in corr-eco-6 the router's incremental pass after the round's antenna
+  # repair broke a net's connection (DRT-0206), as in corr-eco-5. Its
+  # global route is the round's own, which the resizer's incremental route
+  # ends here, so that the nets that the round left alone keep the global
+  # route that the round was timed on.
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_round${suffix}_resized_congestion.rpt
-  route_changed_nets [dict keys $names] eco_repair$suffix 1
+  route_changed_nets [dict keys $names] eco_repair$suffix guides
   set rerouted [lsort -unique [concat $rerouted [dict keys $names]]]
 }
 
