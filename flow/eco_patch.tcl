@@ -2970,7 +2970,15 @@ proc route_changed_nets {names report everything} {
     # a repaired net's connection (DRT-0206)
     repair_antennas_clock_held sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
     global_connect
-    check_placement -verbose
+
+    # A placement that the antenna repair leaves illegal is legalized once
+    # more: in corr-eco-17's round the repair placed 18 diodes and the check
+    # then failed on one new gate's padding (DPL-0011, DPL-0033)
+    if {[catch {check_placement -verbose} message]} {
+      puts "placement check after the antenna repair: $message; legalized again"
+      legalize_in_place {}
+      check_placement -verbose
+    }
   } else {
     foreach name $names {
       set net [$block findNet $name]
