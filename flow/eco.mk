@@ -97,8 +97,18 @@ $(ECO_STAMPS)/eco_patch: $(ECO_BUILD)/1_synth.v FORCE
 	  { echo "eco-route: $(ECO_START)/10_final.odb and 1_synth.v are missing; make LEVEL=pfom_corr final builds them"; exit 1; }
 	$(call stamp,$(ECO_BUILD)/1_synth.v $(ECO_START)/1_synth.v $(ECO_START)/10_final.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/eco_patch.tcl $(FLOW_DIR)/eco_cones.tcl $(FLOW_DIR)/eco_netlist.tcl $(FLOW_DIR)/checked_route.tcl $(SLOW_LIBS),$(call SETTINGS,SIGNAL_LAYERS CLOCK_LAYERS PLACE_PADDING DRT_END_ITER SCAN_CHAINS REPAIR_TNS HOLD_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_ROUNDS ECO_SIZING_MARGIN ECO_SETUP_MARGIN ECO_OVERFLOW_LIMIT))
 
-$(ECO_BUILD)/9_eco.odb: $(ECO_STAMPS)/eco_patch
+$(ECO_BUILD)/9_eco_patch.odb: $(ECO_STAMPS)/eco_patch
 	$(call eco_openroad,eco_patch)
+	mv $(ECO_BUILD)/9_eco.odb $(ECO_BUILD)/9_eco_patch.odb
+
+# Antenna repair until no net breaks the rule: the patch stage repairs once
+# after its last detailed route and leaves what remains (two nets in
+# corr-eco-18)
+$(ECO_STAMPS)/eco_antennas: $(ECO_BUILD)/9_eco_patch.odb FORCE
+	$(call stamp,$(ECO_BUILD)/9_eco_patch.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/eco_antennas.tcl,$(call SETTINGS,CLOCK_LAYERS DRT_END_ITER))
+
+$(ECO_BUILD)/9_eco.odb: $(ECO_STAMPS)/eco_antennas
+	$(call eco_openroad,eco_antennas)
 
 $(ECO_STAMPS)/10_final: $(ECO_BUILD)/9_eco.odb FORCE
 	$(call stamp,$(ECO_BUILD)/9_eco.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/10_final.tcl,)
