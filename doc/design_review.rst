@@ -218,19 +218,19 @@ following table.
      - Exchanging each accumulator bit's a22oi for an a221oi by hand costs 0.07 to 0.26 ns at slow, against +0.06 ns of slack, and the library has no larger a221oi.
      - The changed registers' cones are copied from a synthesis of the patched RTL with the frozen script, its lanes mapped without ABC's rewriting so that the frozen adders stay, and the ECO runs a repair round on its extracted layout.
      - Sign-off slack of the ECO partition, and flat timing after the ECO.
-     - fails: setup -2.266 ns at slow in `corr-eco-13` (-8.463 ns in `corr-eco-10`) and -2.223 ns flat, from the lanes' select registers through full rows where the repair found no room (`runs/corr_eco_3.rst`)
+     - passes in `corr-eco-18`: setup +0.005 ns at slow at the ECO partition's sign-off (-2.266 ns in `corr-eco-13`, -8.463 ns in `corr-eco-10`), after the bound selects were placed at their loads, resized cells were sized in place and the repair rounds routed on their own global route (`runs/corr_eco_4.rst`); flat timing with `top-route-19` passes in both modes at slow and fast, setup +0.006 ns at slow and hold +0.041 ns at fast
    * - E2
      - high
      - P0's flag reaches the top's `u_ift.harmonic_flag` on a path that the top's hold repair never saw, while its twin from `rt_valid` missed hold by 0.006 ns at fast (`top-route-17`), and the top must not change.
      - The flag path shares its endpoint and last gates with the valid path, which the top's hold repair covers. The top's constraints after the ECO time the flag in both modes.
      - Sign-off hold of the top around the ECO partition, and flat hold after the ECO.
-     - top hold passes in `top-eco-2` (+0.041 ns at fast); flat hold -0.244 ns at slow and -0.136 ns at fast inside the partition, on scan paths of the new flops, not on the flag path
+     - top hold passes in `top-eco-2` (+0.041 ns at fast); flat hold after the ECO passes with `corr-eco-18` (+0.041 ns at fast, +0.145 ns at slow)
    * - E3
      - medium
      - Equivalence matches registers by their next-state functions and cannot see a new flop clocked from the shadow's gate in place of `clk`.
      - Each new flop must sit on the clock and reset nets that the patched netlist gives it, which the gate simulation of the ECO netlist and the sign-off command's clock check show.
      - Gate simulation of the ECO netlist, the sign-off command's clock check.
-     - both pass in `corr-eco-13` (gate simulation 24 of 24, clocks 10 of 10)
+     - both pass in `corr-eco-18` (gate simulation 24 of 24, clocks 10 of 10)
    * - E4
      - low
      - No case changes the saturation state at the last update of a pass, so a shadow that copied the state without the last check would pass.
@@ -248,13 +248,13 @@ following table.
      - The top's chains grow by 68 to 76 flops each, not a uniform 75.
      - The chain lengths come from the stitched ECO netlist.
      - Scan shift through the ECO partition (`make scan-shift-eco`).
-     - passes with `corr-eco-13`: 8 chains, 11,507 flops; the partition's chains hold 232 to 253 flops
+     - passes with `corr-eco-18`: 8 chains, 11,507 flops; the partition's chains hold 232 to 253 flops
    * - E7
      - low
      - The final database is filled, so the new cells find no free site unless fill is removed.
      - The ECO script removes fill first and fills again at the end.
      - The ECO's placement log and sign-off's placement check.
-     - fill removed ahead of placement and placed again at the end (25,293 fill cells in `corr-eco-13`); sign-off's placement check passes
+     - fill removed ahead of placement and placed again at the end; sign-off's placement check passes in `corr-eco-18`
    * - E8
      - low
      - The ECO's cells take 55.6% of the frozen outline's free core, against the 52% of the freeze.

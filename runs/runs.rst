@@ -549,6 +549,51 @@ detailed router's count, then sign-off's minimum-area spots.
      - 0 router violations
      - -
      - `corr_eco_3.rst`
+   * - corr-eco-14
+     - stopped in the round's first legalization (DPL-0036); bound selects pulled to their loads, sizing in place (its round ran an edited script)
+     - -0.019 placed, -1.349 extracted before the round, -0.005 estimated after its sizing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `corr_eco_4.rst`
+   * - corr-eco-15
+     - GDS, views and a sign-off run without `--record` (SIGNOFF FAIL: slack open; electrical on a stale row; record); scan inputs' hold read afresh
+     - -0.019 placed, -1.195 extracted before the round, -0.013 estimated after it, -0.458 final (sign-off -0.458 at a port, -0.087 inside)
+     - -3.08
+     - +0.066 (sign-off +0.091)
+     - 16 tiles (17), 18 in the round
+     - 0 router violations
+     - -
+     - `corr_eco_4.rst`
+   * - corr-eco-16
+     - stopped in its patch route when the round's route changed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `corr_eco_4.rst`
+   * - corr-eco-17
+     - stopped on the placement check after the round's antenna repair (DPL-0033); two rounds, round routed on its own global route
+     - -1.214 extracted before the round, +0.035 estimated after its sizing
+     - -
+     - -0.148 before the round
+     - 8 tiles (9)
+     - 0 after the patch's route
+     - -
+     - `corr_eco_4.rst`
+   * - corr-eco-18
+     - GDS, views and sign-off: SIGNOFF PASS, 30 checks; two rounds, then the antenna stage (three diodes)
+     - -0.019 placed, -1.195 extracted before the rounds, -0.122 before the second, +0.025 estimated after it; sign-off +0.005
+     - 0 (sign-off)
+     - +0.068 (sign-off +0.088)
+     - 16 tiles (17)
+     - 0 router violations
+     - 298,600 (sign-off)
+     - `corr_eco_4.rst`
    * - top-eco-1
      - the top's GDS with `corr-eco-10` and its sign-off, without a verdict (DRC unfinished; LVS stops at the unsigned partition; 24 checks pass)
      - -0.231 at P3's `bc_data_i[53]` (sign-off)

@@ -27,15 +27,15 @@ pfom_corr,synth_cells,12090
 pfom_corr,timed_endpoints,11792
 pfom_corr,wire_length_um,1.08652e+06
 pfom_corr_eco,bench_cycles_per_pattern,2048
-pfom_corr_eco,cell_area_um2,292969
+pfom_corr_eco,cell_area_um2,298605
 pfom_corr_eco,core_area_um2,989467
 pfom_corr_eco,die_area_um2,1.00728e+06
 pfom_corr_eco,excepted_endpoints,0
 pfom_corr_eco,exceptions,4
-pfom_corr_eco,hold_slack_ns,-0.24467
+pfom_corr_eco,hold_slack_ns,0.087628
 pfom_corr_eco,period_ns,9.708
-pfom_corr_eco,power_mw,13.6629
-pfom_corr_eco,setup_slack_ns,-2.26631
+pfom_corr_eco,power_mw,13.8708
+pfom_corr_eco,setup_slack_ns,0.005226
 pfom_corr_eco,synth_cells,13151
 pfom_corr_eco,timed_endpoints,12688
-pfom_corr_eco,wire_length_um,1.35991e+06
+pfom_corr_eco,wire_length_um,1.33666e+06
