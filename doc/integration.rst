@@ -214,7 +214,7 @@ Chains    Top flops    Partition flops  Total
 A whole load or unload takes 1,367 shift cycles, 54.68 us at the 40 ns period.
 
 The ECO adds 149 flops to each partition's chains, which then hold 232 to 253 flops each
-(`corr-eco-13`). The top's chains then hold 1,383 to 1,466 flops (11,507 in all), so a load
+(`corr-eco-18`). The top's chains then hold 1,383 to 1,466 flops (11,507 in all), so a load
 takes 1,466 shift cycles, 58.64 us. The scan shift simulation passes on all eight.
 
 4.3 Reset from the tester
@@ -301,10 +301,10 @@ section 5.1). The ECO on the frozen partition makes them saturate and set the re
 reserved flag, which the top already maps to bit 30 of each result entry (interface
 specification, section 4), so that bit can be 1 after the ECO. The partition's outline
 and pins and the whole top stay unchanged, and the ECO is held to the same limits, flat
-timing included. The ECO partition of `corr-eco-13` is routed without a violation, but
-it misses setup by 2.27 ns at slow and hold by 0.25 ns on scan paths, and is not signed
-off (the project's run records). Its files stand in the hand-off for integration trials
-only. The following table gives what changes in the views.
+timing included. The ECO partition of `corr-eco-18` passes its whole sign-off run
+(SIGNOFF PASS, setup +0.005 ns at slow, hold +0.088 ns), and flat timing across both
+levels with it passes in both modes at slow and fast (the project's run records). The
+following table gives what changes in the views.
 
 .. list-table::
    :header-rows: 1
@@ -312,28 +312,28 @@ only. The following table gives what changes in the views.
 
    * - View
      - Before the ECO (`corr-route-12`, `top-route-19`)
-     - After the ECO (`corr-eco-13`, `top-eco-2`)
+     - After the ECO (`corr-eco-18`, `top-eco-4`)
    * - partition LEF
      - 935 x 1,077.30 um, the pins of section 1.2
      - unchanged
    * - partition Liberty
      - `rt_flag_o[0]` is constant low and has no arc. `rt_flag_o[3:1]` pass `rt_flag_i[2:0]` on.
-     - `rt_flag_o[0]` gets an arc from `clk`, as `rt_data_o` has. The feedthrough arcs stay. The partition is routed again whole, so pin capacitances change (`bc_sel_i[1]` 0.179 pF before, 0.288 pF after, and `bc_data_i[45]` 0.161 and 0.283 pF, at slow).
+     - `rt_flag_o[0]` gets an arc from `clk`, as `rt_data_o` has. The feedthrough arcs stay. The partition is routed again whole, so pin capacitances change (`bc_sel_i[1]` 0.179 pF before, 0.222 pF after, and `bc_data_i[60]` 0.154 and 0.217 pF, at slow; the largest input, `scan_en`, 0.230 pF).
    * - partition netlist, SPEF and GDS
      - `corr-route-12`
-     - `corr-eco-13`
+     - `corr-eco-18`
    * - top netlist, SPEF and LEF
      - `top-route-19`
      - the same files
    * - top GDS
      - with the layout of `corr-route-12`
-     - with the layout of `corr-eco-13`
+     - with the layout of `corr-eco-18`
    * - top functional constraints
      - hold every partition's `rt_flag_o` at 0
      - no longer hold `rt_flag_o` at 0
    * - top Liberty
      - timed with the partition views of `corr-route-12`
-     - timed with those of `corr-eco-13` and the new constraints
+     - timed with those of `corr-eco-18` and the new constraints
 
 For the chip the pins, budgets and supplies stay as they are. Only bit 30 of a result
 entry gains a meaning.
@@ -349,8 +349,8 @@ Folder            Level                       Run
 ================  ==========================  ===============
 `pfom_corr/`      partition before the ECO    `corr-route-12`
 `pfom/`           top before the ECO          `top-route-19`
-`pfom_corr_eco/`  partition after the ECO     `corr-eco-13`
-`pfom_eco/`       top after the ECO           `top-eco-2`
+`pfom_corr_eco/`  partition after the ECO     `corr-eco-18`
+`pfom_eco/`       top after the ECO           `top-eco-4`
 ================  ==========================  ===============
 
 Each folder holds the files in the following table, named after the cell (`pfom` or

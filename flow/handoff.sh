@@ -63,11 +63,12 @@ check_stamps() {
   fi
   for stamp in "$folder"/stamps/*; do
     name=$(basename "$stamp")
-    # The ECO's patch stage writes the repair stage's checkpoint, and the
-    # top after the ECO only its GDS
+    # The ECO's patch stage writes its own checkpoint, its antenna stage the
+    # repair stage's, and the top after the ECO only its GDS
     case $name in
       1_synth)      output=$folder/1_synth.v ;;
-      eco_patch)    output=$folder/9_eco.odb ;;
+      eco_patch)    output=$folder/9_eco_patch.odb ;;
+      eco_antennas) output=$folder/9_eco.odb ;;
       10_final_gds) output=$folder/10_final.gds ;;
       views)        output=$folder/views/$design.lef ;;
       *)            output=$folder/$name.odb ;;
