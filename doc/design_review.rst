@@ -224,7 +224,7 @@ following table.
      - P0's flag reaches the top's `u_ift.harmonic_flag` on a path that the top's hold repair never saw, while its twin from `rt_valid` missed hold by 0.006 ns at fast (`top-route-17`), and the top must not change.
      - The flag path shares its endpoint and last gates with the valid path, which the top's hold repair covers. The top's constraints after the ECO time the flag in both modes.
      - Sign-off hold of the top around the ECO partition, and flat hold after the ECO.
-     - top hold passes in `top-eco-2` (+0.041 ns at fast); flat hold after the ECO passes with `corr-eco-18` (+0.041 ns at fast, +0.145 ns at slow)
+     - top hold passes in `top-eco-2` and `top-eco-4` (+0.041 ns at fast); flat hold after the ECO passes with `corr-eco-18` (+0.041 ns at fast, +0.145 ns at slow)
    * - E3
      - medium
      - Equivalence matches registers by their next-state functions and cannot see a new flop clocked from the shadow's gate in place of `clk`.
@@ -272,7 +272,7 @@ following table.
      - Nothing proved that the top stays unchanged after the ECO.
      - The top's ECO configuration keeps its netlist, clock tree, placement, pins and outline by a frozen table.
      - Sign-off's frozen check of the top around the ECO partition.
-     - passes in `top-eco-2` (13 of 13 items), whose database is read from the frozen top's DEF with the ECO partition's abstract
+     - passes in `top-eco-2` and `top-eco-4` (13 of 13 items), whose databases are read from the frozen top's DEF with the ECO partition's abstract
    * - E11
      - low
      - A flag leaking to the neighbouring template in drain order would hardly be seen.

@@ -283,3 +283,31 @@ The clock level skew is 0.534 ns at slow and 0.207 ns at fast (at most 1.0 ns), 
 partitions' clock pins stay within 0.072 ns and 0.029 ns of each other (at most 0.3 ns).
 The scan shift through every chain of the final netlists passes (`make LEVEL=pfom
 scan-shift-eco`: 8 chains, 11,507 flops).
+
+9 The top around the ECO partition
+==================================
+
+Both runs keep the frozen top's netlist, placement and routing (`top-route-19`), read from
+its DEF with the ECO partition's abstract, and stream the GDS with the partition's layout
+(`make LEVEL=pfom eco-top`).
+
+`top-eco-3`, with `corr-eco-15`, was a fallback while `corr-eco-17` and `corr-eco-18` ran.
+Its sign-off run (`signoff/pfom_eco.toml`) was stopped after 52 minutes, once
+`corr-eco-18` had passed its slack check, with 26 checks passed (slack, frozen 13 of 13,
+IR drop, gate simulation and mutants among them) and DRC unfinished. Electrical was open
+on one top net:
+
+::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_spec.bc_data[60]$_DFFE_PN0P_/Q 306.7 fF (at most 300)
+
+That register drives P0's `bc_data_i[60]`, whose input capacitance the ECO partition's
+route raised from 0.154 pF (`corr-route-12`) to 0.248 pF (`corr-eco-15`). In
+`corr-eco-18` it is 0.217 pF, and the check of the electrical limits alone on
+`top-eco-4` passes. LVS stopped at the partition, whose GDS was not signed off.
+
+`top-eco-4`, with `corr-eco-18`, is the top of the hand-off after the ECO. Its sign-off
+run passes 27 checks, among them slack (setup +0.092 ns at slow, hold +0.041 ns at fast,
+every mode and corner), electrical (19 of 19), frozen (13 of 13), IR drop, gate
+simulation and mutants; its LVS and DRC checks had not reported after 80 minutes, when
+these records were written.

@@ -612,3 +612,21 @@ detailed router's count, then sign-off's minimum-area spots.
      - DRC check unfinished after 110 minutes
      - -
      - `corr_eco_3.rst`
+   * - top-eco-3
+     - the top's GDS with `corr-eco-15` and its sign-off, stopped after 52 minutes once `corr-eco-18` had passed its slack check (26 checks pass; electrical open: `u_spec.bc_data[60]` 306.7 fF; LVS stops at the unsigned partition)
+     - passes (sign-off)
+     - 0
+     - passes (sign-off)
+     - -
+     - DRC check unfinished
+     - -
+     - `corr_eco_4.rst`
+   * - top-eco-4
+     - the top's GDS with `corr-eco-18` and its sign-off; 27 checks pass, LVS and DRC unfinished in these records
+     - +0.092 (sign-off)
+     - 0
+     - +0.041 (sign-off)
+     - -
+     - DRC check unfinished after 80 minutes
+     - -
+     - `corr_eco_4.rst`

@@ -15,7 +15,7 @@ adds a third repair round), 935 x 1,077 um: the two template SRAMs north and sou
 logic band between them, and the broadcast and return pins on the west and east edges.
 The top after its detailed route and fill (run `top-route-19`) is in
 `doc/images/pfom_routed.png`, and after an early clock tree (run `top-route-8`) in
-`doc/images/pfom_placed.png`. The partition after the ECO (run `corr-eco-13`), drawn by its
+`doc/images/pfom_placed.png`. The partition after the ECO (run `corr-eco-18`), drawn by its
 final stage, is in `doc/images/pfom_corr_eco_routed.png`.
 
 ## Status
@@ -26,22 +26,18 @@ whole sign-off run (`corr-route-12`, SIGNOFF PASS, 29 checks). The top's whole s
 +0.041 ns at fast among them; its one open check is mutants, 24 of 30 against 26. Flat
 timing across both levels passes in both modes at slow and fast, and the scan shift
 passes. The ECO is specified, reviewed and written as patches, and its function checks
-pass. Its scripted stage on the frozen partition's database writes a routed ECO partition
-(`corr-eco-13`) with no router violation, which misses setup by 2.266 ns at slow (8.463 ns
-in `corr-eco-10`) and hold by 0.245 ns on scan paths from the new flops. The top around it
-(`top-eco-2`) meets setup and hold; one top net stands over the capacitance limit at P3's
-`bc_sel_i[1]`, whose input capacitance the ECO's route raised, and its LVS and levels
-checks wait for a signed-off ECO partition (`runs/corr_eco_3.rst`). The ECO partition's
-sign-off run ends SIGNOFF OPEN with 28 checks passed and slack and electrical open. The
-top's was stopped after two hours without a verdict, its DRC and mutants checks
-unfinished; 25 of its checks pass, among them slack and frozen, and electrical and LVS
-stand open. The
-figures of both frozen levels come from the flow and RTL of commit `240c35b` (the
-partition's layout from `7152476`). Those of `corr-eco-13` and `top-eco-2` come from commit
-`cb78d12`; the commits after it change comments of the ECO stage, the legalizer's order at
-its first placement (the same there, since no cell missed setup in it), documents and
-records. Older runs name their
-flows in `runs/`. Each figure names the run that gave it.
+pass. Its scripted stages on the frozen partition's database write an ECO partition
+(`corr-eco-18`) that passes its whole sign-off run: SIGNOFF PASS, 30 checks, setup +0.005
+ns at slow and hold +0.088 ns (`runs/corr_eco_4.rst`). Flat timing across both levels
+with it passes in both modes at slow and fast (setup +0.006 ns, hold +0.041 ns), and the
+scan shift through it passes. The top around it (`top-eco-4`) passes 27 checks of its
+sign-off run, setup +0.092 ns at slow, hold +0.041 ns at fast, electrical and frozen among
+them; its LVS and DRC checks had not reported when these records were written. The figures of both frozen levels come from
+the flow and RTL of commit `240c35b` (the partition's layout from `7152476`). Those of
+`corr-eco-18` come from the patch stage of commit `c77609a` and the antenna, final and
+view stages of commit `46170df`; those of `top-eco-4`, the flat timing, the scan shift
+and the hand-off from commit `521a8d9`, whose later commits change documents and records
+only. Older runs name their flows in `runs/`. Each figure names the run that gave it.
 
 Closed:
 - Specification (`doc/spec.rst`, with the floorplan, the clock distribution, the budgets
@@ -69,39 +65,31 @@ Closed:
   every harmonic, and fail on the frozen RTL.
 - Hand-off target (`make handoff`), which copies GDS, LEF, Liberty, netlist, SPEF and SDC
   of each level into `build/handoff/` with a manifest. It has run on all four levels (45
-  files: `corr-route-12`, `top-route-19`, `corr-eco-13` and `top-eco-2`, at commit
-  `9cd1ba1`); the ECO levels are not signed off.
+  files: `corr-route-12`, `top-route-19`, `corr-eco-18` and `top-eco-4`, at commit
+  `521a8d9`).
 - The partition's own pins are driven by the testbench under `+partition` (reset episodes,
   refused requests during reset, the first slot after a release), and the design's own
   bench catches 27 of 30 of the partition's mutants (90%).
-- The ECO stage (`flow/eco_patch.tcl`) places and routes the patch to a clean detailed
-  route (`corr-eco-13`). The lanes of the patched RTL are mapped without ABC's rewriting,
-  so the patch copies the accumulators' base selects and keeps the frozen adders (1,893
-  cells added and 489 removed, against 2,062 and 853). Copied cells start at the places of
-  their frozen bit slices, the legalizer places the cells that miss setup first, and the
-  repair round keeps each resized cell within 10 um of its place or takes its old size
-  back. The patch's global route leaves 26 overflowed tiles, and the router ends with no
-  violation. The ECO netlist is equivalent to the patched RTL, and the frozen table,
-  DRC, LVS, antennas, routing, IR drop, gate simulation, mutants (93.3%) and the scan
-  shift pass with it. Its sign-off run ends SIGNOFF OPEN with 28 checks passed, and only
-  slack and electrical open.
+- The ECO partition (`corr-eco-18`): SIGNOFF PASS, 30 checks. The patch stage
+  (`flow/eco_patch.tcl`) copies the changed registers' cones from a synthesis of the
+  patched RTL whose lanes are mapped without ABC's rewriting, so the frozen adders stay
+  (2,050 cells added, 490 removed, 455 resized). New cells start at their frozen bit
+  slices, and a cell that drives a wide net at its loads; resized cells are sized in
+  place, their neighbours moved aside; the scan inputs' hold is read in a session of its
+  own; two repair rounds on extracted parasitics each route on their own global route.
+  An antenna stage (`flow/eco_antennas.tcl`) repairs what the last route leaves. The ECO
+  netlist is equivalent to the patched RTL, and frozen, DRC, LVS, antennas, IR drop,
+  gate simulation and mutants (93.3%) pass with it.
+- Flat timing after the ECO (`make flat-timing-eco`, `top-route-19` with `corr-eco-18`):
+  setup +0.006 ns at slow, hold +0.041 ns at fast, in both modes; clock level skew 0.534
+  ns and partitions' pin spread 0.072 ns at slow. The scan shift through the ECO
+  partition passes (8 chains, 11,507 flops).
 
 Open (each stands in `signoff/pending` with its figure):
 - Mutants at the top: 24 of 30 against a bar of 26. Every survivor is shown in
   `signoff/pending` to be unable to change a port value within the specification.
-- Timing of the ECO partition (`corr-eco-13`): setup -2.266 ns at slow (184 endpoints)
-  on the paths from the lanes' select registers through their buffer trees and the copied
-  base selects into the frozen carry chains, port paths -0.342 ns (`bc_data_i[30]` to
-  `bc_data_o[30]`), hold -0.245 ns at slow, -0.172 ns at typical and -0.136 ns at fast on
-  scan paths from the new flops, and one pin over the capacitance limit (312.4 fF). The
-  lanes' rows are full, and the repair round took 69 of its resizes back for want of room.
-  Flat timing after the ECO fails in mode `func` at slow (setup -2.223 ns, hold -0.244 ns)
-  and in both modes on hold inside the partition.
-- The top around the ECO partition (`top-eco-2`): one net over the capacitance limit
-  (305.8 fF at `u_spec.bc_sel[1]`), from P3's `bc_sel_i[1]`, whose input capacitance the
-  ECO's route raised from 0.179 to 0.288 pF. Its LVS check stops at the ECO partition,
-  whose GDS is not signed off, and so does its levels check in a run of the timing,
-  levels and frozen checks alone. Its whole run was stopped without a verdict.
+- The top around the ECO partition (`top-eco-4`): its sign-off run has no verdict in these
+  records, its LVS and DRC checks unfinished after 80 minutes.
 - Release 1.0, which needs SIGNOFF PASS at all four configurations and no pending row.
 
 ## Targets and results
@@ -141,15 +129,16 @@ the run that gave it.
 | Power | none given | partition 12.07 mW; top 69.87 mW with its SRAMs, the partitions as views | `corr-route-12` and `top-route-19` sign-off |
 | DRC and LVS | clean | clean at both levels (routing, DRC and LVS checks) | `corr-route-12` and `top-route-19` sign-off |
 | Scan chains | 8, through the top and P0 to P3 | 8 chains, 10,911 flops, shift simulation passes | final netlists of `top-route-19` and `corr-route-12` |
-| ECO partition setup, extracted | met | -2.266 ns at slow (184 endpoints); port paths -0.342 ns | `corr-eco-13` sign-off |
-| ECO partition hold, every mode and corner | met | -0.245 ns at slow, -0.136 ns at fast, scan paths of the new flops | `corr-eco-13` sign-off |
-| ECO netlist against the patched RTL | equivalent | equivalent (with `scan_en` at 0) | `corr-eco-13` sign-off |
-| Size of the ECO | recorded | 1,893 cells added, 489 removed, 147 resized, 1,414 moved; 5,763 nets with new pins, every net routed again | `corr-eco-13` stage report |
-| ECO DRC, LVS and antennas | clean | clean, and no router violation | `corr-eco-13` sign-off |
-| ECO partition mutants, all | 85% | 93.3% by the design's own bench | `corr-eco-13` sign-off |
-| Top around the ECO partition | met | setup +0.092 ns at slow, hold +0.041 ns at fast; one net of 305.8 fF (at most 300) | `top-eco-2` sign-off |
-| Flat timing after the ECO, both modes, slow and fast | met | setup -2.223 ns at slow, hold -0.244 ns at slow and -0.136 ns at fast, all inside the partitions | flat timing, `top-route-19` with `corr-eco-13` |
-| Scan chains after the ECO | 8 | 8 chains, 11,507 flops, shift simulation passes | final netlists of `top-route-19` and `corr-eco-13` |
+| ECO partition setup, extracted | met | +0.005 ns at slow (sign-off, max RC); -2.266 ns in `corr-eco-13` | `corr-eco-18` sign-off |
+| ECO partition hold, every mode and corner | met | +0.088 ns | `corr-eco-18` sign-off |
+| ECO netlist against the patched RTL | equivalent | equivalent (with `scan_en` at 0) | `corr-eco-18` sign-off |
+| Size of the ECO | recorded | 2,050 cells added, 490 removed, 455 resized, 1,415 moved; 6,721 nets with new pins, every net routed again; 3 diodes by the antenna stage | `corr-eco-18` stage reports |
+| ECO DRC, LVS and antennas | clean | clean, and no router violation | `corr-eco-18` sign-off |
+| ECO partition mutants, all | 85% | 93.3% by the design's own bench | `corr-eco-18` sign-off |
+| ECO partition static IR drop and power | 1.5%; none given | passes; 13.87 mW | `corr-eco-18` sign-off |
+| Top around the ECO partition | met | setup +0.092 ns at slow, hold +0.041 ns at fast; no pin over the electrical limits | `top-eco-4` sign-off (LVS and DRC unfinished) |
+| Flat timing after the ECO, both modes, slow and fast | met | setup +0.006 ns at slow, hold +0.041 ns at fast; clock level skew 0.534 ns, pin spread 0.072 ns | flat timing, `top-route-19` with `corr-eco-18` |
+| Scan chains after the ECO | 8 | 8 chains, 11,507 flops, shift simulation passes | final netlists of `top-route-19` and `corr-eco-18` |
 
 ## Using the repository
 
