@@ -32,12 +32,12 @@ ns at slow and hold +0.088 ns (`runs/corr_eco_4.rst`). Flat timing across both l
 with it passes in both modes at slow and fast (setup +0.006 ns, hold +0.041 ns), and the
 scan shift through it passes. The top around it (`top-eco-4`) passes 27 checks of its
 sign-off run, setup +0.092 ns at slow, hold +0.041 ns at fast, electrical and frozen among
-them; its LVS and DRC checks had not reported when these records were written. The figures of both frozen levels come from
-the flow and RTL of commit `240c35b` (the partition's layout from `7152476`). Those of
+them; its LVS and DRC checks had not reported when these records were written.
+The figures of both frozen levels come from the flow and RTL of commit `240c35b` (the partition's layout from `7152476`). Those of
 `corr-eco-18` come from the patch stage of commit `c77609a` and the antenna, final and
-view stages of commit `46170df`; those of `top-eco-4`, the flat timing, the scan shift
-and the hand-off from commit `521a8d9`, whose later commits change documents and records
-only. Older runs name their flows in `runs/`. Each figure names the run that gave it.
+view stages of commit `46170df`, as do those of `top-eco-4`, the flat timing after the ECO
+and the scan shift through it; the hand-off ran at commit `521a8d9`, and the commits
+between change documents, records and the hand-off's names of the ECO's checkpoints. Older runs name their flows in `runs/`. Each figure names the run that gave it.
 
 Closed:
 - Specification (`doc/spec.rst`, with the floorplan, the clock distribution, the budgets
@@ -89,7 +89,8 @@ Open (each stands in `signoff/pending` with its figure):
 - Mutants at the top: 24 of 30 against a bar of 26. Every survivor is shown in
   `signoff/pending` to be unable to change a port value within the specification.
 - The top around the ECO partition (`top-eco-4`): its sign-off run has no verdict in these
-  records, its LVS and DRC checks unfinished after 80 minutes.
+  records, its LVS and DRC checks unfinished after 80 minutes (no pending row, since no
+  check has failed).
 - Release 1.0, which needs SIGNOFF PASS at all four configurations and no pending row.
 
 ## Targets and results
