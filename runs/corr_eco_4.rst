@@ -309,5 +309,6 @@ route raised from 0.154 pF (`corr-route-12`) to 0.248 pF (`corr-eco-15`). In
 `top-eco-4`, with `corr-eco-18`, is the top of the hand-off after the ECO. Its sign-off
 run passes 27 checks, among them slack (setup +0.092 ns at slow, hold +0.041 ns at fast,
 every mode and corner), electrical (19 of 19), frozen (13 of 13), IR drop, gate
-simulation and mutants; its LVS and DRC checks had not reported after 80 minutes, when
-these records were written.
+simulation and mutants; its LVS and DRC checks had not reported after 130 minutes (one
+process of the kit's DRC deck had run for 70 minutes), when these records were written,
+so the run has no verdict here.

@@ -627,6 +627,6 @@ detailed router's count, then sign-off's minimum-area spots.
      - 0
      - +0.041 (sign-off)
      - -
-     - DRC check unfinished after 80 minutes
+     - LVS and DRC checks unfinished after 130 minutes
      - -
      - `corr_eco_4.rst`

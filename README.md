@@ -89,7 +89,7 @@ Open (each stands in `signoff/pending` with its figure):
 - Mutants at the top: 24 of 30 against a bar of 26. Every survivor is shown in
   `signoff/pending` to be unable to change a port value within the specification.
 - The top around the ECO partition (`top-eco-4`): its sign-off run has no verdict in these
-  records, its LVS and DRC checks unfinished after 80 minutes (no pending row, since no
+  records, its LVS and DRC checks unfinished after 130 minutes (no pending row, since no
   check has failed).
 - Release 1.0, which needs SIGNOFF PASS at all four configurations and no pending row.
 
@@ -137,7 +137,7 @@ the run that gave it.
 | ECO DRC, LVS and antennas | clean | clean, and no router violation | `corr-eco-18` sign-off |
 | ECO partition mutants, all | 85% | 93.3% by the design's own bench | `corr-eco-18` sign-off |
 | ECO partition static IR drop and power | 1.5%; none given | passes; 13.87 mW | `corr-eco-18` sign-off |
-| Top around the ECO partition | met | setup +0.092 ns at slow, hold +0.041 ns at fast; no pin over the electrical limits | `top-eco-4` sign-off (LVS and DRC unfinished) |
+| Top around the ECO partition | met | setup +0.092 ns at slow, hold +0.041 ns at fast; no pin over the electrical limits | `top-eco-4` sign-off (LVS and DRC unfinished after 130 minutes) |
 | Flat timing after the ECO, both modes, slow and fast | met | setup +0.006 ns at slow, hold +0.041 ns at fast; clock level skew 0.534 ns, pin spread 0.072 ns | flat timing, `top-route-19` with `corr-eco-18` |
 | Scan chains after the ECO | 8 | 8 chains, 11,507 flops, shift simulation passes | final netlists of `top-route-19` and `corr-eco-18` |
 
