@@ -272,7 +272,7 @@ following table.
      - Nothing proved that the top stays unchanged after the ECO.
      - The top's ECO configuration keeps its netlist, clock tree, placement, pins and outline by a frozen table.
      - Sign-off's frozen check of the top around the ECO partition.
-     - passes in `top-eco-2` and `top-eco-4` (13 of 13 items), whose databases are read from the frozen top's DEF with the ECO partition's abstract
+     - passes in `top-eco-2` and `top-eco-4` (13 of 13 items; `top-eco-4` SIGNOFF PASS, 31 checks), whose databases are read from the frozen top's DEF with the ECO partition's abstract
    * - E11
      - low
      - A flag leaking to the neighbouring template in drain order would hardly be seen.

@@ -306,9 +306,26 @@ route raised from 0.154 pF (`corr-route-12`) to 0.248 pF (`corr-eco-15`). In
 `corr-eco-18` it is 0.217 pF, and the check of the electrical limits alone on
 `top-eco-4` passes. LVS stopped at the partition, whose GDS was not signed off.
 
-`top-eco-4`, with `corr-eco-18`, is the top of the hand-off after the ECO. Its sign-off
-run passes 27 checks, among them slack (setup +0.092 ns at slow, hold +0.041 ns at fast,
-every mode and corner), electrical (19 of 19), frozen (13 of 13), IR drop, gate
-simulation and mutants; its LVS and DRC checks had not reported after 130 minutes (one
-process of the kit's DRC deck had run for 70 minutes), when these records were written,
-so the run has no verdict here.
+`top-eco-4`, with `corr-eco-18`, is the top of the hand-off after the ECO. Its first
+sign-off run (seven jobs) passed 27 checks, but its LVS and DRC checks had not reported
+after 130 minutes (one process of the kit's DRC deck had run for 70 minutes) when the
+session that ran it ended, so it gave no verdict. The whole run was made again at commit
+`51abc98` on the same databases, with 14 jobs (`signoff run signoff/pfom_eco.toml
+--record`):
+
+::
+
+    PASS  lvs          12 of 12 items passed, 1406 s
+    PASS  drc          3 of 3 items passed, 2352 s
+    figures: ... power_mw=77.126 period_ns=9.708 setup_slack_ns=0.091643 hold_slack_ns=0.040542 timed_endpoints=23294 ...
+    SIGNOFF PASS pfom_eco: 31 passed; not applicable: rebuilt, faults, record
+
+It took 40 minutes. Setup is +0.092 ns at slow and hold +0.041 ns at fast, as before the
+ECO, in every mode and corner; frozen passes 13 of 13 items (no change to the top's
+netlist, placement, clock tree, pins, pin order or outline); electrical 19 of 19, the
+worst pins being `u_frame.u_buffer1.u_macro/A_DIN[53]` (slew 0.587 ns, at most 0.595) and
+`u_spec.g_buffer[0].u_sram.u_macro/A_DOUT[1]` (56.5 fF, at most 64); IR drop 0.087% (VDD);
+mutants 26 of 30 and control 19 of 20 on the ECO's sources; power 77.13 mW. LVS and DRC
+read the ECO partition as a black box that its own sign-off passed (`corr-eco-18`). The
+figures are in `runs/signoff.csv`, and the worst paths of each mode and corner in
+`runs/excerpts/top_eco_4.txt` (`flow/report_excerpts.sh`).

@@ -622,11 +622,11 @@ detailed router's count, then sign-off's minimum-area spots.
      - -
      - `corr_eco_4.rst`
    * - top-eco-4
-     - the top's GDS with `corr-eco-18` and its sign-off; 27 checks pass, LVS and DRC unfinished in these records
+     - the top's GDS with `corr-eco-18` and its sign-off: SIGNOFF PASS, 31 checks (a first run of the checks had no verdict, its LVS and DRC unfinished after 130 minutes)
      - +0.092 (sign-off)
      - 0
      - +0.041 (sign-off)
      - -
-     - LVS and DRC checks unfinished after 130 minutes
+     - 0 (DRC and LVS checks)
      - -
      - `corr_eco_4.rst`

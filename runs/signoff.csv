@@ -39,3 +39,17 @@ pfom_corr_eco,setup_slack_ns,0.005226
 pfom_corr_eco,synth_cells,13151
 pfom_corr_eco,timed_endpoints,12688
 pfom_corr_eco,wire_length_um,1.33666e+06
+pfom_eco,bench_cycles_per_pattern,2048
+pfom_eco,cell_area_um2,500397
+pfom_eco,core_area_um2,5.44855e+06
+pfom_eco,die_area_um2,5.51286e+06
+pfom_eco,excepted_endpoints,7310
+pfom_eco,exceptions,12
+pfom_eco,hold_slack_ns,0.040542
+pfom_eco,max_delays_ns,44.808
+pfom_eco,period_ns,9.708
+pfom_eco,power_mw,77.126
+pfom_eco,setup_slack_ns,0.091643
+pfom_eco,synth_cells,25138
+pfom_eco,timed_endpoints,23294
+pfom_eco,wire_length_um,1.93429e+06

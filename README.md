@@ -20,7 +20,9 @@ final stage, is in `doc/images/pfom_corr_eco_routed.png`.
 
 ## Status
 
-The design is not signed off, and release 1.0 is not declared. The partition passes its
+Three of the four configurations are signed off: the frozen partition (`pfom_corr`), the
+ECO partition (`pfom_corr_eco`) and the top around it (`pfom_eco`). The frozen top (`pfom`)
+is not, so release 1.0 is not declared. The partition passes its
 whole sign-off run (`corr-route-12`, SIGNOFF PASS, 29 checks). The top's whole sign-off run
 (`top-route-19`) ends SIGNOFF OPEN with 29 checks passed, setup +0.092 ns at slow and hold
 +0.041 ns at fast among them; its one open check is mutants, 24 of 30 against 26. Flat
@@ -30,13 +32,13 @@ pass. Its scripted stages on the frozen partition's database write an ECO partit
 (`corr-eco-18`) that passes its whole sign-off run: SIGNOFF PASS, 30 checks, setup +0.005
 ns at slow and hold +0.088 ns (`runs/corr_eco_4.rst`). Flat timing across both levels
 with it passes in both modes at slow and fast (setup +0.006 ns, hold +0.041 ns), and the
-scan shift through it passes. The top around it (`top-eco-4`) passes 27 checks of its
-sign-off run, setup +0.092 ns at slow, hold +0.041 ns at fast, electrical and frozen among
-them; its LVS and DRC checks had not reported when these records were written.
+scan shift through it passes. The top around it (`top-eco-4`) passes its whole
+sign-off run: SIGNOFF PASS, 31 checks, setup +0.092 ns at slow, hold +0.041 ns at fast,
+LVS, DRC, electrical and frozen among them.
 The figures of both frozen levels come from the flow and RTL of commit `240c35b` (the partition's layout from `7152476`). Those of
 `corr-eco-18` come from the patch stage of commit `c77609a` and the antenna, final and
-view stages of commit `46170df`, as do those of `top-eco-4`, the flat timing after the ECO
-and the scan shift through it; the hand-off ran at commit `521a8d9`, and the commits
+view stages of commit `46170df`, as do the database of `top-eco-4` (its whole sign-off run
+ran at commit `51abc98`), the flat timing after the ECO and the scan shift through it; the hand-off ran at commit `521a8d9`, and the commits
 between change documents, records and the hand-off's names of the ECO's checkpoints. Older runs name their flows in `runs/`. Each figure names the run that gave it.
 
 Closed:
@@ -84,13 +86,15 @@ Closed:
   setup +0.006 ns at slow, hold +0.041 ns at fast, in both modes; clock level skew 0.534
   ns and partitions' pin spread 0.072 ns at slow. The scan shift through the ECO
   partition passes (8 chains, 11,507 flops).
+- The top around the ECO partition (`top-eco-4`, `signoff/pfom_eco.toml`): the frozen
+  top's netlist, placement and routing with the ECO partition's views and GDS, and
+  `rt_flag_o` timed. SIGNOFF PASS, 31 checks: setup +0.092 ns at slow, hold +0.041 ns at
+  fast, frozen 13 of 13, LVS, DRC, electrical, IR drop 0.087% and mutants 26 of 30 (the
+  draw of the ECO's sources) among them; the whole run took 40 minutes.
 
 Open (each stands in `signoff/pending` with its figure):
 - Mutants at the top: 24 of 30 against a bar of 26. Every survivor is shown in
   `signoff/pending` to be unable to change a port value within the specification.
-- The top around the ECO partition (`top-eco-4`): its sign-off run has no verdict in these
-  records, its LVS and DRC checks unfinished after 130 minutes (no pending row, since no
-  check has failed).
 - Release 1.0, which needs SIGNOFF PASS at all four configurations and no pending row.
 
 ## Targets and results
@@ -123,7 +127,7 @@ the run that gave it.
 | Outline | 4.5:1, 4,980 x 1,107 um | 4,980 x 1,107 um (5,512,860 um2, goal 5,512,900), partitions 935 x 1,077.30 um (1,007,276 um2, goal 1,007,300) | `top-route-19` and `corr-route-12` sign-off |
 | Channels between partitions | at most 25 um | 20 um | `top-route-1` plan check |
 | Line and branch coverage | 90% | top 100% and 99.4%, partition 100% and 97.8% | sign-off coverage check |
-| Mutants caught, all and control | 85% and 70% | top 80% and 95% (86.7% and 95% on the ECO's sources); partition 90% and 95% by the design's own bench, the reset bench adding none | sign-off mutants check (partition: commit `9221019`; top on the ECO's sources: `top-eco-1`) |
+| Mutants caught, all and control | 85% and 70% | top 80% and 95% (86.7% and 95% on the ECO's sources); partition 90% and 95% by the design's own bench, the reset bench adding none | sign-off mutants check (partition: commit `9221019`; top on the ECO's sources: `top-eco-1` and `top-eco-4`) |
 | Broadcast latency | at most 5 cycles | 4 register edges from the spectrum store to every copy's lanes | flat timing script on `top-route-19` with `corr-route-12` |
 | Flat timing, both modes, slow and fast | met | setup +0.067 ns, hold +0.041 ns (worst of the four runs) | flat timing, `top-route-19` with `corr-route-12` |
 | Static IR drop | 1.5% a level | partition 0.064% (VDD); top 0.087% | `corr-route-12` and `top-route-19` sign-off |
@@ -137,7 +141,7 @@ the run that gave it.
 | ECO DRC, LVS and antennas | clean | clean, and no router violation | `corr-eco-18` sign-off |
 | ECO partition mutants, all | 85% | 93.3% by the design's own bench | `corr-eco-18` sign-off |
 | ECO partition static IR drop and power | 1.5%; none given | passes; 13.87 mW | `corr-eco-18` sign-off |
-| Top around the ECO partition | met | setup +0.092 ns at slow, hold +0.041 ns at fast; no pin over the electrical limits | `top-eco-4` sign-off (LVS and DRC unfinished after 130 minutes) |
+| Top around the ECO partition | met | setup +0.092 ns at slow, hold +0.041 ns at fast; no pin over the electrical limits | `top-eco-4` sign-off (SIGNOFF PASS) |
 | Flat timing after the ECO, both modes, slow and fast | met | setup +0.006 ns at slow, hold +0.041 ns at fast; clock level skew 0.534 ns, pin spread 0.072 ns | flat timing, `top-route-19` with `corr-eco-18` |
 | Scan chains after the ECO | 8 | 8 chains, 11,507 flops, shift simulation passes | final netlists of `top-route-19` and `corr-eco-18` |
 
