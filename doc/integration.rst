@@ -302,8 +302,10 @@ reserved flag, which the top already maps to bit 30 of each result entry (interf
 specification, section 4), so that bit can be 1 after the ECO. The partition's outline
 and pins and the whole top stay unchanged, and the ECO is held to the same limits, flat
 timing included. The ECO partition of `corr-eco-18` passes its whole sign-off run
-(SIGNOFF PASS, setup +0.005 ns at slow, hold +0.088 ns), and flat timing across both
-levels with it passes in both modes at slow and fast (the project's run records). The
+(SIGNOFF PASS, setup +0.005 ns at slow, hold +0.088 ns), the top around it of `top-eco-4`
+passes its own (SIGNOFF PASS, setup +0.092 ns at slow, hold +0.041 ns at fast), and flat
+timing across both levels with it passes in both modes at slow and fast (the project's
+run records). The
 following table gives what changes in the views.
 
 .. list-table::
