@@ -1982,8 +1982,10 @@ proc legalize_in_place {resized} {
     }
   }
   set before {}
+  set orients {}
   foreach inst [$block getInsts] {
     dict set before $inst [$inst getLocation]
+    dict set orients $inst [$inst getOrient]
   }
   # The reach widens where the lanes' rows hold no room for a wide cell: in
   # corr-eco-14's round two frozen flops found none within 40 um and two
@@ -1996,6 +1998,14 @@ proc legalize_in_place {resized} {
       break
     }
     puts "sized in place: the legalization within $displacement um failed: $message"
+    # A failed legalization leaves cells moved, and not the same ones from
+    # run to run: corr-eco-18 and its rebuild corr-eco-19 met DPL-0036 on
+    # the same input with one and with no rip-up success, and went on from
+    # there. The next reach starts from the positions before the first.
+    dict for {inst location} $before {
+      $inst setOrient [dict get $orients $inst]
+      $inst setLocation {*}$location
+    }
   }
   foreach inst $held {
     $inst setPlacementStatus PLACED
