@@ -329,3 +329,41 @@ mutants 26 of 30 and control 19 of 20 on the ECO's sources; power 77.13 mW. LVS 
 read the ECO partition as a black box that its own sign-off passed (`corr-eco-18`). The
 figures are in `runs/signoff.csv`, and the worst paths of each mode and corner in
 `runs/excerpts/top_eco_4.txt` (`flow/report_excerpts.sh`).
+
+10 A rebuild of corr-eco-18 (corr-eco-19)
+=========================================
+
+`corr-eco-19` ran the ECO's stages again at commit `51abc98`, whose stage scripts are those
+of `corr-eco-18`, with `make LEVEL=pfom_corr eco-route eco-views` in a build folder of its
+own and with its own patched copy of the sources, from the same frozen database
+(`corr-route-12`). Its synthesis and the patch stage's log are the same as `corr-eco-18`'s
+up to the first repair round's first legalization: 1,289 gates copied, 482 swept, the
+patched layout at -1.195 ns extracted, 37 scan inputs under 0.05 ns, and 449 cells sized
+to -0.017 ns. That legalization (reach 40 x 10 um) fails with DPL-0036 in both runs, but
+its rip-up and replace placed one of its three cells in `corr-eco-18` and none in
+`corr-eco-19`, and the stage went on from the failed attempt's partial moves to the wider
+reach:
+
+====================================================  ===========  ===========
+Figure                                                corr-eco-18  corr-eco-19
+====================================================  ===========  ===========
+cells moved at the reach of 100 x 30 um, round 1      722          723
+setup at slow before round 2, extracted (ns)          -0.122       -0.197
+cells new or resized in round 2                       86           117
+setup at slow after round 2, estimated (ns)           +0.025       -0.028
+patch stage's run time (minutes)                      56           94
+sign-off setup at slow, max RC (ns)                   +0.005       +0.000
+sign-off hold at fast (ns)                            +0.088       +0.095
+====================================================  ===========  ===========
+
+Only the slack check was run on `corr-eco-19` (`signoff run signoff/pfom_corr_eco.toml -D
+build=build/pfom_corr_eco_rb --only slack`): it passes, 42 of 42 items, setup +0.000361
+ns at slow. The stage therefore did not repeat exactly, and its setup margin at sign-off
+is within 0.005 ns of the limit in both runs. Commit `0b5c681` puts every cell back where
+it stood before a failed legalization, so that the wider reach starts from the same
+positions in every run; the whole `make signoff` run from a clean checkout of that commit
+(`clean-signoff-1`) runs the stage with it.
+
+The frozen partition, built again by `make LEVEL=pfom_corr gds views` from an empty build
+folder in `clean-signoff-1`, gave the final database, DEF, netlist, LEF and Liberty
+of `corr-route-12` byte for byte; its SPEF and GDS differ only in their dates.

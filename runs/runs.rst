@@ -594,6 +594,15 @@ detailed router's count, then sign-off's minimum-area spots.
      - 0 router violations
      - 298,600 (sign-off)
      - `corr_eco_4.rst`
+   * - corr-eco-19
+     - the ECO's stages again at commit `51abc98` (the scripts of `corr-eco-18`), in a build folder of its own; a failed legalization in round 1 left other moves than in `corr-eco-18`, and the run went on from them; slack check only
+     - -1.195 extracted before the rounds, -0.197 before the second, -0.028 estimated after it; sign-off +0.000
+     - -
+     - +0.100 estimated (sign-off +0.095)
+     - -
+     - -
+     - -
+     - `corr_eco_4.rst`
    * - top-eco-1
      - the top's GDS with `corr-eco-10` and its sign-off, without a verdict (DRC unfinished; LVS stops at the unsigned partition; 24 checks pass)
      - -0.231 at P3's `bc_data_i[53]` (sign-off)
