@@ -302,6 +302,10 @@ show-check-failures:
 	  echo "check_plan passed a broken scan chain"; exit 1; \
 	fi
 	grep -q "^scan chains *FAIL" build/pfom_corr/logs/check_plan_case.log
+	if $(MAKE) LEVEL=pfom check-plan PLAN_CASE=tests/cases/plan_clock_pin_west.tcl; then \
+	  echo "check_plan passed a clock pin away from P1"; exit 1; \
+	fi
+	grep -q "^pin sides *FAIL .* clk" build/pfom/logs/check_plan_case.log
 	if SCAN_CASE=tests/cases/plan_broken_chain.tcl tb/scan_shift.sh build/pfom_corr/6_detail_place.odb; then \
 	  echo "the scan shift passed a broken chain"; exit 1; \
 	fi

@@ -312,9 +312,13 @@ if {$level eq "pfom_corr"} {
     "west and east partners level [lrange $unmatched 0 4]"
 } else {
   set third [expr {$width / 3}]
+  # The clock pin stands on the south edge under P1, the second partition
+  # from the west, midway between the partitions' clock pins
+  set p1 [[lindex [lsort -command by_x $blocks] 1] getBBox]
   set wrong [concat \
     [misplaced {rx_* scan_en scan_mode scan_in*} north 0 $third] \
-    [misplaced {res_* clk rst_n} south 0 $third] \
+    [misplaced {res_* rst_n} south 0 $third] \
+    [misplaced {clk} south [$p1 xMin] [$p1 xMax]] \
     [misplaced {scan_out*} south [expr {$width - 25 * $dbu}] $width]]
   set short_edges {}
   foreach term [ports *] {
@@ -323,7 +327,7 @@ if {$level eq "pfom_corr"} {
     }
   }
   verdict "pin sides" [expr {[llength $wrong] == 0}] \
-    "streams in the west third, scan out at the east end [lrange $wrong 0 4]"
+    "streams in the west third, clock under P1, scan out at the east end [lrange $wrong 0 4]"
   verdict "short edges" [expr {[llength $short_edges] == 0}] \
     "no pin on the west or east edge [lrange $short_edges 0 4]"
 }

@@ -364,6 +364,16 @@ it stood before a failed legalization, so that the wider reach starts from the s
 positions in every run; the whole `make signoff` run from a clean checkout of that commit
 (`clean-signoff-1`) runs the stage with it.
 
+The stage's placement part did not repeat either. The legalization after the electrical
+repair moved 10 new cells away for its 81 buffers in `corr-eco-15`, `corr-eco-18` and
+`corr-eco-19`, and 11 in `corr-eco-17` and in the ECO of `clean-signoff-1`, which parted
+from there (-2.247 ns before the placement's sizing against -2.280 ns). Five trial runs of
+a copy of the stage that stops after that legalization and writes the order in which the
+cells were placed (not committed) gave 10 and the same placement in every run: three side
+by side with 2 threads, one with 2 threads in a folder with a longer name, and one with 8
+threads. The cause was not found; the thread count and the folder's name did not change
+the result in the trials.
+
 The frozen partition, built again by `make LEVEL=pfom_corr gds views` from an empty build
 folder in `clean-signoff-1`, gave the final database, DEF, netlist, LEF and Liberty
 of `corr-route-12` byte for byte; its SPEF and GDS differ only in their dates.

@@ -33,6 +33,18 @@ The plan check fails on a north SRAM mirrored like the south one
     macro orientation            FAIL  south to north: MX MX
     plan check of pfom_corr      FAIL (5)
 
+At the top, the plan check wants the clock pin on the south edge under P1, where the
+clock structure of commit `240c35b` put it (specification, section 9). At commit
+`0b5c681` it still wanted the pin in the west third, as the first floorplan had it, and
+failed `top-route-19`'s database in `make signoff` from a clean checkout
+(`clean-signoff-1`). It passes on that database now, and fails on a copy whose clock pin
+stands 200 um from the west corner (`plan_clock_pin_west.tcl`):
+
+::
+
+    pin sides                    FAIL  streams in the west third, clock under P1, scan out at the east end clk
+    plan check of pfom           FAIL (1)
+
 The four-state simulation fails when the reset is never applied:
 
 ::
