@@ -603,6 +603,15 @@ detailed router's count, then sign-off's minimum-area spots.
      - -
      - -
      - `corr_eco_4.rst`
+   * - corr-eco-20
+     - the ECO's stages in `clean-signoff-1` (commit `0b5c681`), its placement part parted from `corr-eco-18`'s; sign-off: SIGNOFF FAIL, slack alone (30 of 31 checks pass)
+     - -2.247 placed before sizing, -0.114 extracted before round 2, +0.009 estimated after it; sign-off -0.017 at one endpoint
+     - -0.017 (sign-off)
+     - +0.100 estimated (sign-off +0.093)
+     - -
+     - 0 router violations
+     - -
+     - `clean_signoff_1.rst`
    * - top-eco-1
      - the top's GDS with `corr-eco-10` and its sign-off, without a verdict (DRC unfinished; LVS stops at the unsigned partition; 24 checks pass)
      - -0.231 at P3's `bc_data_i[53]` (sign-off)
@@ -639,3 +648,21 @@ detailed router's count, then sign-off's minimum-area spots.
      - 0 (DRC and LVS checks)
      - -
      - `corr_eco_4.rst`
+   * - top-eco-5
+     - the top's GDS with `corr-eco-20` in `clean-signoff-1`, and its sign-off: SIGNOFF FAIL on levels alone, its partition not signed off (31 checks pass)
+     - +0.092 (sign-off)
+     - 0
+     - +0.041 (sign-off)
+     - -
+     - 0 (DRC and LVS checks)
+     - -
+     - `clean_signoff_1.rst`
+   * - clean-signoff-1
+     - `make signoff` from a clean clone of commit `0b5c681`, empty build folder: both frozen levels rebuilt byte for byte; `pfom_corr` PASS, `pfom` OPEN (mutants), `pfom_corr_eco` FAIL (slack), `pfom_eco` FAIL (levels), the top's plan check FAIL (a stale pin rule); 10 of 14 steps pass
+     - see the rows of `corr-route-12`, `top-route-19`, `corr-eco-20` and `top-eco-5`
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `clean_signoff_1.rst`
