@@ -40,6 +40,11 @@ ECO_SIZING_MARGIN := 0.2
 # estimate; 0.21 ns with the lanes kept, in a trial of the same stage).
 ECO_ABC_KEEP_STRUCTURE := pfom_corr_lane
 
+# Setup margin of the last repair by sizing, in ns, on the stage's own
+# extraction at sign-off's RC, which read corr-eco-20 0.021 ns below
+# sign-off (-0.038 against -0.017 ns)
+ECO_FINAL_MARGIN := 0.05
+
 # Overflowed tiles that the patch's global route may leave: the flow's own
 # gate. With the new cells partitioned across the memory columns' edges
 # the patch leaves 77 (corr-eco-4), beside the south memory's west edge.
@@ -59,7 +64,7 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 define eco_openroad
 @mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 @start=$$(date +%s); \
-BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) THREADS=$(ECO_THREADS) OVERFLOW_LIMIT=$(ECO_OVERFLOW_LIMIT) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) ECO_SIZING_MARGIN=$(ECO_SIZING_MARGIN) QT_QPA_PLATFORM=offscreen \
+BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) THREADS=$(ECO_THREADS) OVERFLOW_LIMIT=$(ECO_OVERFLOW_LIMIT) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FINAL_MARGIN=$(ECO_FINAL_MARGIN) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) ECO_SIZING_MARGIN=$(ECO_SIZING_MARGIN) QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_splash -threads $(ECO_THREADS) $(FLOW_DIR)/$(1).tcl 2>&1 | tee $(ECO_BUILD)/logs/$(1).log; \
 echo "runtime_s $$(( $$(date +%s) - start ))" | tee -a $(ECO_BUILD)/logs/$(1).log
 endef
@@ -101,11 +106,18 @@ $(ECO_BUILD)/9_eco_patch.odb: $(ECO_STAMPS)/eco_patch
 	$(call eco_openroad,eco_patch)
 	mv $(ECO_BUILD)/9_eco.odb $(ECO_BUILD)/9_eco_patch.odb
 
+# Last setup repair by sizing, on the patch stage's routed database
+$(ECO_STAMPS)/eco_sizing: $(ECO_BUILD)/9_eco_patch.odb FORCE
+	$(call stamp,$(ECO_BUILD)/9_eco_patch.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/eco_sizing.tcl $(FLOW_DIR)/eco_common.tcl $(SLOW_LIBS) $(FAST_LIBS),$(call SETTINGS,CLOCK_LAYERS DRT_END_ITER REPAIR_TNS ECO_FINAL_MARGIN))
+
+$(ECO_BUILD)/9_eco_sized.odb: $(ECO_STAMPS)/eco_sizing
+	$(call eco_openroad,eco_sizing)
+
 # Antenna repair until no net breaks the rule: the patch stage repairs once
 # after its last detailed route and leaves what remains (two nets in
-# corr-eco-18)
-$(ECO_STAMPS)/eco_antennas: $(ECO_BUILD)/9_eco_patch.odb FORCE
-	$(call stamp,$(ECO_BUILD)/9_eco_patch.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/eco_antennas.tcl,$(call SETTINGS,CLOCK_LAYERS DRT_END_ITER))
+# corr-eco-18), and the sizing stage's route may leave more
+$(ECO_STAMPS)/eco_antennas: $(ECO_BUILD)/9_eco_sized.odb FORCE
+	$(call stamp,$(ECO_BUILD)/9_eco_sized.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/eco_antennas.tcl $(FLOW_DIR)/eco_common.tcl,$(call SETTINGS,CLOCK_LAYERS DRT_END_ITER))
 
 $(ECO_BUILD)/9_eco.odb: $(ECO_STAMPS)/eco_antennas
 	$(call eco_openroad,eco_antennas)

@@ -68,6 +68,7 @@ check_stamps() {
     case $name in
       1_synth)      output=$folder/1_synth.v ;;
       eco_patch)    output=$folder/9_eco_patch.odb ;;
+      eco_sizing)   output=$folder/9_eco_sized.odb ;;
       eco_antennas) output=$folder/9_eco.odb ;;
       10_final_gds) output=$folder/10_final.gds ;;
       views)        output=$folder/views/$design.lef ;;

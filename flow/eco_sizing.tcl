@@ -1,0 +1,149 @@
+# ============================================================================
+# eco_sizing.tcl  Last setup repair of the routed ECO partition, by sizing
+# ============================================================================
+
+# The patch stage's rounds leave the ECO with no setup margin at sign-off,
+# and which side of zero a run lands on follows the path that its placement
+# takes: +0.005 ns in corr-eco-18, +0.000 ns in corr-eco-19 and -0.017 ns in
+# corr-eco-20, each on the accumulators' bound selects. This stage reads the
+# patch stage's routed database with its own extraction at sign-off's RC,
+# sizes the cells on the paths under ECO_FINAL_MARGIN (no buffers, no
+# clones, no pin swaps), legalizes with only the clock tree held, so that
+# neighbours move aside by a few sites, and routes again the nets of the
+# cells that changed or moved. The antenna stage then repairs what the
+# route leaves. On corr-eco-20's database, 5 cells resized and 31 nets
+# routed again took sign-off's setup from -0.017 ns to +0.036 ns.
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
+
+set source $build/9_eco_patch.odb
+set spef   $build/objects/eco_sizing.spef
+
+# Extraction rebuilds every wire, so it runs in a session of its own on
+# the database as it was read
+file mkdir $build/objects
+set script $build/objects/eco_sizing_extract.tcl
+set channel [open $script w]
+puts $channel "read_db $source"
+puts $channel "define_process_corner -ext_model_index 0 X"
+puts $channel "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules"
+puts $channel "write_spef $spef"
+close $channel
+exec openroad -exit -no_splash -threads $::env(THREADS) $script >@ stdout 2>@ stderr
+
+read_db $source
+set ::clock_tree_built 1
+load_constraints
+set block [ord::get_db_block]
+set slow  [sta::find_scene slow]
+set fast  [sta::find_scene fast]
+
+# The resizer follows its changes on the global route, which a global
+# route of the routed patch gives with the patch stage's settings; every
+# net keeps its extracted parasitics until a change
+eco_routing_settings $block
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $build/reports/eco_sizing_congestion.rpt
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner $corners {
+  read_spef -corner $corner [write_corner_spef $spef $corner]
+}
+proc worst {scene kind} {
+  return [sta::time_sta_ui [sta::worst_slack_scene $scene $kind]]
+}
+puts [format "sizing: extracted setup at slow %.3f ns, hold at fast %.3f ns before" [worst $slow max] [worst $fast min]]
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+repair_timing -setup -setup_margin $::env(ECO_FINAL_MARGIN) -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal -skip_buffering -repair_tns $::env(REPAIR_TNS)
+puts [format "sizing: setup at slow %.3f ns, hold at fast %.3f ns after sizing" [worst $slow max] [worst $fast min]]
+
+# Each resized cell keeps its centre, and every cell but the clock tree's
+# may move aside. A failed reach is undone before the next.
+set resized 0
+foreach inst [$block getInsts] {
+  set old [lindex [dict get $before [$inst getName]] 0]
+  if {$old ne [[$inst getMaster] getName]} {
+    set grow [expr {[[$inst getMaster] getWidth] - [[[ord::get_db] findMaster $old] getWidth]}]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x - $grow / 2}] $y
+    incr resized
+  }
+}
+set held {}
+set released {}
+set start {}
+foreach inst [$block getInsts] {
+  dict set start $inst [list [$inst getLocation] [$inst getOrient]]
+  set status [$inst getPlacementStatus]
+  if {[[$inst getMaster] isBlock] || $status ni {PLACED LOCKED}} {
+    continue
+  }
+  if {[is_clock_cell $inst]} {
+    if {$status eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  } elseif {$status eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+    lappend released $inst
+  }
+}
+set_placement_padding -global -left 0 -right 0
+set reach ""
+foreach displacement {{40 10} {100 30} {200 60}} {
+  if {![catch {detailed_placement -max_displacement $displacement} message]} {
+    set reach $displacement
+    break
+  }
+  puts "sizing: the legalization within $displacement um failed: $message"
+  dict for {inst entry} $start {
+    lassign $entry location orient
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+  }
+}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $released {
+  $inst setPlacementStatus LOCKED
+}
+if {$reach eq ""} {
+  error "sizing: no legalization within 200 um"
+}
+global_connect
+check_placement -verbose
+
+# The nets of each resized or moved cell are routed again
+set changed {}
+foreach inst [$block getInsts] {
+  if {[dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+puts "sizing: $resized cells resized, legalized within {$reach} um, [dict size $changed] nets routed again"
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion
+keep_congested_guides $block
+detailed_route \
+  -output_drc      $build/reports/eco_sizing_drc.rpt \
+  -droute_end_iter $::env(DRT_END_ITER) \
+  -verbose         1
+
+check_placement -verbose
+write_db $build/9_eco_sized.odb
