@@ -305,7 +305,9 @@ timing included. The ECO partition of `corr-eco-18` passes its whole sign-off ru
 (SIGNOFF PASS, setup +0.005 ns at slow, hold +0.088 ns), the top around it of `top-eco-4`
 passes its own (SIGNOFF PASS, setup +0.092 ns at slow, hold +0.041 ns at fast), and flat
 timing across both levels with it passes in both modes at slow and fast (the project's
-run records). The
+run records). A later ECO run with a last setup repair by sizing (`corr-eco-21`, and the
+top around it, `top-eco-6`) passes both sign-off runs too, with setup +0.037 ns in the
+partition; the hand-off carries `corr-eco-18` and `top-eco-4`. The
 following table gives what changes in the views.
 
 .. list-table::

@@ -87,12 +87,11 @@ the partition on the flow's own extraction, and sign-off on its own at max RC.
 
 Across `corr-eco-18`, `corr-eco-19` and `corr-eco-20` the ECO's setup at sign-off lies
 between -0.017 and +0.005 ns: the stage leaves no margin, and which side of zero a run
-lands on follows the path it takes. A last setup repair on the routed ECO database is
-the next step. A trial of the frozen flow's repair stage (`flow/9_eco.tcl`) on
-`corr-eco-20`'s database read -0.038 ns on its own extraction and stopped in its
-electrical repair with RSZ-0074 (a global route that found one of two pins of
-`u_tmem.north_address[7]`), as the frozen partition's second round once did; a stage for
-the ECO needs sizing alone, without that repair.
+lands on follows the path it takes. A trial of the frozen flow's repair stage
+(`flow/9_eco.tcl`) on `corr-eco-20`'s database read -0.038 ns on its own extraction and
+stopped in its electrical repair with RSZ-0074 (a global route that found one of two pins
+of `u_tmem.north_address[7]`), as the frozen partition's second round once did. The ECO's
+last setup repair therefore sizes alone (section 4).
 
 3 The top's plan check
 ======================
@@ -103,3 +102,53 @@ P1 (specification, section 9), and the check's last log in the build folder pred
 failed on `top-route-19`'s database here; the rule now follows the specification, and the
 check passes on that database and fails on a case that moves the pin
 (`own_checks.rst`).
+
+4 The last setup repair on the run's ECO (corr-eco-21)
+======================================================
+
+Commit `a6636aa` puts a last setup repair by sizing into the ECO chain
+(`flow/eco_sizing.tcl`), between the patch stage and the antenna stage. It reads the
+patch stage's routed database with its own extraction at sign-off's RC, sizes the cells
+on the paths under 0.05 ns (`ECO_FINAL_MARGIN`; no buffers, clones or pin swaps),
+legalizes with only the clock tree held, and routes again the nets of the cells that
+changed or moved. Its steps were first tried by hand on `corr-eco-20`'s final routed
+database (sign-off's slack check: -0.017 ns to +0.036 ns, and one net over the antenna
+rule, which the stage leaves to the antenna stage).
+
+`corr-eco-21` is `corr-eco-20`'s patch stage with the stages of commit `a6636aa` after
+it: `make LEVEL=pfom_corr eco-route eco-views` in the clone of `clean-signoff-1`,
+brought to that commit, which found the patch stage up to date and ran the sizing,
+antenna, final and view stages.
+
+======================================================  ===============================
+Figure                                                  corr-eco-21
+======================================================  ===============================
+sizing stage: setup at slow on its own extraction        -0.037 ns before, +0.034 ns
+                                                        after sizing
+cells resized, legalization reach, nets routed again    5, 40 x 10 um, 31
+antenna stage                                           2 nets, then 2 after the first
+                                                        repair (3 diodes), 0 after the
+                                                        second (5 diodes)
+run time, sizing and antenna stages                     4 and 8 minutes
+sign-off                                                SIGNOFF PASS, 31 checks
+sign-off setup at slow, max RC                          +0.037 ns (`corr-eco-20`: -0.017)
+sign-off hold at fast                                   +0.093 ns
+cells added, removed, resized (sign-off)                1,946, 490, 453
+mutants, power, IR drop                                 93.3%, 13.87 mW, 0.064%
+flat timing after the ECO (`make flat-timing-eco`)      setup +0.083 ns at slow, hold
+                                                        +0.041 ns at fast, both modes
+scan shift through it (`make scan-shift-eco`)           passes, 8 chains, 11,507 flops
+======================================================  ===============================
+
+The top's GDS with `corr-eco-21` (`top-eco-6`, `make LEVEL=pfom eco-top`) passes its
+whole sign-off run (`signoff run signoff/pfom_eco.toml`, 14 jobs, 38 minutes):
+
+::
+
+    figures: ... power_mw=77.128 period_ns=9.708 setup_slack_ns=0.091643 hold_slack_ns=0.040542 timed_endpoints=23294 ...
+    SIGNOFF PASS pfom_eco: 32 passed; not applicable: rebuilt, faults
+
+The worst paths of each mode and corner are in `runs/excerpts/corr_eco_21.txt` and
+`runs/excerpts/top_eco_6.txt`. The sign-off runs and the own checks ran at commit
+`a6636aa`, in the same clone, without `--record`; `make signoff` as a whole has not been
+run with the sizing stage.

@@ -612,6 +612,15 @@ detailed router's count, then sign-off's minimum-area spots.
      - 0 router violations
      - -
      - `clean_signoff_1.rst`
+   * - corr-eco-21
+     - `corr-eco-20`'s patch stage with the sizing, antenna, final and view stages of commit `a6636aa`: SIGNOFF PASS, 31 checks
+     - -0.037 extracted before the sizing stage, +0.034 after it; sign-off +0.037
+     - 0 (sign-off)
+     - +0.077 extracted (sign-off +0.093)
+     - -
+     - 0 router violations
+     - 298,668 (sign-off)
+     - `clean_signoff_1.rst`
    * - top-eco-1
      - the top's GDS with `corr-eco-10` and its sign-off, without a verdict (DRC unfinished; LVS stops at the unsigned partition; 24 checks pass)
      - -0.231 at P3's `bc_data_i[53]` (sign-off)
@@ -650,6 +659,15 @@ detailed router's count, then sign-off's minimum-area spots.
      - `corr_eco_4.rst`
    * - top-eco-5
      - the top's GDS with `corr-eco-20` in `clean-signoff-1`, and its sign-off: SIGNOFF FAIL on levels alone, its partition not signed off (31 checks pass)
+     - +0.092 (sign-off)
+     - 0
+     - +0.041 (sign-off)
+     - -
+     - 0 (DRC and LVS checks)
+     - -
+     - `clean_signoff_1.rst`
+   * - top-eco-6
+     - the top's GDS with `corr-eco-21` and its sign-off: SIGNOFF PASS, 32 checks
      - +0.092 (sign-off)
      - 0
      - +0.041 (sign-off)

@@ -21,8 +21,9 @@ final stage, is in `doc/images/pfom_corr_eco_routed.png`.
 ## Status
 
 Three of the four configurations are signed off on their best databases: the frozen
-partition (`corr-route-12`), the ECO partition (`corr-eco-18`) and the top around it
-(`top-eco-4`). The frozen top (`top-route-19`) is not, so release 1.0 is not declared, and
+partition (`corr-route-12`), the ECO partition (`corr-eco-18`, and `corr-eco-21` with the
+last repair by sizing) and the top around it (`top-eco-4`, and `top-eco-6` around
+`corr-eco-21`). The hand-off carries `corr-eco-18` and `top-eco-4`. The frozen top (`top-route-19`) is not, so release 1.0 is not declared, and
 `make signoff` from a clean checkout does not pass (`clean-signoff-1`, below).
 
 The partition passes its whole sign-off run (`corr-route-12`, SIGNOFF PASS, 29 checks).
@@ -51,13 +52,22 @@ them, and failed levels, since its partition is not signed off. The top's plan
 check failed on a pin rule that predated the clock structure; the rule follows the
 specification since commit `0ecaa06`.
 
+Since commit `a6636aa` the ECO chain ends its timing with a last setup repair by sizing on
+the routed database (`flow/eco_sizing.tcl`). Run on `corr-eco-20`'s patch stage, it gave
+`corr-eco-21`: 5 cells resized and 31 nets routed again, SIGNOFF PASS with 31 checks,
+setup +0.037 ns at slow and hold +0.093 ns; flat timing after the ECO and the scan shift
+through it pass with it. The top around it (`top-eco-6`) passes its whole sign-off run:
+SIGNOFF PASS, 32 checks, setup +0.092 ns at slow and hold +0.041 ns at fast, LVS, DRC
+and levels among them. `make signoff` as a whole has not been run with the sizing stage.
+
 The figures of both frozen levels come from the flow and RTL of commit `240c35b` (the
 partition's layout from `7152476`; `clean-signoff-1` rebuilt both at `0b5c681`). Those of
 `corr-eco-18` come from the patch stage of commit `c77609a` and the antenna, final and
 view stages of commit `46170df`, as do the database of `top-eco-4` (its whole sign-off
 run ran at commit `51abc98`), the flat timing after the ECO and the scan shift through it;
-the hand-off ran at commit `521a8d9`. `corr-eco-19` ran at `51abc98`, and
-`clean-signoff-1` (with `corr-eco-20` and `top-eco-5`) at `0b5c681`. The commits between
+the hand-off ran at commit `521a8d9`. `corr-eco-19` ran at `51abc98`,
+`clean-signoff-1` (with `corr-eco-20` and `top-eco-5`) at `0b5c681`, and the stages after
+the patch stage of `corr-eco-21`, its sign-off and own checks, and `top-eco-6`, at `a6636aa`. The commits between
 change documents, records, the hand-off's names of the ECO's checkpoints and the scripts
 named here. Older runs name their flows in `runs/`. Each figure names the run that gave
 it.
@@ -103,7 +113,9 @@ Closed:
   slices, and a cell that drives a wide net at its loads; resized cells are sized in
   place, their neighbours moved aside; the scan inputs' hold is read in a session of its
   own; two repair rounds on extracted parasitics each route on their own global route.
-  An antenna stage (`flow/eco_antennas.tcl`) repairs what the last route leaves. The ECO
+  An antenna stage (`flow/eco_antennas.tcl`) repairs what the last route leaves, and
+  since `corr-eco-21` a sizing stage ahead of it (`flow/eco_sizing.tcl`) makes the last
+  setup repair on the routed database. The ECO
   netlist is equivalent to the patched RTL, and frozen, DRC, LVS, antennas, IR drop,
   gate simulation and mutants (93.3%) pass with it.
 - Flat timing after the ECO (`make flat-timing-eco`, `top-route-19` with `corr-eco-18`):
@@ -122,15 +134,17 @@ Open:
   result word; a probe at the top's ports found no traffic within the specification that
   reaches one, and the command's proofs do not decide them on the full top. No better
   test was found.
-- The ECO's stages do not repeat exactly and leave no setup margin: the partition of
-  `clean-signoff-1` (`corr-eco-20`) misses setup by 0.017 ns at sign-off. The partition
-  signed off is `corr-eco-18`. This miss has no row in `signoff/pending`, since a row
-  there would fail the sign-off run of `corr-eco-18`, whose slack check passes. Next
-  step: a last setup repair on the routed ECO database by sizing alone, and a placement
-  part that repeats (`runs/clean_signoff_1.rst`, section 2).
-- `make signoff` from a clean checkout: it fails at commit `0b5c681` on the two items
-  above and on the top's plan check, whose rule is corrected since; it has not been run
-  at a later commit.
+- The ECO's patch stage does not repeat exactly: on the same input its placement part
+  takes one of two paths (`runs/corr_eco_4.rst`, section 10), and the rounds then leave
+  -0.017 to +0.005 ns at sign-off. The partition of `clean-signoff-1` (`corr-eco-20`)
+  missed setup by 0.017 ns; the sizing stage added since gives +0.037 ns on it
+  (`corr-eco-21`). The cause of the two paths was not found. No row stands in
+  `signoff/pending` for it, since no configuration's check fails on the databases now
+  signed off.
+- `make signoff` from a clean checkout: it fails at commit `0b5c681` on the frozen top's
+  mutants, the ECO partition's slack and the top's plan check; the last two are
+  answered since (the sizing stage, and the rule), but a whole run has not been made at
+  a later commit.
 - Release 1.0, which needs SIGNOFF PASS at all four configurations from one `make
   signoff` and no pending row; `signoff run --release` was not run, since the frozen top
   does not pass.
@@ -172,7 +186,7 @@ the run that gave it.
 | Power | none given | partition 12.07 mW; top 69.87 mW with its SRAMs, the partitions as views | `corr-route-12` and `top-route-19` sign-off |
 | DRC and LVS | clean | clean at both levels (routing, DRC and LVS checks) | `corr-route-12` and `top-route-19` sign-off |
 | Scan chains | 8, through the top and P0 to P3 | 8 chains, 10,911 flops, shift simulation passes | final netlists of `top-route-19` and `corr-route-12` |
-| ECO partition setup, extracted | met | +0.005 ns at slow (sign-off, max RC); the same stages gave +0.000 ns in `corr-eco-19` and -0.017 ns (missed) in `corr-eco-20`; -2.266 ns in `corr-eco-13` | `corr-eco-18` sign-off; `corr-eco-19` slack check; `clean-signoff-1` |
+| ECO partition setup, extracted | met | +0.005 ns at slow (sign-off, max RC); the same stages gave +0.000 ns in `corr-eco-19` and -0.017 ns (missed) in `corr-eco-20`; +0.037 ns with the sizing stage (`corr-eco-21`); -2.266 ns in `corr-eco-13` | `corr-eco-18` sign-off; `corr-eco-19` slack check; `clean-signoff-1`; `corr-eco-21` sign-off |
 | ECO partition hold, every mode and corner | met | +0.088 ns | `corr-eco-18` sign-off |
 | ECO netlist against the patched RTL | equivalent | equivalent (with `scan_en` at 0) | `corr-eco-18` sign-off |
 | Size of the ECO | recorded | 2,050 cells added, 490 removed, 455 resized, 1,415 moved; 6,721 nets with new pins, every net routed again; 3 diodes by the antenna stage | `corr-eco-18` stage reports |
