@@ -23,8 +23,9 @@ final stage, is in `doc/images/pfom_corr_eco_routed.png`.
 Three of the four configurations are signed off on their best databases: the frozen
 partition (`corr-route-12`), the ECO partition (`corr-eco-18`, and `corr-eco-21` with the
 last repair by sizing) and the top around it (`top-eco-4`, and `top-eco-6` around
-`corr-eco-21`). The hand-off carries `corr-eco-18` and `top-eco-4`. The frozen top (`top-route-19`) is not, so release 1.0 is not declared, and
-`make signoff` from a clean checkout does not pass (`clean-signoff-1`, below).
+`corr-eco-21`). The hand-off carries `corr-eco-18` and `top-eco-4`. The frozen top
+(`top-route-19`) is not signed off, so release 1.0 is not declared, and `make signoff`
+from a clean checkout does not pass (`clean-signoff-1`, below).
 
 The partition passes its whole sign-off run (`corr-route-12`, SIGNOFF PASS, 29 checks).
 The top's whole sign-off run (`top-route-19`) ends SIGNOFF OPEN with 29 checks passed,
@@ -67,10 +68,10 @@ view stages of commit `46170df`, as do the database of `top-eco-4` (its whole si
 run ran at commit `51abc98`), the flat timing after the ECO and the scan shift through it;
 the hand-off ran at commit `521a8d9`. `corr-eco-19` ran at `51abc98`,
 `clean-signoff-1` (with `corr-eco-20` and `top-eco-5`) at `0b5c681`, and the stages after
-the patch stage of `corr-eco-21`, its sign-off and own checks, and `top-eco-6`, at `a6636aa`. The commits between
-change documents, records, the hand-off's names of the ECO's checkpoints and the scripts
-named here. Older runs name their flows in `runs/`. Each figure names the run that gave
-it.
+the patch stage of `corr-eco-21`, its sign-off and own checks, and `top-eco-6`, at
+`a6636aa`. The other commits change documents, records, the hand-off's names of the
+ECO's checkpoints, the order of `make signoff` and the top's plan check. Older runs name
+their flows in `runs/`. Each figure names the run that gave it.
 
 Closed:
 - Specification (`doc/spec.rst`, with the floorplan, the clock distribution, the budgets
