@@ -109,7 +109,7 @@ SETTINGS    = $(foreach name,$(1),$(name)=$($(name)))
 # Stages
 # ============================================================================
 
-.PHONY: eco-top signoff flat-timing flat-timing-eco scan-shift scan-shift-eco script synth floorplan scan pdn global_place place cts global_route detail_route eco final gds views check-plan show-check-failures ci clean-level block-views FORCE
+.PHONY: eco-top signoff tmem-reset flat-timing flat-timing-eco scan-shift scan-shift-eco script synth floorplan scan pdn global_place place cts global_route detail_route eco final gds views check-plan show-check-failures ci clean-level block-views FORCE
 
 synth:        $(BUILD_DIR)/1_synth.v
 floorplan:    $(BUILD_DIR)/2_floorplan.odb
@@ -229,6 +229,19 @@ scan-shift: $(BUILD_DIR)/10_final.odb
 # The same through the ECO partition
 scan-shift-eco:
 	SCAN_NAME=pfom_eco tb/scan_shift.sh $(BUILD_DIR)/10_final.odb build/pfom_corr_eco/10_final.odb
+
+# ============================================================================
+# Template writes cut by a reset
+# ============================================================================
+
+# The bench comes with the ECO's tests. The ECO's RTL must pass it and the
+# frozen RTL, whose write address the reset clears, must fail it.
+tmem-reset: eco-src
+	bash $(ECO_SRC)/tb/tmem_reset.sh $(ECO_SRC)/rtl eco
+	if bash $(ECO_SRC)/tb/tmem_reset.sh rtl frozen; then \
+	  echo "the frozen RTL passed the cut-write bench"; exit 1; \
+	fi
+	grep -q "^TMEM FAIL [0-9]* of [0-9]* cut writes" build/tmem_reset/frozen/tmem_reset.log
 
 # ============================================================================
 # Flat timing

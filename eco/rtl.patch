@@ -1,10 +1,12 @@
 # ============================================================================
-# rtl.patch  Saturating accumulators and return flag, partition ECO
+# rtl.patch  Saturation, return flag and template writes, partition ECO
 # ============================================================================
 #
 # Applied with patch -p1 to a copy of rtl/ by make eco-src. The sums saturate
 # at -2^19 and 2^19 - 1, and rt_flag_o[0] carries each harmonic's range flag
-# (specification, section 5.4).
+# (specification, section 5.4). The template memories' write address keeps
+# no reset, so that a reset near a write's edge reaches no other word
+# (specification, section 7).
 
 --- a/rtl/pfom_corr.sv
 +++ b/rtl/pfom_corr.sv
@@ -235,3 +237,38 @@
      end
    endgenerate
  
+--- a/rtl/pfom_corr_tmem.sv
++++ b/rtl/pfom_corr_tmem.sv
+@@ -28,13 +28,19 @@
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       write_pending <= 1'b0;
+-      write_address <= '0;
+     end else begin
+       write_pending <= slot_write;
+-      write_address <= slot_address;
+     end
+   end
+ 
++  // The address has no reset and the read request steers the address
++  // multiplexers. A reset asserted near a write's edge then leaves the
++  // macro pins on the cut write's own word while its enable falls, in
++  // whatever order the reset tree clears them.
++  always_ff @(posedge clk) begin
++    write_address <= slot_address;
++  end
++
+   // ==========================================================================
+   // Memory requests
+   // ==========================================================================
+@@ -50,8 +56,8 @@
+   assign south_read    = slot_read & slot_address[10];
+   assign north_write   = write_pending & ~write_address[10];
+   assign south_write   = write_pending & write_address[10];
+-  assign north_address = north_write ? write_address[9:0] : slot_address[9:0];
+-  assign south_address = south_write ? write_address[9:0] : slot_address[9:0];
++  assign north_address = north_read ? slot_address[9:0] : write_address[9:0];
++  assign south_address = south_read ? slot_address[9:0] : write_address[9:0];
+ 
+   // Slots 0 to 15
+   logic [63:0] north_read_data;

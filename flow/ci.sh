@@ -57,6 +57,7 @@ background() {
 }
 background "pfom function" "$top" build/ci/pfom_function.log
 background "ECO function" "$eco" build/ci/eco_function.log
+step "template writes cut by a reset" make tmem-reset
 
 echo "ci: $passed passed, $failed failed"
 test "$failed" -eq 0

@@ -98,6 +98,9 @@ proc netlist_master {name class outputs inputs} {
 
 proc netlist_cell {name master pins} {
   set label $::cone::netlist_label
+  if {[info exists ::cone::renamed($label,$name)]} {
+    set name $::cone::renamed($label,$name)
+  }
   set ::cone::cell_master($label,$name) $master
   set ::cone::cell_pins($label,$name)   $pins
   lappend ::cone::cells($label) $name
@@ -108,6 +111,47 @@ proc netlist_cell {name master pins} {
       lappend ::cone::net_loads($label,$net) [list cell $name $pin]
     }
   }
+}
+
+# Synthesis names a register after its output and its flop type, so one
+# that gains or loses a reset comes out under another name. A register of
+# a netlist data file that the loaded netlist lacks takes the loaded name
+# of the same register and master, when only the type differs.
+proc rename_registers {loaded label file} {
+  set classes {}
+  set names   {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    switch -- [lindex $line 0] {
+      netlist_master { dict set classes [lindex $line 1] [lindex $line 2] }
+      netlist_cell   { dict set names [lindex $line 1] [lindex $line 2] }
+    }
+  }
+  close $channel
+
+  set loaded_registers {}
+  foreach name $::cone::cells($loaded) {
+    if {[cell_class $loaded $name] eq "register" && ![dict exists $names $name]} {
+      dict lappend loaded_registers [regsub {\$_[A-Z0-9_]+_$} $name {}] $name
+    }
+  }
+
+  set renamed {}
+  dict for {name master} $names {
+    if {[dict get $classes $master] ne "register" || [cell_exists $loaded $name]} {
+      continue
+    }
+    set base [regsub {\$_[A-Z0-9_]+_$} $name {}]
+    if {$base eq $name || ![dict exists $loaded_registers $base]} {
+      continue
+    }
+    set matches [dict get $loaded_registers $base]
+    if {[llength $matches] == 1 && $::cone::cell_master($loaded,[lindex $matches 0]) eq $master} {
+      set ::cone::renamed($label,$name) [lindex $matches 0]
+      lappend renamed $name [lindex $matches 0]
+    }
+  }
+  return $renamed
 }
 
 proc netlist_port {name direction net} {

@@ -23,6 +23,9 @@ proc netlist_data {netlist data} {
 netlist_data $start/1_synth.v $objects/eco_frozen.tcl
 netlist_data $build/1_synth.v $objects/eco_patched.tcl
 read_netlist_data frozen  $objects/eco_frozen.tcl
+foreach {name frozen_name} [rename_registers frozen patched $objects/eco_patched.tcl] {
+  puts "register $name keeps its frozen name $frozen_name"
+}
 read_netlist_data patched $objects/eco_patched.tcl
 
 # ============================================================================

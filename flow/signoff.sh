@@ -69,6 +69,7 @@ step "pfom ECO GDS" make LEVEL=pfom eco-top
 # Lane 3: own checks of what the command does not measure
 {
   step "pfom_corr plan check" make LEVEL=pfom_corr check-plan
+  step "template writes cut by a reset" make tmem-reset
   step "pfom plan check" make LEVEL=pfom check-plan
   step "scan shift" make LEVEL=pfom scan-shift
   step "flat timing" make flat-timing
@@ -79,7 +80,7 @@ wait
 
 passed=$(grep -c '^pass ' "$results")
 failed=$(grep -c '^fail ' "$results")
-expected=14
+expected=15
 echo "signoff: $passed passed, $failed failed"
 grep '^fail ' "$results" | sed 's/^fail /failed: /'
 if [ $((passed + failed)) -ne $expected ]; then
