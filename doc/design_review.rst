@@ -79,7 +79,7 @@ The first review gave eleven findings, listed in the following table.
    * - R9
      - minor
      - Ranking in a slot of its own: the shadow holds one template a partition and is overwritten every 64 cycles.
-     - Ranking runs in the correlate slot one pass behind, with three frames in flight.
+     - Ranking runs in the correlate slot one pass behind.
      - The testbench's latency check after each wait marker (at most 5,120 cycles).
      - passes in every run
    * - R10

@@ -94,9 +94,12 @@ the pixels of row `y = b / 16` and columns `x = 4 (b mod 16) + i`, pixel `i` in 
 - A template load header waits until every frame accepted before it has finished its
   correlation. Frames behind it wait behind it. So a frame is always matched against
   exactly the templates that were loaded before its header in the stream.
+- A frame or template header offered in the cycle after the last beat of a template load
+  waits that one cycle.
 - Once a header is taken, the packet's other beats are never stalled. `rx_ready` is high in
   every cycle in which one of them is offered.
-- A configuration write is taken at once, including while frames are in flight.
+- A configuration write or an ignored header is taken at once, including while frames
+  are in flight.
 
 A frame is accepted when its header is taken. Every accepted frame returns exactly one
 result record, in stream order, whatever the stalls on `res_ready`.
@@ -105,7 +108,9 @@ A template slot that has never been loaded since power-up holds undefined data, 
 does every score computed from it. All 128 templates must be loaded before the first frame
 whose result is used. Templates are kept through a reset, except that a load cut by a
 reset leaves its template partly written. A load counts as cut if the reset comes less
-than 16 cycles after its last beat was taken.
+than 16 cycles after its last beat was taken. In the frozen revision a reset asserted
+within a few tenths of a nanosecond before the edge of a template write can also
+overwrite one word of another template.
 
 3 Configuration registers
 =========================
@@ -164,10 +169,18 @@ value is then held at its bound instead of wrapping.
 ========================
 
 With `res_ready` high, templates loaded and frames sent back to back, one record is sent
-every 2,048 cycles. Three frames are in flight at once: one in the frame store, one in
-the polar stage and one in correlation. From the cycle that the last pixel beat of a frame
-is taken, with the pipeline otherwise empty and `res_ready` high, the first word of its
-record is sent within 5,120 cycles.
+every 2,048 cycles on average with four lanes a partition (`LANES` of 4) and every 4,096
+cycles with two. The four-lane figure holds while the polar stage of every frame fits in
+2,048 cycles (Pondweed-OM specification, section 3). A longer polar stage lengthens the
+period, to at most 2,962 cycles. The first word of a record can move by up to three cycles
+with the scores, because the finished list waits for the last template to rise through
+the ranks.
+
+At most four accepted frames are without a complete record while `res_ready` is high (one
+arriving, one in the polar stage, one in correlation and one in ranking), and at most six
+while it is held low. From the cycle that the last pixel beat of a frame is taken, with
+the pipeline otherwise empty and `res_ready` high, the first word of its record is sent
+within 5,120 cycles with four lanes and within 7,168 cycles with two.
 
 When `res_ready` is held low, at most two records wait inside the design. Correlation of a
 new frame then stops, the frame and spectrum stores fill, and `rx_ready` goes low before
@@ -176,7 +189,8 @@ the next frame's first pixel beat. No record is lost or reordered.
 6 Reset
 =======
 
-`rst_n` is asynchronous. Asserting it clears every register of the design at once.
+`rst_n` is asynchronous. Asserting it clears every register of the design at once, except
+the template memories' write address from the ECO revision on.
 Its release is synchronized to `clk` in two stages. The minimum length of a reset is two
 periods of `clk` with the clock running. While the reset is asserted, and for the two
 cycles after its release that the synchronizer takes, `rx_ready` and `res_valid` are low.

@@ -10,7 +10,8 @@ Pondweed-OM matches 64x64 diffraction patterns against 128 template spectra in p
 Fourier space and reports the four best templates with their in-plane angles. It is built
 in IHP SG13G2 as one top level, `pfom`, and four copies of one hardened correlation
 partition, `pfom_corr`. Everything runs on one clock, `clk`, at 103 MHz (9.708 ns), and one
-pattern is matched every 2,048 cycles. What is seen at the ports is given in the
+pattern is matched every 2,048 cycles with four lanes, except for the slow geometries of
+section 3. What is seen at the ports is given in the
 Pondweed-OM interface specification. This document gives the arithmetic, the pipeline,
 the bus between the levels, clocking, reset, the floorplan and the budgets.
 
@@ -21,8 +22,9 @@ the report or test that called for it.
 1 Pipeline
 ==========
 
-A frame passes through three stages of at most 2,048 cycles each. Ranking runs in the
-correlate stage's slot, one pass behind it. The following table lists the stages.
+A frame passes through three stages, each sized to 2,048 cycles with four lanes, though
+the polar stage can take up to 2,962 cycles for some geometries (section 3). Ranking runs in the correlate stage's slot,
+one pass behind it. The following table lists the stages.
 
 ===========  ===============================================  ============================
 Stage        Work                                             Buffer handed on
@@ -90,12 +92,16 @@ The resampler reads the frame store in 64-bit words of eight pixels (word `8y + 
 Each sample reads its own words, one a cycle: one or two for each row that has weight,
 and none for a neighbour of weight 0 or off the frame. With a step of 0 only the first
 sample reads. A sample takes at least two cycles, because one multiplier forms both
-coordinates. The angular transform takes the 32 samples of a radius one a cycle and then holds the
-stream for 33 cycles while it forms and writes the radius's four words. With the
-workload configuration (`RADIUS_STEP` of 2.0 and the centre near the middle) the stage
-takes about 1,650 cycles. A geometry whose samples need many reads, the slowest found
-taking about 1,720 cycles in the resampler alone, can take longer than 2,048 cycles, and
-the pattern period then grows by the excess.
+coordinates, and at most four. The resampler runs at most four samples ahead of the
+angular transform. The angular transform takes the 32 samples of a radius one a cycle and
+then holds the stream for 33 cycles while it forms and writes the radius's four words. Its
+first pass uses the smallest exponent at which `G_re[0]` fits (section 4). When another
+component does not fit at that exponent, the pass is repeated with the next one and the
+hold lasts 66 cycles. With the workload configuration (`RADIUS_STEP` of 2.0 and the centre
+near the middle) the stage takes about 1,600 cycles. Repeated passes and a geometry whose
+samples need many reads make it longer, up to 2,962 cycles with four cycles a sample and a
+repeated pass at every radius. Where the stage takes longer than 2,048 cycles, the pattern
+period grows by at most the excess.
 
 4 Angular transform and block scaling
 =====================================
@@ -368,6 +374,14 @@ register pairs are bypassed. The minimum reset
 length is two clock periods, because the assertion is asynchronous and the release needs
 no pipeline to drain.
 
+The assertion is timed against nothing, so the reset tree clears the template memories'
+write enable, their address and the bus registers in no defined order near an edge. From
+the ECO revision on, the write address register has no reset, and each memory takes the
+slot's address only for a read and the write address otherwise. A reset that cuts a
+write then leaves the memory's pins on the cut word while the enable falls, so at most
+that word changes. In the frozen revision the reset also clears the write address, and
+the write enable chooses the address, so a late enable can write another template's word.
+
 In mode `shift` the tester drives `rst_n` as it drives the scan inputs, 4.9 ns into its
 40 ns cycle, holds it high through every shift, and changes it only in a cycle without a
 clock pulse. With the register pairs bypassed, its assertion must then reach every
@@ -529,10 +543,10 @@ top total                              16,000       25,144
 partition total                        16,000       11,827
 =====================================  ===========  ============
 
-Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps
-over the logic and across the SRAMs' Metal4 supply pins, and TopMetal1 straps, with the
-supply pins on TopMetal1. The top routes signals up to TopMetal1 and joins the partitions
-from TopMetal2 straps.
+Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails joined to
+TopMetal1 straps, which are the supply pins, with Metal5 straps over each template SRAM
+across its Metal4 supply pins. The top routes signals up to TopMetal1 and joins the
+partitions from TopMetal2 straps.
 
 10 Budgets
 ==========

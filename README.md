@@ -6,7 +6,8 @@ each onto 16 radii by 32 angles, transforms every ring into 16 angular harmonics
 correlates the spectrum against 128 stored templates and returns the four best templates
 with their in-plane angles. It is built in IHP SG13G2 at 103 MHz as one top level, `pfom`,
 with four copies of the hardened correlation partition `pfom_corr`, and matches one
-pattern every 2,048 cycles.
+pattern every 2,048 cycles with four lanes a partition (longer for the slow geometries
+of the specification, section 3).
 
 ![Correlation partition, routed](doc/images/pfom_corr_routed.png)
 
