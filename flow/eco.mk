@@ -100,7 +100,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/1_synth
 $(ECO_STAMPS)/eco_patch: $(ECO_BUILD)/1_synth.v FORCE
 	@test -f $(ECO_START)/10_final.odb -a -f $(ECO_START)/1_synth.v || \
 	  { echo "eco-route: $(ECO_START)/10_final.odb and 1_synth.v are missing; make LEVEL=pfom_corr final builds them"; exit 1; }
-	$(call stamp,$(ECO_BUILD)/1_synth.v $(ECO_START)/1_synth.v $(ECO_START)/10_final.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/eco_patch.tcl $(FLOW_DIR)/eco_cones.tcl $(FLOW_DIR)/eco_netlist.tcl $(FLOW_DIR)/checked_route.tcl $(SLOW_LIBS),$(call SETTINGS,SIGNAL_LAYERS CLOCK_LAYERS PLACE_PADDING DRT_END_ITER SCAN_CHAINS REPAIR_TNS HOLD_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_ROUNDS ECO_SIZING_MARGIN ECO_SETUP_MARGIN ECO_OVERFLOW_LIMIT))
+	$(call stamp,$(ECO_BUILD)/1_synth.v $(ECO_START)/1_synth.v $(ECO_START)/10_final.odb $(COMMON) $(SDC_FUNC) $(FLOW_DIR)/eco_patch.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/eco_cones.tcl $(FLOW_DIR)/eco_netlist.tcl $(FLOW_DIR)/checked_route.tcl $(SLOW_LIBS),$(call SETTINGS,SIGNAL_LAYERS CLOCK_LAYERS PLACE_PADDING DRT_END_ITER SCAN_CHAINS REPAIR_TNS HOLD_MARGIN ECO_HOLD_MARGIN ECO_REPAIR_ROUNDS ECO_SIZING_MARGIN ECO_SETUP_MARGIN ECO_OVERFLOW_LIMIT))
 
 $(ECO_BUILD)/9_eco_patch.odb: $(ECO_STAMPS)/eco_patch
 	$(call eco_openroad,eco_patch)

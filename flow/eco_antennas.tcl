@@ -50,6 +50,7 @@ while {$violations > 0} {
     }
   }
   set cells_before [llength [$block getInsts]]
+  close_antenna_name_gaps $block
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
   foreach inst $held {
     $inst setPlacementStatus PLACED

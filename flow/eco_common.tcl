@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_common.tcl  Settings and helpers of the ECO stages after the patch
+# eco_common.tcl  Settings and helpers shared by the ECO stages
 # ============================================================================
 
 # The patch stage's global routing settings. With them a global route of
@@ -45,5 +45,36 @@ proc keep_congested_guides {block} {
         odb::dbGuide_destroy $guide
       }
     }
+  }
+}
+
+# The antenna repair names its cells ANTENNA_<n> from the first number that
+# no cell holds and then counts on without looking, so a name above a gap
+# is taken twice and the tool stops (signal 11 in corr-eco-22, after the
+# patch's sweep removed the frozen ANTENNA_7 and ANTENNA_13 with the old
+# memory address cones). The highest numbers move down into the gaps
+# before each repair.
+proc close_antenna_name_gaps {block} {
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+      dict set taken $number $inst
+    }
+  }
+  set count [dict size $taken]
+  set free {}
+  for {set number 1} {$number <= $count} {incr number} {
+    if {![dict exists $taken $number]} {
+      lappend free $number
+    }
+  }
+  foreach number [lsort -integer -decreasing [dict keys $taken]] {
+    if {$number <= $count} {
+      break
+    }
+    set target [lindex $free 0]
+    set free   [lrange $free 1 end]
+    puts "antenna cell ANTENNA_$number renamed ANTENNA_$target"
+    [dict get $taken $number] rename ANTENNA_$target
   }
 }

@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_cones.tcl
 source $::env(FLOW_DIR)/checked_route.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
 
 set start   $::env(ECO_START)
 set objects $build/objects
@@ -1252,15 +1253,6 @@ set shift_allowed 1
 # in the timer's threads (heap corruption, signal 6).
 set slack_order 0
 
-# The clock tree's buffers and gates keep their places
-proc is_clock_cell {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
 
 # Rows, and each row's cells as padded site intervals {first last inst},
 # or {first last fixed} for what never moves
@@ -2949,6 +2941,7 @@ proc repair_antennas_clock_held {args} {
       lappend held $inst
     }
   }
+  close_antenna_name_gaps [ord::get_db_block]
   set failed [catch {repair_antennas {*}$args} message options]
   foreach inst $held {
     $inst setPlacementStatus PLACED
