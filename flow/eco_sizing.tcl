@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_sizing.tcl  Last setup repair of the routed ECO partition, by sizing
+# eco_sizing.tcl  Last electrical and setup repair of the routed ECO
 # ============================================================================
 
 # The patch stage's rounds leave the ECO with no setup margin at sign-off,
@@ -7,8 +7,8 @@
 # takes: +0.005 ns in corr-eco-18, +0.000 ns in corr-eco-19 and -0.017 ns in
 # corr-eco-20, each on the accumulators' bound selects. This stage reads the
 # patch stage's routed database with its own extraction at sign-off's RC,
-# sizes the cells on the paths under ECO_FINAL_MARGIN (no buffers, no
-# clones, no pin swaps), legalizes with only the clock tree held, so that
+# repairs slew and capacitance on it, sizes the cells on the paths under
+# ECO_FINAL_MARGIN (no buffers, no clones, no pin swaps), legalizes with only the clock tree held, so that
 # neighbours move aside by a few sites, and routes again the nets of the
 # cells that changed or moved. The antenna stage then repairs what the
 # route leaves. On corr-eco-20's database, 5 cells resized and 31 nets
@@ -59,6 +59,20 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# Electrical repair on the same parasitics. The copied address cones drive
+# the template memories' pins from cells of size 1, and the patch stage's
+# repair on placement estimates left five of them at 0.81 ns of slew at
+# slow, against the pins' 0.595 ns (corr-eco-24).
+repair_design -slew_margin 10 -cap_margin 10
+set buffers 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr buffers
+  }
+}
+puts [format "sizing: %d buffers from the electrical repair, setup at slow %.3f ns" $buffers [worst $slow max]]
+
 repair_timing -setup -setup_margin $::env(ECO_FINAL_MARGIN) -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -skip_buffering -repair_tns $::env(REPAIR_TNS)
 puts [format "sizing: setup at slow %.3f ns, hold at fast %.3f ns after sizing" [worst $slow max] [worst $fast min]]
@@ -67,6 +81,9 @@ puts [format "sizing: setup at slow %.3f ns, hold at fast %.3f ns after sizing" 
 # may move aside. A failed reach is undone before the next.
 set resized 0
 foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    continue
+  }
   set old [lindex [dict get $before [$inst getName]] 0]
   if {$old ne [[$inst getMaster] getName]} {
     set grow [expr {[[$inst getMaster] getWidth] - [[[ord::get_db] findMaster $old] getWidth]}]
@@ -123,7 +140,8 @@ check_placement -verbose
 # The nets of each resized or moved cell are routed again
 set changed {}
 foreach inst [$block getInsts] {
-  if {[dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {

@@ -119,3 +119,13 @@ report with more overflowed tiles than the limit:
     case hidden_overflow: stopped (global route left an overflow of 5 but wrote no congestion report)
     case no_table: stopped (global route printed no final congestion table)
     case over_limit: stopped (global route left 3 overflowed tiles, more than 2)
+
+The template memory bench (`make tmem-reset`, which runs the bench that the ECO's tests
+add) must fail on the frozen RTL, whose reset clears the write address, and pass on the
+ECO's RTL. The target runs both every time and fails unless the frozen RTL fails with its
+count line. On the frozen RTL the bench reports, for example:
+
+::
+
+    TMEM FAIL template 17, skew 2, reset 0.10 ns ahead, lag 0.20 ns, next slot  idle: 1 words of other templates changed
+    TMEM FAIL 80 of 108 cut writes changed words of other templates
