@@ -39,9 +39,39 @@ set block [ord::get_db_block]
 set slow  [sta::find_scene slow]
 set fast  [sta::find_scene fast]
 
-# The resizer follows its changes on the global route, which a global
-# route of the routed patch gives with the patch stage's settings; every
-# net keeps its extracted parasitics until a change
+proc worst {scene kind} {
+  return [sta::time_sta_ui [sta::worst_slack_scene $scene $kind]]
+}
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Electrical repair on the extraction. The hold repair of the patch stage's
+# rounds drives several template memory address pins from delay cells, 0.81
+# ns of slew at slow against the pins' 0.595 ns (corr-eco-24), which its
+# estimates did not show. The resizer estimates the nets it changes from
+# placement: the global route of the routed patch repeats its stored
+# guides, which miss the antenna cells of the last repair, and a repair on
+# it stops there (RSZ-0074).
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner [write_corner_spef $spef $corner]
+}
+puts [format "sizing: extracted setup at slow %.3f ns, hold at fast %.3f ns before" [worst $slow max] [worst $fast min]]
+repair_design -slew_margin 10 -cap_margin 10
+set buffers 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr buffers
+  }
+}
+puts "sizing: $buffers buffers from the electrical repair"
+
+# The resizer follows its sizing on the global route, which a global route
+# of the routed patch gives with the patch stage's settings; every net but
+# the repair's keeps its extracted parasitics until a change
 eco_routing_settings $block
 global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $build/reports/eco_sizing_congestion.rpt
@@ -50,28 +80,7 @@ estimate_parasitics -global_routing
 foreach corner $corners {
   read_spef -corner $corner [write_corner_spef $spef $corner]
 }
-proc worst {scene kind} {
-  return [sta::time_sta_ui [sta::worst_slack_scene $scene $kind]]
-}
-puts [format "sizing: extracted setup at slow %.3f ns, hold at fast %.3f ns before" [worst $slow max] [worst $fast min]]
-
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Electrical repair on the same parasitics. The copied address cones drive
-# the template memories' pins from cells of size 1, and the patch stage's
-# repair on placement estimates left five of them at 0.81 ns of slew at
-# slow, against the pins' 0.595 ns (corr-eco-24).
-repair_design -slew_margin 10 -cap_margin 10
-set buffers 0
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    incr buffers
-  }
-}
-puts [format "sizing: %d buffers from the electrical repair, setup at slow %.3f ns" $buffers [worst $slow max]]
+puts [format "sizing: setup at slow %.3f ns, hold at fast %.3f ns after the electrical repair" [worst $slow max] [worst $fast min]]
 
 repair_timing -setup -setup_margin $::env(ECO_FINAL_MARGIN) -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -skip_buffering -repair_tns $::env(REPAIR_TNS)
