@@ -51,27 +51,62 @@ foreach inst [$block getInsts] {
 # Electrical repair on the extraction. The hold repair of the patch stage's
 # rounds drives several template memory address pins from delay cells, 0.81
 # ns of slew at slow against the pins' 0.595 ns (corr-eco-24), which its
-# estimates did not show. The resizer estimates the nets it changes from
-# placement: the global route of the routed patch repeats its stored
-# guides, which miss the antenna cells of the last repair, and a repair on
-# it stops there (RSZ-0074).
+# estimates did not show. Each memory pin over 90% of its slew limit gets a
+# buffer of its own, and a cell over 90% of its capacitance limit the next
+# size. repair_design is not used: its buffers on placement estimates cost
+# 0.83 ns of setup that the stale extraction of their nets hid (corr-eco-25).
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner [write_corner_spef $spef $corner]
 }
 puts [format "sizing: extracted setup at slow %.3f ns, hold at fast %.3f ns before" [worst $slow max] [worst $fast min]]
-repair_design -slew_margin 10 -cap_margin 10
-set buffers 0
+set_max_transition 0.535 [current_design]
+set_max_capacitance 0.27 [current_design]
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set report [utl::redirectStringEnd]
+set cells {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
+  dict set cells [string map {\\ ""} [$inst getName]] $inst
+}
+set section ""
+set buffers 0
+set upsized 0
+foreach line [split $report "\n"] {
+  if {[string match "max slew*" $line]} {
+    set section slew
+  } elseif {[string match "max capacitance*" $line]} {
+    set section capacitance
+  }
+  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+    continue
+  }
+  if {![dict exists $cells $inst_name]} {
+    error "sizing: no cell $inst_name in the electrical report"
+  }
+  set inst [dict get $cells $inst_name]
+  if {$section eq "slew" && [[$inst getMaster] isBlock]} {
+    set box [[$inst findITerm $pin_name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDefUnits]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDefUnits]}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $inst_name/$pin_name] -location [list $x $y] \
+      -buffer_name eco_pin_buffer_$buffers -net_name eco_pin_net_$buffers
+    puts "sizing: buffer at $inst_name/$pin_name"
     incr buffers
+  } elseif {$section eq "capacitance" && ![[$inst getMaster] isBlock]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(.*)_1$} $master -> family] && [[ord::get_db] findMaster ${family}_2] ne "NULL"} {
+      $inst swapMaster [[ord::get_db] findMaster ${family}_2]
+      puts "sizing: $inst_name from $master to ${family}_2"
+      incr upsized
+    }
   }
 }
-puts "sizing: $buffers buffers from the electrical repair"
+puts "sizing: $buffers buffers at memory pins, $upsized cells sized up for capacitance"
 
 # The resizer follows its sizing on the global route, which a global route
-# of the routed patch gives with the patch stage's settings; every net but
-# the repair's keeps its extracted parasitics until a change
+# of the routed patch gives with the patch stage's settings; every net
+# keeps its extracted parasitics until a change
 eco_routing_settings $block
 global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $build/reports/eco_sizing_congestion.rpt
