@@ -12,7 +12,7 @@ HANDOFF_LEVELS := pfom_corr pfom pfom_corr_eco pfom_eco
 
 HANDOFF_RUN_pfom_corr     := corr-route-12
 HANDOFF_RUN_pfom          := top-route-19
-HANDOFF_RUN_pfom_corr_eco := corr-eco-24
+HANDOFF_RUN_pfom_corr_eco := corr-eco-26
 HANDOFF_RUN_pfom_eco      := top-eco-7
 
 # The view sessions of the top are small
