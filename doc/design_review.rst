@@ -218,7 +218,7 @@ following table.
      - Exchanging each accumulator bit's a22oi for an a221oi by hand costs 0.07 to 0.26 ns at slow, against +0.06 ns of slack, and the library has no larger a221oi.
      - The changed registers' cones are copied from a synthesis of the patched RTL with the frozen script, its lanes mapped without ABC's rewriting so that the frozen adders stay, and the ECO runs a repair round on its extracted layout.
      - Sign-off slack of the ECO partition, and flat timing after the ECO.
-     - passes in `corr-eco-18`: setup +0.005 ns at slow at the ECO partition's sign-off (-2.266 ns in `corr-eco-13`, -8.463 ns in `corr-eco-10`), after the bound selects were placed at their loads, resized cells were sized in place and the repair rounds routed; open as a flow result: the same stages gave +0.000 ns in `corr-eco-19` and -0.017 ns in `corr-eco-20` (`clean-signoff-1`), on the same bound select paths; the last repair by sizing added since gives +0.037 ns on `corr-eco-20`'s patch stage (`corr-eco-21`) on their own global route (`runs/corr_eco_4.rst`); flat timing with `top-route-19` passes in both modes at slow and fast, setup +0.006 ns at slow and hold +0.041 ns at fast
+     - passes in `corr-eco-18`: setup +0.005 ns at slow at the ECO partition's sign-off (-2.266 ns in `corr-eco-13`, -8.463 ns in `corr-eco-10`), after the bound selects were placed at their loads, resized cells were sized in place and the repair rounds routed; open as a flow result: the same stages gave +0.000 ns in `corr-eco-19` and -0.017 ns in `corr-eco-20` (`clean-signoff-1`), on the same bound select paths; the last repair by sizing added since gives +0.037 ns on `corr-eco-20`'s patch stage (`corr-eco-21`) on their own global route (`runs/corr_eco_4.rst`); with the template write reset rule, +0.073 ns in `corr-eco-23` and +0.101 ns in `corr-eco-24` and in `corr-eco-26`, which passes its whole sign-off run (`runs/corr_eco_5.rst`); flat timing with `top-route-19` passes in both modes at slow and fast, setup +0.006 ns at slow and hold +0.041 ns at fast
    * - E2
      - high
      - P0's flag reaches the top's `u_ift.harmonic_flag` on a path that the top's hold repair never saw, while its twin from `rt_valid` missed hold by 0.006 ns at fast (`top-route-17`), and the top must not change.
@@ -248,7 +248,7 @@ following table.
      - The top's chains grow by 68 to 76 flops each, not a uniform 75.
      - The chain lengths come from the stitched ECO netlist.
      - Scan shift through the ECO partition (`make scan-shift-eco`).
-     - passes with `corr-eco-18`: 8 chains, 11,507 flops; the partition's chains hold 232 to 253 flops
+     - passes with `corr-eco-18`: 8 chains, 11,507 flops; the partition's chains hold 232 to 253 flops (232 to 252 in `corr-eco-26`, whose shift simulation passes too)
    * - E7
      - low
      - The final database is filled, so the new cells find no free site unless fill is removed.

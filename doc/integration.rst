@@ -213,9 +213,9 @@ Chains    Top flops    Partition flops  Total
 
 A whole load or unload takes 1,367 shift cycles, 54.68 us at the 40 ns period.
 
-The ECO adds 149 flops to each partition's chains, which then hold 232 to 253 flops each
-(`corr-eco-18`). The top's chains then hold 1,383 to 1,466 flops (11,507 in all), so a load
-takes 1,466 shift cycles, 58.64 us. The scan shift simulation passes on all eight.
+The ECO adds 149 flops to each partition's chains, which then hold 232 to 252 flops each
+(`corr-eco-26`). The top's chains then hold 1,383 to 1,463 flops (11,507 in all), so a load
+takes 1,463 shift cycles, 58.52 us. The scan shift simulation passes on all eight.
 
 4.3 Reset from the tester
 -------------------------
@@ -299,15 +299,12 @@ top         1.5%     0.087%                       69.87 mW                     `
 Bright patterns wrap the partition's 20-bit accumulators (Pondweed-OM specification,
 section 5.1). The ECO on the frozen partition makes them saturate and set the return bus's
 reserved flag, which the top already maps to bit 30 of each result entry (interface
-specification, section 4), so that bit can be 1 after the ECO. The partition's outline
+specification, section 4), so that bit can be 1 after the ECO. It also gives the template
+memories' write address no reset (specification, section 7), so that a reset asserted
+near a template write's edge changes no word but the cut one. The partition's outline
 and pins and the whole top stay unchanged, and the ECO is held to the same limits, flat
-timing included. The ECO partition of `corr-eco-18` passes its whole sign-off run
-(SIGNOFF PASS, setup +0.005 ns at slow, hold +0.088 ns), the top around it of `top-eco-4`
-passes its own (SIGNOFF PASS, setup +0.092 ns at slow, hold +0.041 ns at fast), and flat
-timing across both levels with it passes in both modes at slow and fast (the project's
-run records). A later ECO run with a last setup repair by sizing (`corr-eco-21`, and the
-top around it, `top-eco-6`) passes both sign-off runs too, with setup +0.037 ns in the
-partition; the hand-off carries `corr-eco-18` and `top-eco-4`. The
+timing included. The ECO partition of `corr-eco-26` and the top around it of `top-eco-7`
+are the ones handed off, with the sign-off results of the project's run records. The
 following table gives what changes in the views.
 
 .. list-table::
@@ -316,28 +313,28 @@ following table gives what changes in the views.
 
    * - View
      - Before the ECO (`corr-route-12`, `top-route-19`)
-     - After the ECO (`corr-eco-18`, `top-eco-4`)
+     - After the ECO (`corr-eco-26`, `top-eco-7`)
    * - partition LEF
      - 935 x 1,077.30 um, the pins of section 1.2
      - unchanged
    * - partition Liberty
      - `rt_flag_o[0]` is constant low and has no arc. `rt_flag_o[3:1]` pass `rt_flag_i[2:0]` on.
-     - `rt_flag_o[0]` gets an arc from `clk`, as `rt_data_o` has. The feedthrough arcs stay. The partition is routed again whole, so pin capacitances change (`bc_sel_i[1]` 0.179 pF before, 0.222 pF after, and `bc_data_i[60]` 0.154 and 0.217 pF, at slow; the largest input, `scan_en`, 0.230 pF).
+     - `rt_flag_o[0]` gets an arc from `clk`, as `rt_data_o` has. The feedthrough arcs stay. The partition is routed again whole, so pin capacitances change (`bc_sel_i[1]` 0.179 pF before, 0.209 pF after, and `bc_data_i[60]` 0.154 and 0.208 pF, at slow; `scan_en` 0.179 and 0.246 pF).
    * - partition netlist, SPEF and GDS
      - `corr-route-12`
-     - `corr-eco-18`
+     - `corr-eco-26`
    * - top netlist, SPEF and LEF
      - `top-route-19`
      - the same files
    * - top GDS
      - with the layout of `corr-route-12`
-     - with the layout of `corr-eco-18`
+     - with the layout of `corr-eco-26`
    * - top functional constraints
      - hold every partition's `rt_flag_o` at 0
      - no longer hold `rt_flag_o` at 0
    * - top Liberty
      - timed with the partition views of `corr-route-12`
-     - timed with those of `corr-eco-18` and the new constraints
+     - timed with those of `corr-eco-26` and the new constraints
 
 For the chip the pins, budgets and supplies stay as they are. Only bit 30 of a result
 entry gains a meaning.
@@ -353,8 +350,8 @@ Folder            Level                       Run
 ================  ==========================  ===============
 `pfom_corr/`      partition before the ECO    `corr-route-12`
 `pfom/`           top before the ECO          `top-route-19`
-`pfom_corr_eco/`  partition after the ECO     `corr-eco-18`
-`pfom_eco/`       top after the ECO           `top-eco-4`
+`pfom_corr_eco/`  partition after the ECO     `corr-eco-26`
+`pfom_eco/`       top after the ECO           `top-eco-7`
 ================  ==========================  ===============
 
 Each folder holds the files in the following table, named after the cell (`pfom` or

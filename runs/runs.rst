@@ -621,6 +621,51 @@ detailed router's count, then sign-off's minimum-area spots.
      - 0 router violations
      - 298,668 (sign-off)
      - `clean_signoff_1.rst`
+   * - corr-eco-22
+     - the ECO with the template write reset rule (commit `4b3c24f`): the patch stage stopped on signal 11 in its first antenna repair, a diode name that stood
+     - -
+     - -
+     - -
+     - 24 tiles before the stop
+     - -
+     - -
+     - `corr_eco_5.rst`
+   * - corr-eco-23
+     - the ECO of commit `20181a9` in the shared build folder; slack, antenna, frozen and equivalence checks pass, electrical fails (7 pins)
+     - -1.048 extracted after the patch, -0.173 before round 2, +0.090 estimated after it, +0.073 at the sizing stage; sign-off +0.073
+     - 0 (sign-off)
+     - +0.093 estimated (sign-off +0.097)
+     - -
+     - 0 router violations
+     - -
+     - `corr_eco_5.rst`
+   * - corr-eco-24
+     - the ECO of commit `20181a9` in `clean-signoff-2`; SIGNOFF FAIL, electrical alone (30 of 31 checks pass)
+     - -1.048 extracted after the patch, -0.159 before round 2, +0.086 estimated after it, +0.101 at the sizing stage; sign-off +0.101
+     - 0 (sign-off)
+     - +0.098 estimated (sign-off +0.093)
+     - -
+     - 0 router violations
+     - 298,262 (sign-off)
+     - `corr_eco_5.rst`
+   * - corr-eco-25
+     - `corr-eco-24`'s patch stage with a sizing stage that ran repair_design first (commit `eb4d64a`, 14 buffers); SIGNOFF FAIL on slack, electrical (one capacitance pin) and record
+     - +0.101 at the sizing stage before and after its repair, on a stale extraction of the changed nets; sign-off -0.830 at one accumulator bit, behind a new sg13g2_buf_1 with a fanout of 8
+     - -5.724 (sign-off)
+     - +0.098 estimated (sign-off +0.093)
+     - -
+     - 0 router violations
+     - 298,443 (sign-off)
+     - `corr_eco_5.rst`
+   * - corr-eco-26
+     - `corr-eco-24`'s patch stage with the sizing, antenna, final and view stages of commit `da3f16f`: buffers at the memory pins over 90% of their slew limit, cells over 90% of their capacitance limit sized up; SIGNOFF PASS, 31 checks
+     - +0.101 at the sizing stage; sign-off +0.101
+     - 0 (sign-off)
+     - +0.098 estimated (sign-off +0.093)
+     - -
+     - 0 router violations
+     - 298,365 (sign-off)
+     - `corr_eco_5.rst`
    * - top-eco-1
      - the top's GDS with `corr-eco-10` and its sign-off, without a verdict (DRC unfinished; LVS stops at the unsigned partition; 24 checks pass)
      - -0.231 at P3's `bc_data_i[53]` (sign-off)
@@ -675,6 +720,15 @@ detailed router's count, then sign-off's minimum-area spots.
      - 0 (DRC and LVS checks)
      - -
      - `clean_signoff_1.rst`
+   * - top-eco-7
+     - the top's GDS with `corr-eco-26` and its sign-off: SIGNOFF PASS, 32 checks
+     - +0.092 (sign-off)
+     - 0
+     - +0.041 (sign-off)
+     - -
+     - 0 (DRC and LVS checks)
+     - -
+     - `clean_signoff_2.rst`
    * - clean-signoff-1
      - `make signoff` from a clean clone of commit `0b5c681`, empty build folder: both frozen levels rebuilt byte for byte; `pfom_corr` PASS, `pfom` OPEN (mutants), `pfom_corr_eco` FAIL (slack), `pfom_eco` FAIL (levels), the top's plan check FAIL (a stale pin rule); 10 of 14 steps pass
      - see the rows of `corr-route-12`, `top-route-19`, `corr-eco-20` and `top-eco-5`
@@ -684,3 +738,12 @@ detailed router's count, then sign-off's minimum-area spots.
      - -
      - -
      - `clean_signoff_1.rst`
+   * - clean-signoff-2
+     - `make signoff` from a clean clone: the frozen levels at commit `428678f`, the rest at `20181a9`; the ECO's stages after the patch stage and the ECO levels again at `da3f16f`. Both frozen levels rebuilt byte for byte as a separate build; `pfom_corr` PASS, `pfom` OPEN (mutants), `corr-eco-24` FAIL (electrical), `corr-eco-26` PASS, `top-eco-7` PASS; every own check passes
+     - see the rows of `corr-route-12`, `top-route-19`, `corr-eco-24`, `corr-eco-26` and `top-eco-7`
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `clean_signoff_2.rst`

@@ -16,119 +16,119 @@ adds a third repair round), 935 x 1,077 um: the two template SRAMs north and sou
 logic band between them, and the broadcast and return pins on the west and east edges.
 The top after its detailed route and fill (run `top-route-19`) is in
 `doc/images/pfom_routed.png`, and after an early clock tree (run `top-route-8`) in
-`doc/images/pfom_placed.png`. The partition after the ECO (run `corr-eco-18`), drawn by its
-final stage, is in `doc/images/pfom_corr_eco_routed.png`.
+`doc/images/pfom_placed.png`. The partition after the ECO (run `corr-eco-26`), drawn by its
+final stage (`flow/10_final.tcl`), is in `doc/images/pfom_corr_eco_routed.png`.
 
 ## Status
 
-Three of the four configurations are signed off on their best databases: the frozen
-partition (`corr-route-12`), the ECO partition (`corr-eco-18`, and `corr-eco-21` with the
-last repair by sizing) and the top around it (`top-eco-4`, and `top-eco-6` around
-`corr-eco-21`). The hand-off carries `corr-eco-18` and `top-eco-4`. The frozen top
-(`top-route-19`) is not signed off, so release 1.0 is not declared, and `make signoff`
-from a clean checkout does not pass (`clean-signoff-1`, below).
+The frozen partition (`corr-route-12`) is signed off, and the frozen top (`top-route-19`)
+ends SIGNOFF OPEN on its mutants alone, so release 1.0 is not declared. The ECO now
+carries two changes on the frozen partition: the saturating accumulators with their
+range flag, and the template memories' reset rule (specification, section 7), by which a
+reset asserted near a template write's edge can change no word but the cut one. The ECO
+partition of the current flow is `corr-eco-26`, and the top around it `top-eco-7`.
+The ECO partition passes its whole sign-off run (SIGNOFF PASS, 31 checks, setup +0.101 ns
+at slow, hold +0.093 ns at fast), and the top around it passes its own (SIGNOFF PASS, 32 checks, setup +0.092 ns at slow, hold +0.041 ns
+at fast, LVS, DRC, frozen and levels among them). Flat timing
+across both levels with it passes in both modes at slow and fast (setup +0.092 ns, hold
++0.041 ns), and the scan shift through it passes.
 
-The partition passes its whole sign-off run (`corr-route-12`, SIGNOFF PASS, 29 checks).
-The top's whole sign-off run (`top-route-19`) ends SIGNOFF OPEN with 29 checks passed,
-setup +0.092 ns at slow and hold +0.041 ns at fast among them; its one open check is
-mutants, 24 of 30 against 26. Flat timing across both levels passes in both modes at slow
-and fast, and the scan shift passes. The ECO is specified, reviewed and written as
-patches, and its function checks pass. Its scripted stages on the frozen partition's
-database wrote an ECO partition (`corr-eco-18`) that passes its whole sign-off run:
-SIGNOFF PASS, 30 checks, setup +0.005 ns at slow and hold +0.088 ns
-(`runs/corr_eco_4.rst`). Flat timing across both levels with it passes in both modes at
-slow and fast (setup +0.006 ns, hold +0.041 ns), and the scan shift through it passes.
-The top around it (`top-eco-4`) passes its whole sign-off run: SIGNOFF PASS, 31 checks,
-setup +0.092 ns at slow, hold +0.041 ns at fast, LVS, DRC, electrical and frozen among
-them.
+`make signoff` ran from a clean clone with an empty build folder (`clean-signoff-2`,
+`runs/clean_signoff_2.rst`). Its first attempt, at commit `428678f`, built both frozen
+levels and stopped in the ECO's antenna repair (`corr-eco-22`). The second, at commit
+`20181a9` in the same clone, found both frozen levels up to date and ran the rest. Both
+frozen levels came out byte for byte as in a separate build of the same files (final
+databases, DEFs, netlists and the partition's views). The frozen partition passed its
+whole sign-off run again (SIGNOFF PASS, 30 checks, setup +0.032 ns, hold +0.044 ns), the
+frozen top ended SIGNOFF OPEN on its mutants as before (30 checks pass, setup +0.092 ns
+at slow and hold +0.041 ns at fast among them), and every own check passed: both plan checks, the template write bench, the scan shifts and flat
+timing before and after the ECO. Its ECO partition (`corr-eco-24`) failed one check,
+electrical: five template memory address pins at up to 0.81 ns of slew at slow, against
+0.595 ns, behind the hold repair's delay cells, and one shadow register's output at 346
+fF, against 300 fF. Setup (+0.101 ns) and every other check passed. The ECO's sizing
+stage now buffers each memory pin near its slew limit and sizes up each cell near its
+capacitance limit on its own extraction (commit `da3f16f`; a first form with
+repair_design, `corr-eco-25`, failed setup by 0.830 ns). Its stages after the patch
+stage, the top's GDS, the ECO levels' sign-off runs and the own checks after the ECO were
+run again by hand in the same clone at that commit, and gave `corr-eco-26` and
+`top-eco-7`.
 
-`make signoff` ran once from a clean clone of commit `0b5c681` with an empty build folder
-(`clean-signoff-1`, `runs/clean_signoff_1.rst`). It rebuilt both frozen levels byte for
-byte (their SPEF and GDS apart from dates), and the frozen partition passed its sign-off
-again. The frozen top ended SIGNOFF OPEN on its mutants, as before. The ECO's stages do
-not repeat exactly: their partition of that run (`corr-eco-20`) missed setup by 0.017 ns
-at one endpoint (SIGNOFF FAIL, every other check passing), where `corr-eco-18` gave
-+0.005 ns and a rebuild of it (`corr-eco-19`) +0.000 ns. The top around `corr-eco-20`
-(`top-eco-5`) passed 31 checks, setup +0.092 ns and hold +0.041 ns, LVS and DRC among
-them, and failed levels, since its partition is not signed off. The top's plan
-check failed on a pin rule that predated the clock structure; the rule follows the
-specification since commit `0ecaa06`.
-
-Since commit `a6636aa` the ECO chain ends its timing with a last setup repair by sizing on
-the routed database (`flow/eco_sizing.tcl`). Run on `corr-eco-20`'s patch stage, it gave
-`corr-eco-21`: 5 cells resized and 31 nets routed again, SIGNOFF PASS with 31 checks,
-setup +0.037 ns at slow and hold +0.093 ns; flat timing after the ECO and the scan shift
-through it pass with it. The top around it (`top-eco-6`) passes its whole sign-off run:
-SIGNOFF PASS, 32 checks, setup +0.092 ns at slow and hold +0.041 ns at fast, LVS, DRC
-and levels among them. `make signoff` as a whole has not been run with the sizing stage.
+The ECO's patch stage still does not repeat exactly. `corr-eco-23` (the same commit in
+another build folder) and `corr-eco-24` part at one legalization of the first repair
+round, where the detailed placer's rip-up and replace leaves another cell unplaced on the
+same input (`runs/corr_eco_5.rst`, section 4).
 
 The figures of both frozen levels come from the flow and RTL of commit `240c35b` (the
-partition's layout from `7152476`; `clean-signoff-1` rebuilt both at `0b5c681`). Those of
-`corr-eco-18` come from the patch stage of commit `c77609a` and the antenna, final and
-view stages of commit `46170df`, as do the database of `top-eco-4` (its whole sign-off
-run ran at commit `51abc98`), the flat timing after the ECO and the scan shift through it;
-the hand-off ran at commit `521a8d9`. `corr-eco-19` ran at `51abc98`,
-`clean-signoff-1` (with `corr-eco-20` and `top-eco-5`) at `0b5c681`, and the stages after
-the patch stage of `corr-eco-21`, its sign-off and own checks, and `top-eco-6`, at
-`a6636aa`. The other commits change documents, records, the hand-off's names of the
-ECO's checkpoints, the order of `make signoff` and the top's plan check. Older runs name
-their flows in `runs/`. Each figure names the run that gave it.
+partition's layout from `7152476`), rebuilt at `428678f` in `clean-signoff-2`. Those of
+`corr-eco-24` come from commit `20181a9`, and those of `corr-eco-26`, `top-eco-7`, the
+flat timing after the ECO and the scan shift through it from commit `da3f16f` (the
+hand-off from `08d124c`). Older
+runs, among them the ECO partitions without the reset rule (`corr-eco-18` to
+`corr-eco-21`) and the tops around them, are recorded in `runs/` with their commits.
+Each figure names the run that gave it.
 
 Closed:
-- Specification (`doc/spec.rst`, with the floorplan, the clock distribution, the budgets
-  and the ECO's saturation rule), interface (`doc/interface.rst`), review tables
-  (`doc/design_review.rst`, with the reviews of the clock distribution and of the ECO
-  plan) and integration notes (`doc/integration.rst`).
+- Specification (`doc/spec.rst`, with the floorplan, the clock distribution, the budgets,
+  the ECO's saturation rule and the template memories' reset rule), interface
+  (`doc/interface.rst`), review tables (`doc/design_review.rst`, with the reviews of the
+  clock distribution and of the ECO plan) and integration notes (`doc/integration.rst`).
 - Bit-exact reference model (`model/pfom_model.py`) and the generated cases in
   `tests/cases/` (`model/make_cases.py`).
 - RTL of both levels, one module per file in `rtl/`, frozen at commit `6fb9471`. The three
   changes since then stand in the specification's table of changes with their reasons;
   the last forms the polar column step without its subtraction (proved equal by Yosys's
   equivalence check) after sign-off and global routing missed setup on it.
-- Partition flow to GDS and views (`corr-route-12`): SIGNOFF PASS, 29 checks.
+- Partition flow to GDS and views (`corr-route-12`): SIGNOFF PASS, 30 checks in
+  `clean-signoff-2`.
 - Top flow to GDS (`top-route-19`): a clock trunk to the four partitions and a feed to the
   top's own tree built ahead of the tree builder (`flow/cts_pfom.tcl`), the clock pin
   under P1, buffers at the scan_out ports, the capture bands' spare rows open to the
   clock and repair buffers, and repair rounds on the extracted layout.
-  Its whole sign-off run passes 29 checks (`runs/top_route_19.rst`).
+  Its whole sign-off run passes every check but mutants (`runs/top_route_19.rst`).
 - Flat timing across both levels (`make flat-timing`) passes in both modes at slow and
   fast on `top-route-19` with `corr-route-12`: setup +0.067 ns, hold +0.041 ns, clock
   level skew 0.427 ns and partitions' pin spread 0.072 ns at slow (limits 1.0 and 0.3 ns).
-  The scan shift simulation passes (8 chains, 10,911 flops).
-- The ECO's RTL and test change as patches in `eco/`, applied to a copy by `make
+  The scan shift simulation passes (8 chains, 10,911 flops). Both again in
+  `clean-signoff-2`.
+- The ECO's RTL and test changes as patches in `eco/`, applied to a copy by `make
   eco-src`. The patched benches pass at both levels, with a new case that saturates on
-  every harmonic, and fail on the frozen RTL.
-- Both frozen levels rebuild from the committed files: `make signoff` from an empty build
-  folder (`clean-signoff-1`) gave the final databases, DEFs, netlists and the
-  partition's views of `corr-route-12` and `top-route-19` byte for byte.
-- Hand-off target (`make handoff`), which copies GDS, LEF, Liberty, netlist, SPEF and SDC
-  of each level into `build/handoff/` with a manifest. It has run on all four levels (45
-  files: `corr-route-12`, `top-route-19`, `corr-eco-18` and `top-eco-4`, at commit
-  `521a8d9`).
+  every harmonic, and fail on the frozen RTL. The template memory bench (`make
+  tmem-reset`, in CI) cuts 108 template writes by a reset with the write enable's clear
+  or its path to the macro lagging the address by 0.1 to 0.5 ns: the ECO's RTL passes,
+  and the frozen RTL changes a word of another template in 80 of them.
+- Both frozen levels rebuild from the committed files: `clean-signoff-1` and
+  `clean-signoff-2` each gave the same final databases, DEFs, netlists and partition
+  views as the build they were compared with.
 - The partition's own pins are driven by the testbench under `+partition` (reset episodes,
   refused requests during reset, the first slot after a release), and the design's own
   bench catches 27 of 30 of the partition's mutants (90%).
-- The ECO partition (`corr-eco-18`): SIGNOFF PASS, 30 checks. The patch stage
-  (`flow/eco_patch.tcl`) copies the changed registers' cones from a synthesis of the
-  patched RTL whose lanes are mapped without ABC's rewriting, so the frozen adders stay
-  (2,050 cells added, 490 removed, 455 resized). New cells start at their frozen bit
-  slices, and a cell that drives a wide net at its loads; resized cells are sized in
-  place, their neighbours moved aside; the scan inputs' hold is read in a session of its
-  own; two repair rounds on extracted parasitics each route on their own global route.
-  An antenna stage (`flow/eco_antennas.tcl`) repairs what the last route leaves, and
-  since `corr-eco-21` a sizing stage ahead of it (`flow/eco_sizing.tcl`) makes the last
-  setup repair on the routed database. The ECO
-  netlist is equivalent to the patched RTL, and frozen, DRC, LVS, antennas, IR drop,
-  gate simulation and mutants (93.3%) pass with it.
-- Flat timing after the ECO (`make flat-timing-eco`, `top-route-19` with `corr-eco-18`):
-  setup +0.006 ns at slow, hold +0.041 ns at fast, in both modes; clock level skew 0.534
+- The ECO stages on the frozen partition's database: the patch stage
+  (`flow/eco_patch.tcl`) copies the changed registers' and memory pins' cones from a
+  synthesis of the patched RTL whose lanes are mapped without ABC's rewriting, so the
+  frozen adders stay, and keeps the frozen name of a register that resynthesis renames
+  for a lost reset. New cells start at their frozen bit slices; resized cells are sized
+  in place; two repair rounds on extracted parasitics each route on their own global
+  route. The sizing stage (`flow/eco_sizing.tcl`) then buffers the memory pins near their
+  slew limit, sizes up the cells near their capacitance limit and sizes for setup, all
+  on its own extraction, and the antenna stage (`flow/eco_antennas.tcl`)
+  repairs what the last route leaves.
+- The ECO partition (`corr-eco-26`): SIGNOFF PASS, 31 checks, setup +0.101 ns at slow
+  and hold +0.093 ns at fast; 2,067 cells added, 594 removed and 440 resized. The ECO
+  netlist is equivalent to the patched RTL, and frozen, DRC, LVS, antennas, electrical,
+  IR drop (0.063%), gate simulation and mutants (93.3%) pass with it.
+- Flat timing after the ECO (`make flat-timing-eco`, `top-route-19` with `corr-eco-26`):
+  setup +0.092 ns at slow, hold +0.041 ns at fast, in both modes; clock level skew 0.488
   ns and partitions' pin spread 0.072 ns at slow. The scan shift through the ECO
   partition passes (8 chains, 11,507 flops).
-- The top around the ECO partition (`top-eco-4`, `signoff/pfom_eco.toml`): the frozen
+- The top around the ECO partition (`top-eco-7`, `signoff/pfom_eco.toml`): the frozen
   top's netlist, placement and routing with the ECO partition's views and GDS, and
-  `rt_flag_o` timed. SIGNOFF PASS, 31 checks: setup +0.092 ns at slow, hold +0.041 ns at
-  fast, frozen 13 of 13, LVS, DRC, electrical, IR drop 0.087% and mutants 26 of 30 (the
-  draw of the ECO's sources) among them; the whole run took 40 minutes.
+  `rt_flag_o` timed. SIGNOFF PASS, 32 checks: setup +0.092 ns at slow, hold +0.041 ns at
+  fast, frozen 13 of 13, LVS, DRC, electrical, levels, IR drop 0.087% and mutants 27 of
+  30 (the draw of the ECO's sources) among them; the whole run took 29 minutes.
+- Hand-off target (`make handoff`), which copies GDS, LEF, Liberty, netlist, SPEF and SDC
+  of each level into `build/handoff/` with a manifest. It has run on all four levels (45
+  files: `corr-route-12`, `top-route-19`, `corr-eco-26` and `top-eco-7`, at commit
+  `08d124c`, in the clone of `clean-signoff-2`).
 
 Open:
 - Mutants at the top: 24 of 30 against a bar of 26 (row `pfom:mutants` in
@@ -136,17 +136,15 @@ Open:
   result word; a probe at the top's ports found no traffic within the specification that
   reaches one, and the command's proofs do not decide them on the full top. No better
   test was found.
-- The ECO's patch stage does not repeat exactly: on the same input its placement part
-  takes one of two paths (`runs/corr_eco_4.rst`, section 10), and the rounds then leave
-  -0.017 to +0.005 ns at sign-off. The partition of `clean-signoff-1` (`corr-eco-20`)
-  missed setup by 0.017 ns; the sizing stage added since gives +0.037 ns on it
-  (`corr-eco-21`). The cause of the two paths was not found. No row stands in
-  `signoff/pending` for it, since no configuration's check fails on the databases now
-  signed off.
-- `make signoff` from a clean checkout: it fails at commit `0b5c681` on the frozen top's
-  mutants, the ECO partition's slack and the top's plan check; the last two are
-  answered since (the sizing stage, and the rule), but a whole run has not been made at
-  a later commit.
+- The ECO's patch stage does not repeat exactly. On the same input, the detailed placer's
+  legalization in the first repair round leaves another cell unplaced from run to run,
+  and the stage goes on from a different placement (`corr-eco-23` and `corr-eco-24`:
+  +0.090 and +0.086 ns estimated after round 2, +0.073 and +0.101 ns at the sizing
+  stage). Earlier runs parted at a legalization as well (`corr-eco-18` to `corr-eco-20`).
+  No row stands in `signoff/pending` for it, since no check fails on it alone.
+- `make signoff` in one run at the current commit: `clean-signoff-2` reached its ECO
+  results in three parts, its last by hand (the ECO's stages after the patch stage and
+  the ECO levels' checks, at commit `da3f16f`).
 - Release 1.0, which needs SIGNOFF PASS at all four configurations from one `make
   signoff` and no pending row; `signoff run --release` was not run, since the frozen top
   does not pass.
@@ -181,23 +179,24 @@ the run that gave it.
 | Outline | 4.5:1, 4,980 x 1,107 um | 4,980 x 1,107 um (5,512,860 um2, goal 5,512,900), partitions 935 x 1,077.30 um (1,007,276 um2, goal 1,007,300) | `top-route-19` and `corr-route-12` sign-off |
 | Channels between partitions | at most 25 um | 20 um | `top-route-1` plan check |
 | Line and branch coverage | 90% | top 100% and 99.4%, partition 100% and 97.8% | sign-off coverage check |
-| Mutants caught, all and control | 85% and 70% | top 80% and 95% (86.7% and 95% on the ECO's sources); partition 90% and 95% by the design's own bench, the reset bench adding none | sign-off mutants check (partition: commit `9221019`; top on the ECO's sources: `top-eco-1` and `top-eco-4`) |
+| Mutants caught, all and control | 85% and 70% | top 80% and 95% (90% and 95% on the ECO's sources); partition 90% and 95% by the design's own bench, the reset bench adding none | sign-off mutants check (partition: commit `9221019`; top: `clean-signoff-2`; top on the ECO's sources: `top-eco-7`) |
 | Broadcast latency | at most 5 cycles | 4 register edges from the spectrum store to every copy's lanes | flat timing script on `top-route-19` with `corr-route-12` |
 | Flat timing, both modes, slow and fast | met | setup +0.067 ns, hold +0.041 ns (worst of the four runs) | flat timing, `top-route-19` with `corr-route-12` |
 | Static IR drop | 1.5% a level | partition 0.064% (VDD); top 0.087% | `corr-route-12` and `top-route-19` sign-off |
 | Power | none given | partition 12.07 mW; top 69.87 mW with its SRAMs, the partitions as views | `corr-route-12` and `top-route-19` sign-off |
 | DRC and LVS | clean | clean at both levels (routing, DRC and LVS checks) | `corr-route-12` and `top-route-19` sign-off |
 | Scan chains | 8, through the top and P0 to P3 | 8 chains, 10,911 flops, shift simulation passes | final netlists of `top-route-19` and `corr-route-12` |
-| ECO partition setup, extracted | met | +0.005 ns at slow (sign-off, max RC); the same stages gave +0.000 ns in `corr-eco-19` and -0.017 ns (missed) in `corr-eco-20`; +0.037 ns with the sizing stage (`corr-eco-21`); -2.266 ns in `corr-eco-13` | `corr-eco-18` sign-off; `corr-eco-19` slack check; `clean-signoff-1`; `corr-eco-21` sign-off |
-| ECO partition hold, every mode and corner | met | +0.088 ns | `corr-eco-18` sign-off |
-| ECO netlist against the patched RTL | equivalent | equivalent (with `scan_en` at 0) | `corr-eco-18` sign-off |
-| Size of the ECO | recorded | 2,050 cells added, 490 removed, 455 resized, 1,415 moved; 6,721 nets with new pins, every net routed again; 3 diodes by the antenna stage | `corr-eco-18` stage reports |
-| ECO DRC, LVS and antennas | clean | clean, and no router violation | `corr-eco-18` sign-off |
-| ECO partition mutants, all | 85% | 93.3% by the design's own bench | `corr-eco-18` sign-off |
-| ECO partition static IR drop and power | 1.5%; none given | passes; 13.87 mW | `corr-eco-18` sign-off |
-| Top around the ECO partition | met | setup +0.092 ns at slow, hold +0.041 ns at fast; no pin over the electrical limits | `top-eco-4` sign-off (SIGNOFF PASS) |
-| Flat timing after the ECO, both modes, slow and fast | met | setup +0.006 ns at slow, hold +0.041 ns at fast; clock level skew 0.534 ns, pin spread 0.072 ns | flat timing, `top-route-19` with `corr-eco-18` |
-| Scan chains after the ECO | 8 | 8 chains, 11,507 flops, shift simulation passes | final netlists of `top-route-19` and `corr-eco-18` |
+| ECO partition setup, extracted | met | +0.101 ns at slow (sign-off, max RC); -0.017 ns (missed) in `corr-eco-20` without the sizing stage, -0.830 ns in `corr-eco-25` with repair_design in it | `corr-eco-26` sign-off; `clean-signoff-1`; `corr-eco-25` sign-off |
+| ECO partition hold, every mode and corner | met | +0.093 ns | `corr-eco-26` sign-off |
+| ECO netlist against the patched RTL | equivalent | equivalent (with `scan_en` at 0), the 11 write address registers under their frozen names | `corr-eco-26` sign-off |
+| Size of the ECO | recorded | 2,067 cells added, 594 removed, 440 resized, 2,108 moved; 13,822 nets routed again; 10 buffers at memory pins and 4 cells sized up by the sizing stage | `corr-eco-26` sign-off and stage logs |
+| ECO DRC, LVS, antennas and electrical | clean | clean, and no router violation; `corr-eco-24` failed electrical (5 memory pins over their slew limit, one output over its capacitance limit) | `corr-eco-26` and `corr-eco-24` sign-off |
+| ECO partition mutants, all | 85% | 93.3% by the design's own bench | `corr-eco-26` sign-off |
+| ECO partition static IR drop and power | 1.5%; none given | 0.063%; 13.87 mW | `corr-eco-26` sign-off |
+| Top around the ECO partition | met | setup +0.092 ns at slow, hold +0.041 ns at fast; no pin over the electrical limits; SIGNOFF PASS, 32 checks | `top-eco-7` sign-off |
+| Flat timing after the ECO, both modes, slow and fast | met | setup +0.092 ns at slow, hold +0.041 ns at fast; clock level skew 0.488 ns, pin spread 0.072 ns | flat timing, `top-route-19` with `corr-eco-26` |
+| Scan chains after the ECO | 8 | 8 chains, 11,507 flops, shift simulation passes | final netlists of `top-route-19` and `corr-eco-26` |
+| Template words through a reset | kept, but for a cut load's own words | the ECO's RTL: no word of another template changes in 108 cut writes; the frozen RTL: 80 of 108 change one | `make tmem-reset` |
 
 ## Using the repository
 
@@ -212,7 +211,8 @@ The test command, which CI runs, is:
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants)
 at both levels and on the ECO's patched sources, the partition's flow through detailed
 placement with its plan check, the sign-off command's early checks of the placed
-partition and of the synthesized top, and the four-state simulation.
+partition and of the synthesized top, the four-state simulation, and the template memory
+bench on the ECO's RTL (which must pass) and the frozen RTL (which must fail).
 
 Other targets:
 
@@ -228,6 +228,7 @@ Other targets:
     make eco-route eco-views LEVEL=pfom_corr  # the ECO on the frozen partition's database
     make eco-top LEVEL=pfom          # the top's GDS with the ECO partition
     make flat-timing-eco             # flat timing with the ECO partition
+    make tmem-reset                  # template writes cut by a reset, ECO and frozen RTL
     make handoff                     # GDS, LEF, Liberty, netlist, SPEF and SDC with a manifest
     make check-plan LEVEL=pfom_corr  # floorplan and scan targets on the placed database
     make show-check-failures         # each flow check failing on its bad input
